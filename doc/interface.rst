@@ -1,0 +1,388 @@
+Interface
+=========
+
+Quercus-RTR connects one node of the torus to its six neighbours and to the node itself. It has seven input and seven output ports, numbered as in the table below, and one APB3 completer for configuration and error counters. Everything that you can see at the pins is described here. Internal structure is in the specification.
+
+.. list-table:: Port numbers
+   :header-rows: 1
+
+   * - number
+     - input (receive side)
+     - output (transmit side)
+     - pin edge
+   * - 0
+     - ``xp_rx_*`` (from the X+ neighbour)
+     - ``xp_tx_*`` (to the X+ neighbour)
+     - east
+   * - 1
+     - ``xm_rx_*``
+     - ``xm_tx_*``
+     - west
+   * - 2
+     - ``yp_rx_*``
+     - ``yp_tx_*``
+     - east
+   * - 3
+     - ``ym_rx_*``
+     - ``ym_tx_*``
+     - west
+   * - 4
+     - ``zp_rx_*``
+     - ``zp_tx_*``
+     - north
+   * - 5
+     - ``zm_rx_*``
+     - ``zm_tx_*``
+     - north
+   * - 6
+     - ``inj_*`` (injection from the node)
+     - ``ej_*`` (ejection to the node)
+     - south
+
+Pins
+----
+
+Every pin is registered at the boundary. An input goes straight to a flip-flop, and an output comes straight from one. All flit and credit pins are synchronous to ``clk``, and all ``apb_*`` pins to ``pclk``. The torus bundles are shown for X+; the other directions use the prefixes ``xm``, ``yp``, ``ym``, ``zp`` and ``zm``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+   * - ``xp_rx_valid``, ``xp_rx_head``, ``xp_rx_tail``
+     - in
+     - 1 each
+     - flit valid, first and last flit of a packet
+   * - ``xp_rx_vc``
+     - in
+     - 2
+     - virtual channel of the flit
+   * - ``xp_rx_data``
+     - in
+     - 128
+     - flit payload
+   * - ``xp_rx_credit``, ``xp_rx_credit_vc``
+     - out
+     - 1, 2
+     - one slot of that VC freed in this input's buffer
+   * - ``xp_tx_valid``, ``xp_tx_head``, ``xp_tx_tail``
+     - out
+     - 1 each
+     - outgoing flit, first and last flit of a packet
+   * - ``xp_tx_vc``, ``xp_tx_data``
+     - out
+     - 2, 128
+     - downstream VC and payload
+   * - ``xp_tx_credit``, ``xp_tx_credit_vc``
+     - in
+     - 1, 2
+     - the downstream buffer freed one slot of that VC
+   * - ``inj_valid``, ``inj_head``, ``inj_tail``, ``inj_vc``, ``inj_data``
+     - in
+     - 1, 1, 1, 2, 128
+     - injection from the node
+   * - ``inj_credit``, ``inj_credit_vc``
+     - out
+     - 1, 2
+     - injection credits
+   * - ``ej_valid``, ``ej_head``, ``ej_tail``, ``ej_vc``, ``ej_data``
+     - out
+     - 1, 1, 1, 2, 128
+     - ejection to the node
+   * - ``ej_credit``, ``ej_credit_vc``
+     - in
+     - 1, 2
+     - ejection credits
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - APB3 address and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - APB3 read data, ready and error
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chain ends, fifteen on ``clk`` (bits 14:0) and one on ``pclk`` (bit 15)
+
+The number of VCs is the parameter ``NUM_VCS`` (2 to 4, default 4). VCs 0 to ``ceil(NUM_VCS/2)-1`` form class 0 and the rest class 1, so with four VCs the classes are {0, 1} and {2, 3}. The VC pins are two bits wide whatever ``NUM_VCS`` is.
+
+In functional mode, ``scan_en`` and ``scan_mode`` must be held at 0. The scan outputs read 0 until the chains are stitched in the layout.
+
+Flits and packets
+-----------------
+
+A packet has one to five flits. The first flit is the head, and it carries the route in its low bits. The other bits of the head and every bit of the body flits are payload, which the router moves unchanged.
+
+.. list-table:: Head flit fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - ``dest_x``
+   * - 7:4
+     - ``dest_y``
+   * - 11:8
+     - ``dest_z``
+   * - 14:12
+     - ``length``, 1 to 5 flits
+
+A valid flit is presented for exactly one cycle with ``valid`` high. Flits of different VCs may be interleaved on a link, and the flits of one packet may have idle cycles between them. The flits of one packet all use one VC. Each input frames the packets of each VC by their length, and the head and tail marks are checked against that framing but never used to frame.
+
+On an output, a packet always leaves well formed. ``head`` is set on its first flit and ``tail`` on its last, as its length gives, whatever marks it arrived with. All flits of a packet leave on one downstream VC, in order, and no flit of another packet leaves that output between them. Idle cycles can occur inside a packet only when its next flit has not yet arrived at its input.
+
+Routing
+-------
+
+Each head is routed by dimension order: X first, then Y, then Z, and the packet is ejected when all three coordinates equal the node's own. In each dimension the packet takes the shorter way round the ring. The distance in the + direction is ``(dest - node) mod size``, and the packet goes + when that distance is at most half the ring (``2 * distance <= size``), so a tie goes +.
+
+The VC class on the next link follows the dateline rule. A packet continues in its class while it stays in one dimension, which means it arrived on a port of the dimension it leaves by. It starts in class 0 when it enters a dimension from another dimension or from the injection port. It moves to class 1 when it leaves over the dateline link of its dimension, that is out of X+ at the node whose ``node_x`` equals ``dateline_x``, or out of X- at the node whose ``node_x`` equals ``(dateline_x + 1) mod size_x``, and likewise for Y and Z. Packets are ejected in class 0. A dateline at or beyond the ring size is never crossed.
+
+.. list-table:: Routing examples on an 8 x 8 x 16 torus, node (2, 5, 0), datelines (7, 7, 15)
+   :header-rows: 1
+
+   * - arrives on
+     - VC class
+     - destination
+     - leaves on
+     - class
+   * - injection
+     - any
+     - (6, 5, 0)
+     - X+ (distance 4 is a tie)
+     - 0
+   * - injection
+     - any
+     - (7, 5, 0)
+     - X- (distance 5, the other way is 3)
+     - 0
+   * - X-
+     - 1
+     - (3, 1, 0)
+     - X+
+     - 1
+   * - X+
+     - 1
+     - (2, 1, 3)
+     - Y- (turn)
+     - 0
+   * - Y+
+     - 0
+     - (2, 5, 0)
+     - ejection
+     - 0
+
+At the node (7, y, z), a packet that leaves over X+ crosses the dateline and takes class 1.
+
+Flow control
+------------
+
+Credits count slots of the receiving buffer, one per flit, for each VC.
+
+Each input buffer holds 64 flits, shared by its VCs. The upstream side of a link is expected to follow the same room rule as this router's outputs, with the same limits. When a slot is freed, or when a flit is discarded, the input returns one credit on ``rx_credit`` with the flit's VC on ``rx_credit_vc``. One credit leaves per cycle, so credits that meet in one cycle are returned on later cycles, and none is lost. A freed slot is returned within 2 cycles of the read of its flit when no other credit of that input is waiting.
+
+Each output keeps an occupancy count ``occ[v]`` for each downstream VC. Of the downstream buffer's ``total`` slots, ``reserved`` belong to each VC and the rest, ``total - NUM_VCS * reserved``, are shared. A VC uses shared slots for the part of ``occ[v]`` above ``reserved``. A packet of length ``L`` has room on VC ``v`` when ``occ[v] + L <= reserved``, or when ``max(occ[v] + L - reserved, 0) - max(occ[v] - reserved, 0)``, its growth above the reserved slots, is at most the shared slots still free. The arithmetic is signed.
+
+When a packet is granted to an output, the output picks the VC of the packet's class with the lowest count among those with room for it, and the lower VC number on a tie. It adds the whole length to that VC's count. Every credit on ``tx_credit`` subtracts one from the count of ``tx_credit_vc``. A credit for a VC whose count is 0 leaves the count at 0 and adds one to the output's ``CREDIT`` error counter. A credit and a grant on the same VC in the same cycle both apply, and the credit is judged against the count before the grant. A credit is seen by the room rule from the second cycle after it is on the pins.
+
+Arbitration is round-robin at the inputs over their VCs and at the outputs over the inputs. A packet waits at the head of its VC until its output and a downstream VC of its class with room are both free. An output's packet frees it for a new grant in the cycle in which its tail is read, so an output can carry back-to-back packets without an idle cycle, and so can one input VC. When an output's turn reaches a packet that lacks only room, the output keeps that turn and grants no other packet of that class until the room appears. A long packet therefore waits at most until enough credits return, however many short packets compete for the same VCs.
+
+Order
+-----
+
+The following outcomes hold wherever requests meet on one resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - packets on one input VC
+     - leave in their arrival order, whatever their outputs
+   * - packets of different VCs of one input
+     - order free
+   * - packets of different inputs for one output
+     - order free (round-robin), each packet whole
+   * - two heads of one class, one downstream VC with room
+     - one is granted, the other waits
+   * - a freed slot and a discarded flit of one input in one cycle
+     - both credits are returned, one per cycle
+   * - a credit and a grant on one downstream VC in one cycle
+     - both apply, the credit judged against the count before the grant
+   * - an APB write to a register while a copy of the configuration is in flight
+     - the write lands in the APB register at once and reaches the core with the next copy
+   * - new credit limits while an output has packets outstanding
+     - the output keeps its old limits until all its counts are 0
+
+Latency and throughput
+----------------------
+
+A head flit that finds its VC and output idle, with no other packet in the router, appears on the output pins 5 cycles after the cycle in which it is on the input pins. Each following flit of the packet follows one cycle behind, if it arrived one cycle behind. The specification's limit is 7 cycles.
+
+Each output can send one flit in every cycle, and each input can accept one in every cycle. With every input sending each packet to a different output, every output carries one flit per cycle.
+
+Framing and errors
+------------------
+
+Each input checks every flit before it is stored, against the framing of the flit's VC. The check uses the configuration in force in the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flit
+     - action
+     - counter
+   * - ``vc`` at or above ``NUM_VCS``
+     - discarded
+     - ``DISCARD``
+   * - head mark set where a head is due, ``length`` 1 to 5, destination within the torus size
+     - stored as a head
+     - ``MARKS`` if its tail mark disagrees with the length
+   * - head mark set where a head is due, ``length`` 0, 6 or 7, or a destination coordinate at or above its size
+     - discarded, with every flit of its VC up to the next head mark
+     - ``DISCARD`` for each
+   * - head mark clear where a head is due
+     - discarded
+     - ``DISCARD``
+   * - a body flit where the length says a body flit is due
+     - stored
+     - ``MARKS`` if its head mark is set or its tail mark disagrees with the length, once for the flit
+   * - a good head that finds fewer free slots than its length
+     - discarded, with the rest of its packet
+     - ``OVERFLOW`` for each flit
+
+Free slots are counted after deducting those still owed to packets whose heads are stored. A body flit that framing accepts therefore always finds a slot. An overflow means that the upstream side broke the room rule. Every discarded flit returns its credit.
+
+Every counter is 16 bits wide, saturates at 65,535, and is cleared only by a core reset.
+
+Registers
+---------
+
+The registers are in the ``pclk`` domain. A read or write of a configuration register takes two ``pclk`` cycles with no wait state. Unused bits read 0, and writes to them are ignored. An access that ends with ``apb_pslverr`` changes nothing and reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - ``NODE``
+     - RW
+     - ``node_x`` [3:0], ``node_y`` [11:8], ``node_z`` [19:16]
+     - 0, 0, 0
+   * - 0x004
+     - ``SIZE``
+     - RW
+     - ``size_x`` [4:0], ``size_y`` [12:8], ``size_z`` [20:16], each 1 to 16
+     - 8, 8, 16
+   * - 0x008
+     - ``DATELINE``
+     - RW
+     - ``dateline_x`` [3:0], ``dateline_y`` [11:8], ``dateline_z`` [19:16]
+     - 7, 7, 15
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - ``core_ready`` [0], ``copy_busy`` [1]
+     - 0, 0
+   * - 0x010 + 4p
+     - ``LIMIT`` of output p (0 to 6)
+     - RW
+     - ``total`` [6:0], ``reserved`` [12:8]
+     - 64, 5
+   * - 0x100 + 16p
+     - ``DISCARD`` of input p
+     - RO
+     - count [15:0]
+     - 0
+   * - 0x104 + 16p
+     - ``MARKS`` of input p
+     - RO
+     - count [15:0]
+     - 0
+   * - 0x108 + 16p
+     - ``OVERFLOW`` of input p
+     - RO
+     - count [15:0]
+     - 0
+   * - 0x10C + 16p
+     - ``CREDIT`` of output p
+     - RO
+     - count [15:0]
+     - 0
+
+An access ends with ``apb_pslverr`` in these cases:
+
+- a write of ``SIZE`` with any size of 0 or above 16
+- a write of ``LIMIT`` with ``reserved`` below 5, ``total`` above 64, or ``NUM_VCS * reserved`` above ``total``
+- a write of ``STATUS`` or of an error counter
+- an access to an offset that the table does not list
+- a read of an error counter while the core is in reset or not yet ready, or when the core enters reset before the read completes
+
+``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. ``copy_busy`` reads 1 while a write has not yet been copied to the core or a copy is in flight.
+
+A node coordinate or dateline beyond the ring size is accepted as written.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The core works from a shadow of ``NODE``, ``SIZE``, ``DATELINE`` and every ``LIMIT``. After each write of one of them, the whole set is copied across to ``clk`` as one, so the core never sees part of a write. A copy takes about five ``pclk`` cycles, and writes that land meanwhile are carried by the next copy. Wait for ``copy_busy`` to read 0 to know that the core has the latest values. Node, size and dateline take effect for every head routed after the copy lands. An output takes new limits only in a cycle in which all its counts are 0.
+
+Error counter reads
+~~~~~~~~~~~~~~~~~~~
+
+A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, usually four to six ``pclk`` cycles. The value is the count at one instant during the access.
+
+Resets and start-up
+-------------------
+
+Each clock domain has its own reset, which is synchronised inside the block. Either can be asserted alone at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - core (``rst_n`` low)
+     - Discards every packet inside the router, sets every occupancy count to 0, clears every error counter and returns no credits. While it is low, and until the core is ready afterwards, no input accepts a flit and no output sends one. A flit offered meanwhile is dropped, with no credit and no count. A credit that arrives meanwhile is ignored while the reset is low.
+   * - core, on release
+     - The core asks for a copy of the configuration and becomes ready when it lands, some tens of ``clk`` cycles later. From the first cycle in which it is ready, every input accepts flits and every VC expects a head. A credit for a VC whose count is 0 is counted as an error from the release on.
+   * - APB (``presetn`` low)
+     - Returns the registers to their reset values and holds ``apb_pready`` low. The core keeps its shadow and goes on routing with it until the next completed copy.
+   * - APB, on release
+     - An access that starts in the first cycle after ``presetn`` rises completes, with wait states until the reset has passed its synchroniser. No copy is made until the next write.
+
+A reset of one end of a link leaves the other end's counts wrong, so the machine resets the two ends of a link together. Credits that the partner returns after this router's reset alone are counted as ``CREDIT`` errors.
+
+The reset synchronisers are bypassed when ``scan_mode`` is 1.

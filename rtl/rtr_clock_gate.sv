@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module rtr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Use the x2 gate, because an x1 meets the clock transition limit only on a few fF.
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
