@@ -357,17 +357,17 @@ A node coordinate or dateline beyond the ring size is accepted as written.
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
-The core works from a shadow of ``NODE``, ``SIZE``, ``DATELINE`` and every ``LIMIT``. After each write of one of them, the whole set is copied across to ``clk`` as one, so the core never sees part of a write. A copy takes about five ``pclk`` cycles, and writes that land meanwhile are carried by the next copy. Wait for ``copy_busy`` to read 0 to know that the core has the latest values. Node, size and dateline take effect for every head routed after the copy lands. An output takes new limits only in a cycle in which all its counts are 0.
+The core works from a shadow of ``NODE``, ``SIZE``, ``DATELINE`` and every ``LIMIT``. After each write of one of them, the whole set is copied across to ``clk`` as one, so the core never sees part of a write. A copy takes at most eight ``pclk`` cycles, and writes that land meanwhile are carried by the next copy. Every copy carries every register, so the first copy after an APB reset alone also carries the reset values of the registers not written since. Wait for ``copy_busy`` to read 0 to know that the core has the latest values. Node, size and dateline take effect for every head routed after the copy lands. An output takes new limits only in a cycle in which all its counts are 0.
 
 Error counter reads
 ~~~~~~~~~~~~~~~~~~~
 
-A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, usually four to six ``pclk`` cycles. The value is the count at one instant during the access.
+A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, at most eight ``pclk`` cycles while ``clk`` runs at its specified period. The value is the count at one instant during the access.
 
 Resets and start-up
 -------------------
 
-Each clock domain has its own reset, which is synchronised inside the block. Either can be asserted alone at any time.
+Each clock domain has its own reset, which is synchronised inside the block. Either can be asserted alone at any time. Keep a reset low for at least four cycles of its clock, with the clock running, because the logic behind the synchroniser is reset synchronously.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +377,7 @@ Each clock domain has its own reset, which is synchronised inside the block. Eit
    * - core (``rst_n`` low)
      - Discards every packet inside the router, sets every occupancy count to 0, clears every error counter and returns no credits. While it is low, and until the core is ready afterwards, no input accepts a flit and no output sends one. A flit offered meanwhile is dropped, with no credit and no count. A credit that arrives meanwhile is ignored while the reset is low.
    * - core, on release
-     - The core asks for a copy of the configuration and becomes ready when it lands, some tens of ``clk`` cycles later. From the first cycle in which it is ready, every input accepts flits and every VC expects a head. A credit for a VC whose count is 0 is counted as an error from the release on.
+     - The core asks for a copy of the configuration and becomes ready when it lands, within ten ``pclk`` cycles of the release while ``presetn`` is high. Only ``core_ready`` in ``STATUS`` shows it, so the node must not inject, and the neighbours must not send, before every router on the links reads ready. From the first cycle in which it is ready, every input accepts flits and every VC expects a head. A credit for a VC whose count is 0 is counted as an error from the release on.
    * - APB (``presetn`` low)
      - Returns the registers to their reset values and holds ``apb_pready`` low. The core keeps its shadow and goes on routing with it until the next completed copy.
    * - APB, on release

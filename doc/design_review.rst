@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are the findings of that review. Rows R11 to R16 were found later, while the specification, the pin contract and the integration notes were written. Each row gives the failing case, its severity, the fix and the test or run that covers it.
+
+A fault is serious when the router loses or corrupts a packet, hangs, or misses a target of the specification. It is minor when only a figure or a setting of the plan was wrong. At this revision none of the covering tests or runs has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``NUM_VCS`` = 2 every injected packet is on VC 0. One-flit packets A, B and C are injected back to back for X+. In A's read cycle the only route record that the allocator sees is A's, so B is granted one cycle late and X+ carries 0.5 flit per cycle (L/(L+1) for packets of L flits).
+     - serious
+     - Each VC keeps the route records of its two oldest packets not yet granted in registers, so the next packet is granted in its predecessor's tail cycle.
+     - ``+test=permutation`` with one VC per input and one-flit packets, ``model/murphi/buffer_manager.m``
+   * - R2
+     - Two heads arrive together for one idle output. Both found their VC and output idle, and the second leaves after 10 cycles, so the latency figure failed on a correct design.
+     - serious
+     - ``head_latency_cycles`` is measured at zero load only, with no other packet in the router.
+     - ``+test=zero_load``, for every pair of input and output
+   * - R3
+     - Downstream VC 0 is full but for one free shared slot. A 5-flit packet from X- never finds room, because one-flit packets from the injection port take every slot that is freed.
+     - serious
+     - An output whose turn reaches a request that lacks only room keeps the turn and grants nothing else to that class until the room appears.
+     - ``+test=congestion``, slow credit return, with a bound on the 5-flit packet's wait
+   * - R4
+     - Router B resets alone while its neighbour C holds five of B's flits. C then returns five credits, and B's count for that VC wraps from 0 to 127, which blocks the VC and the shared slots for good.
+     - serious
+     - Counts stop at 0 and an extra credit is counted as a ``CREDIT`` error. After a reset each input discards flits until the next head mark. The two ends of a link are reset together.
+     - ``+test=core_reset``, credits returned after the reset
+   * - R5
+     - With toggle handshakes, a core reset after an even number of copies left both toggles at 0, so the copy that the core waited for never started. An APB reset with the toggle at 1 looked like a new copy and loaded default coordinates into a running core.
+     - serious
+     - Four-phase handshakes, each side's reset clearing only its own half. A copy is requested whenever the core leaves reset. A counter read during a core reset ends at once with ``apb_pslverr``.
+     - ``+test=core_reset`` and ``+test=apb_reset``, each reset alone in each phase of each handshake
+   * - R6
+     - An output valid flip-flop left at 1 by a scan pattern stays at 1 through reset, because its clock gate never opens. The free list can then hand out one slot twice.
+     - serious
+     - The reset is ORed into every gate enable. The valid, head, tail and VC flip-flops of the outputs are never gated.
+     - ``tests/xcheck``, four-state simulation after reset
+   * - R7
+     - A head with a length of 0 adds nothing to the count but returns a credit, so the count wraps. A destination of 12 on an 8-node ring matches no node, and the packet circles the ring.
+     - serious
+     - Every head is checked for a length of 1 to 5 and a destination within the torus size. A bad packet is discarded up to the next head mark, its credits are returned and its flits counted. Marks that disagree with the length are counted and regenerated.
+     - ``+test=errors``, each malformed case followed by good traffic
+   * - R8
+     - With counts [27, 27, 5, 5] of 64, a write of ``reserved`` = 8 lets a 3-flit packet into a full buffer.
+     - serious
+     - A write with ``reserved`` below 5, ``total`` above 64 or ``NUM_VCS`` x ``reserved`` above ``total`` ends with ``apb_pslverr``. An output takes new limits only when all its counts are 0. The room arithmetic is signed.
+     - ``+test=limits``, legal and illegal writes in mid-traffic, ``model/murphi/link_credit.m`` with limit writes
+   * - R9
+     - The 37 x 28 um input tile left a channel of 568 um2, while one port's 1,060 flip-flops and logic need about 800 um2 before the clock tree, repair and the SRAM hold buffers.
+     - serious
+     - The west and east ports stack their SRAMs in a column at the edge with a 26 um logic strip beside each pair. The north and south ports face their pair across a 30 um channel and put the rest of their logic towards the centre.
+     - first placement run, utilisation around each port and the layout picture
+   * - R10
+     - The SRAM read row of the timing budget took half the die as the wire length. The worst path runs about 200 um, from a west tile to an east or north slice.
+     - minor
+     - The row gives 254 ps clock-to-output (10% typical-view derate and 6% aging), about 200 um and about 380 ps of slack (estimate).
+     - first placement run, placed timing of the SRAM to output register path
+   * - R11
+     - A body flit dropped for lack of a free slot leaves a stored packet short. The allocator waits for a flit that never comes, and its output hangs.
+     - serious
+     - A head is admitted only when its whole packet fits in the free slots not owed to other stored heads. Otherwise the whole packet is discarded and each flit counted as an overflow.
+     - ``+test=errors``, an upstream side that sends beyond its credits, ``model/murphi/buffer_manager.m``
+   * - R12
+     - A freed slot and a discarded flit in one cycle need two credits on one credit wire. One is lost, and the upstream count never returns to 0, so the VC loses a slot for good and new limits are never taken.
+     - serious
+     - Each VC keeps a count of pending credits, and one credit leaves per cycle.
+     - ``+test=errors``, discards while packets drain
+   * - R13
+     - With the flow's default macro halo of 10 um, the 30 um channel between a facing SRAM pair keeps 10 um, and the two north tiles no longer fit between the west and east strips, which leave 5 um spare.
+     - minor
+     - The floorplan sets a halo of about 1 um.
+     - first placement run
+   * - R14
+     - The monitor is placed in the keep-out, but the plan gives its wires no way out. M1 to M4 around the hole belong to the block, M5 to M7 over it carry the block's flit buses and clock trunks, and M8 and M9 carry the power mesh.
+     - serious
+     - None yet. The monitor's pins, layers and number of wires are not known to the block. Tracks or pins for them will be set aside once the chip team states them.
+     - none yet
+   * - R15
+     - After an APB reset alone, the first write copies the whole register set, so the core takes the reset values of every register not yet rewritten. In a machine whose size or datelines differ from the reset values, heads are routed with the wrong ring size until the last write lands.
+     - minor
+     - None in the design, because the reset values are those of the 8 x 8 x 16 machine. The integration notes give the write order and ask for traffic to stop when other values are used.
+     - ``+test=apb_reset``, shadow kept until the next write
+   * - R16
+     - Each input's packet link stores a 6-bit slot beside every route record, 384 flip-flops (about 140 um2) beyond the estimate. A west or east port then needs about 1,570 um2 at 65% density, while its 26 x 56 um strip holds 1,456 um2.
+     - minor
+     - The strips widen to about 29 um, and the outline is set at RTL freeze from the measured area (about 175 x 135 um on this estimate), which keeps room for the north tiles between the strips.
+     - synthesis at RTL freeze, first placement run
+
+Two risks were noted without a fault:
+
+- An ``ICGx1`` drives only about 3 fF within the 50 ps clock transition limit. The clock gate wrapper therefore uses ``ICGx2``, and a gate that feeds more than a few flip-flops is followed by clock buffers.
+- The far gated branch of the ``clk`` tree was estimated at 320 ps, against the insertion limit of 350 ps. It is checked in the first clock tree run.
