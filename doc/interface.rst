@@ -191,8 +191,13 @@ The VC class on the next link follows the dateline rule. A packet continues in i
      - 1
    * - X+
      - 1
+     - (2, 2, 3)
+     - Y- (turn, distance 5, the other way is 3)
+     - 0
+   * - X+
+     - 1
      - (2, 1, 3)
-     - Y- (turn)
+     - Y+ (turn, distance 4 is a tie)
      - 0
    * - Y+
      - 0

@@ -52,12 +52,13 @@ package rtr_pkg;
   } route_record_t;
 
   // reset values
-  localparam node_config_t CONFIG_DEFAULT = '{
-    node_x: 4'd0, node_y: 4'd0, node_z: 4'd0,
-    size_x: 5'd8, size_y: 5'd8, size_z: 5'd16,
-    dateline_x: 4'd7, dateline_y: 4'd7, dateline_z: 4'd15
+  // Write the defaults as concatenations in field order, because Icarus reads no named patterns.
+  localparam node_config_t CONFIG_DEFAULT = {
+    4'd0, 4'd0, 4'd0,
+    5'd8, 5'd8, 5'd16,
+    4'd7, 4'd7, 4'd15
   };
-  localparam credit_limit_t LIMIT_DEFAULT = '{total: 7'd64, reserved: 5'd5};
+  localparam credit_limit_t LIMIT_DEFAULT = {7'd64, 5'd5};
 
   // first VC of class 1
   function automatic int class_one_first(input int num_vcs);

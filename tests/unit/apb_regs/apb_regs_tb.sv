@@ -1,0 +1,388 @@
+// APB register unit testbench
+
+module apb_regs_tb
+  import rtr_pkg::*;
+#(
+  parameter int NUM_VCS = 4
+);
+
+  logic pclk = 1'b0;
+  logic prst = 1'b1;
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  logic scan_en = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  node_config_t node_config;
+  credit_limit_t [NUM_PORTS-1:0] limit;
+  logic core_ready;
+  logic [NUM_PORTS-1:0] error_discard = '0;
+  logic [NUM_PORTS-1:0] error_marks = '0;
+  logic [NUM_PORTS-1:0] error_overflow = '0;
+  logic [NUM_PORTS-1:0] error_credit = '0;
+
+  int failures = 0;
+  logic [31:0] read_data;
+  logic read_error;
+  int read_waits;
+
+  rtr_apb_regs #(.NUM_VCS(NUM_VCS)) dut (.*);
+
+  // Clocks, asynchronous to each other
+  always #5 pclk = ~pclk;
+  always #0.588 clk = ~clk;
+
+  // Stop a hung run
+  initial begin
+    #20ms;
+    $display("FAIL: watchdog");
+    $fatal(1);
+  end
+
+  task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) begin
+      $display("  FAIL %s: got %h, expected %h", what, seen, expected);
+      failures++;
+    end
+  endtask
+
+  // Run one APB transfer, counting wait states
+  task automatic apb(input logic write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] rdata, output logic error, output int waits);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 1000) begin
+        $display("  FAIL: transfer at %h never completes", address);
+        $fatal(1);
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    apb(1'b1, address, data, unused, error, waits);
+    check($sformatf("write %h error", address), 32'(error), 0);
+    check($sformatf("write %h waits", address), waits, 0);
+  endtask
+
+  task automatic write_refused(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    int waits;
+    apb(1'b1, address, data, unused, error, waits);
+    check($sformatf("write %h refused", address), 32'(error), 1);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected);
+    apb(1'b0, address, '0, read_data, read_error, read_waits);
+    check($sformatf("read %h error", address), 32'(read_error), 0);
+    check($sformatf("read %h", address), read_data, expected);
+  endtask
+
+  task automatic read_refused(input logic [11:0] address);
+    apb(1'b0, address, '0, read_data, read_error, read_waits);
+    check($sformatf("read %h refused", address), 32'(read_error), 1);
+    check($sformatf("read %h data", address), read_data, 0);
+  endtask
+
+  task automatic wait_copied();
+    int polls = 0;
+    do begin
+      apb(1'b0, 12'h00c, '0, read_data, read_error, read_waits);
+      polls++;
+    end while (read_data[1:0] != 2'b01 && polls < 100);
+    check("STATUS after copy", read_data, 32'h1);
+  endtask
+
+  task automatic pulse(ref logic [NUM_PORTS-1:0] error, input int port, input int times);
+    repeat (times) begin
+      @(posedge clk);
+      #0.1;
+      error[port] = 1'b1;
+      @(posedge clk);
+      #0.1;
+      error[port] = 1'b0;
+    end
+  endtask
+
+  function automatic logic [11:0] counter_address(input int port, input int kind);
+    return 12'(12'h100 + 16 * port + 4 * kind);
+  endfunction
+
+  function automatic logic [31:0] packed_node(input node_config_t value);
+    return {12'b0, value.node_z, 4'b0, value.node_y, 4'b0, value.node_x};
+  endfunction
+
+  task automatic check_shadow(input logic [31:0] node, input logic [31:0] size, input logic [31:0] dateline,
+                              input int port, input logic [31:0] port_limit);
+    check("shadow node", {12'b0, node_config.node_z, 4'b0, node_config.node_y, 4'b0, node_config.node_x}, node);
+    check("shadow size", {11'b0, node_config.size_z, 3'b0, node_config.size_y, 3'b0, node_config.size_x}, size);
+    check("shadow dateline", {12'b0, node_config.dateline_z, 4'b0, node_config.dateline_y, 4'b0, node_config.dateline_x},
+          dateline);
+    check("shadow limit", {19'b0, limit[port].reserved, 1'b0, limit[port].total}, port_limit);
+  endtask
+
+  task automatic release_resets();
+    repeat (3) @(posedge pclk);
+    #1;
+    prst = 1'b0;
+    @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    logic error;
+    int waits;
+
+    // Start from both resets
+    $display("apb_regs: reset and start-up copy");
+    release_resets();
+    wait_copied();
+    check("core_ready", 32'(core_ready), 1);
+    check_shadow(32'h0, 32'h00100808, 32'h000f0707, 0, 32'h0540);
+
+    $display("apb_regs: reset values");
+    read_expect(12'h000, 32'h0);
+    read_expect(12'h004, 32'h00100808);
+    read_expect(12'h008, 32'h000f0707);
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      read_expect(12'(12'h010 + 4 * port), 32'h0540);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        read_expect(counter_address(port, kind), 32'h0);
+      end
+    end
+
+    $display("apb_regs: writes reach the core");
+    write_ok(12'h000, 32'hfff3_f2f1);
+    write_ok(12'h004, 32'h0004_0a03);
+    write_ok(12'h008, 32'h0003_0902);
+    write_ok(12'h01c, 32'h0000_0c30);
+    read_expect(12'h000, 32'h0003_0201);
+    read_expect(12'h004, 32'h0004_0a03);
+    read_expect(12'h008, 32'h0003_0902);
+    read_expect(12'h01c, 32'h0000_0c30);
+    wait_copied();
+    check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
+
+    $display("apb_regs: refused accesses");
+    write_refused(12'h004, 32'h0004_0a00);
+    write_refused(12'h004, 32'h0011_0a03);
+    write_refused(12'h004, 32'h0004_1103);
+    write_refused(12'h010, 32'h0000_0440);
+    write_refused(12'h010, 32'h0000_0541);
+    write_refused(12'h010, {19'b0, 5'd8, 1'b0, 7'(8 * NUM_VCS - 1)});
+    write_refused(12'h00c, 32'h0000_0003);
+    write_refused(12'h100, 32'h0000_0001);
+    write_refused(12'h02c, 32'h0000_0001);
+    read_refused(12'h02c);
+    read_refused(12'h001);
+    read_refused(12'h170);
+    read_refused(12'h17c);
+    read_refused(12'h200);
+    read_expect(12'h004, 32'h0004_0a03);
+    read_expect(12'h010, 32'h0540);
+    write_ok(12'h010, {19'b0, 5'd8, 1'b0, 7'(8 * NUM_VCS)});
+    read_expect(12'h010, {19'b0, 5'd8, 1'b0, 7'(8 * NUM_VCS)});
+    write_ok(12'h010, 32'h0000_0540);
+
+    $display("apb_regs: error counters");
+    pulse(error_discard, 2, 3);
+    pulse(error_credit, 6, 5);
+    pulse(error_overflow, 0, 1);
+    read_expect(counter_address(2, 0), 32'd3);
+    if (read_waits < 2 || read_waits > 8) begin
+      $display("  FAIL counter read waits %0d", read_waits);
+      failures++;
+    end
+    $display("  counter read took %0d wait states", read_waits);
+    read_expect(counter_address(6, 3), 32'd5);
+    read_expect(counter_address(0, 2), 32'd1);
+    read_expect(counter_address(2, 1), 32'd0);
+    @(posedge clk);
+    #0.1;
+    error_marks[5] = 1'b1;
+    repeat (70000) @(posedge clk);
+    #0.1;
+    error_marks[5] = 1'b0;
+    read_expect(counter_address(5, 1), 32'd65535);
+
+    $display("apb_regs: counter read while the core is in reset");
+    @(posedge clk);
+    #0.1;
+    rst = 1'b1;
+    repeat (2) @(posedge pclk);
+    read_refused(counter_address(5, 1));
+    apb(1'b0, 12'h00c, '0, data, error, waits);
+    check("STATUS in core reset", data[0], 0);
+    read_expect(12'h000, 32'h0003_0201);
+    @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    wait_copied();
+    check("core_ready after core reset", 32'(core_ready), 1);
+    check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
+    read_expect(counter_address(5, 1), 32'd0);
+
+    $display("apb_regs: core reset during each phase of a counter read");
+    for (int delay = 0; delay < 70; delay++) begin
+      fork
+        apb(1'b0, counter_address(2, 0), '0, data, error, waits);
+        begin
+          @(posedge pclk);
+          repeat (delay) @(posedge clk);
+          #0.1;
+          rst = 1'b1;
+          repeat (5) @(posedge clk);
+          #0.1;
+          rst = 1'b0;
+        end
+      join
+      if (!(error && data == 0) && !(!error && data == 2)) begin
+        $display("  FAIL core reset after %0d cycles: error %b data %h", delay, error, data);
+        failures++;
+      end
+      repeat (4) @(posedge pclk);
+      wait_copied();
+      pulse(error_discard, 2, 2);
+      read_expect(counter_address(2, 0), 32'd2);
+    end
+
+    $display("apb_regs: core reset during each phase of a copy");
+    for (int delay = 0; delay < 70; delay++) begin
+      fork
+        write_ok(12'h000, 32'(delay % 16));
+        begin
+          @(posedge pclk);
+          repeat (delay) @(posedge clk);
+          #0.1;
+          rst = 1'b1;
+          repeat (3) @(posedge clk);
+          #0.1;
+          rst = 1'b0;
+        end
+      join
+      repeat (4) @(posedge pclk);
+      wait_copied();
+      check("node after core reset in copy", packed_node(node_config), 32'(delay % 16));
+    end
+
+    $display("apb_regs: APB reset during each phase of a copy");
+    write_ok(12'h000, 32'h0000_0005);
+    wait_copied();
+    for (int delay = 0; delay < 70; delay++) begin
+      fork
+        write_ok(12'h000, 32'h0000_0009);
+      join_none
+      @(posedge pclk);
+      repeat (delay) @(posedge clk);
+      #0.1;
+      prst = 1'b1;
+      repeat (3) @(posedge pclk);
+      disable fork;
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      prst = 1'b0;
+      if (packed_node(node_config) != 32'h5 && packed_node(node_config) != 32'h9) begin
+        $display("  FAIL APB reset after %0d cycles: node %h", delay, packed_node(node_config));
+        failures++;
+      end
+      read_expect(12'h000, 32'h0);
+      repeat (10) @(posedge pclk);
+      check("core ready after APB reset", 32'(core_ready), 1);
+      write_ok(12'h000, 32'h0000_0005);
+      wait_copied();
+      check("node after APB reset", packed_node(node_config), 32'h5);
+    end
+
+    $display("apb_regs: APB reset alone keeps the shadow");
+    write_ok(12'h000, 32'h0000_0007);
+    wait_copied();
+    @(posedge pclk);
+    #1;
+    prst = 1'b1;
+    repeat (4) @(posedge pclk);
+    #1;
+    prst = 1'b0;
+    read_expect(12'h000, 32'h0);
+    apb(1'b0, 12'h00c, '0, data, error, waits);
+    check("STATUS after APB reset", data, 32'h1);
+    repeat (40) @(posedge pclk);
+    check("node kept after APB reset", packed_node(node_config), 32'h7);
+
+    $display("apb_regs: access in the first cycle after the APB reset");
+    @(posedge pclk);
+    #1;
+    prst = 1'b1;
+    repeat (3) @(posedge pclk);
+    fork
+      begin
+        #1;
+        prst = 1'b0;
+      end
+      apb(1'b0, 12'h004, '0, data, error, waits);
+    join
+    check("first read data", data, 32'h00100808);
+    check("first read error", 32'(error), 0);
+    $display("  first access after reset took %0d wait states", waits);
+
+    $display("apb_regs: APB reset during a counter read");
+    pulse(error_discard, 2, 2);
+    for (int delay = 0; delay < 8; delay++) begin
+      fork
+        apb(1'b0, counter_address(2, 0), '0, data, error, waits);
+      join_none
+      repeat (delay + 1) @(posedge pclk);
+      #1;
+      prst = 1'b1;
+      repeat (3) @(posedge pclk);
+      disable fork;
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      prst = 1'b0;
+      read_expect(counter_address(2, 0), 32'd2);
+    end
+
+    if (failures == 0) begin
+      $display("apb_regs: PASS");
+    end else begin
+      $display("apb_regs: FAIL (%0d checks)", failures);
+    end
+    $finish;
+  end
+
+endmodule
