@@ -1,0 +1,1595 @@
+// Quercus-RTR top-level testbench
+
+`timescale 1ns/1ps
+
+module quercus_rtr_tb;
+
+  import rtr_model_pkg::*;
+  import rtr_tb_pkg::*;
+
+  localparam int NUM_VCS = 4;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int APB_WAIT_LIMIT = 12;
+
+  // clocks and resets
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  real period_ns;
+  int cycle;
+
+  // link pins, indexed by port number
+  logic [6:0] rx_valid;
+  logic [6:0] rx_head;
+  logic [6:0] rx_tail;
+  logic [6:0][1:0] rx_vc;
+  logic [6:0][127:0] rx_data;
+  wire [6:0] rx_credit;
+  wire [6:0][1:0] rx_credit_vc;
+  wire [6:0] tx_valid;
+  wire [6:0] tx_head;
+  wire [6:0] tx_tail;
+  wire [6:0][1:0] tx_vc;
+  wire [6:0][127:0] tx_data;
+  logic [6:0] tx_credit;
+  logic [6:0][1:0] tx_credit_vc;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  // test ports
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  quercus_rtr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .xp_rx_valid(rx_valid[0]),
+    .xp_rx_head(rx_head[0]),
+    .xp_rx_tail(rx_tail[0]),
+    .xp_rx_vc(rx_vc[0]),
+    .xp_rx_data(rx_data[0]),
+    .xp_rx_credit(rx_credit[0]),
+    .xp_rx_credit_vc(rx_credit_vc[0]),
+    .xp_tx_valid(tx_valid[0]),
+    .xp_tx_head(tx_head[0]),
+    .xp_tx_tail(tx_tail[0]),
+    .xp_tx_vc(tx_vc[0]),
+    .xp_tx_data(tx_data[0]),
+    .xp_tx_credit(tx_credit[0]),
+    .xp_tx_credit_vc(tx_credit_vc[0]),
+    .xm_rx_valid(rx_valid[1]),
+    .xm_rx_head(rx_head[1]),
+    .xm_rx_tail(rx_tail[1]),
+    .xm_rx_vc(rx_vc[1]),
+    .xm_rx_data(rx_data[1]),
+    .xm_rx_credit(rx_credit[1]),
+    .xm_rx_credit_vc(rx_credit_vc[1]),
+    .xm_tx_valid(tx_valid[1]),
+    .xm_tx_head(tx_head[1]),
+    .xm_tx_tail(tx_tail[1]),
+    .xm_tx_vc(tx_vc[1]),
+    .xm_tx_data(tx_data[1]),
+    .xm_tx_credit(tx_credit[1]),
+    .xm_tx_credit_vc(tx_credit_vc[1]),
+    .yp_rx_valid(rx_valid[2]),
+    .yp_rx_head(rx_head[2]),
+    .yp_rx_tail(rx_tail[2]),
+    .yp_rx_vc(rx_vc[2]),
+    .yp_rx_data(rx_data[2]),
+    .yp_rx_credit(rx_credit[2]),
+    .yp_rx_credit_vc(rx_credit_vc[2]),
+    .yp_tx_valid(tx_valid[2]),
+    .yp_tx_head(tx_head[2]),
+    .yp_tx_tail(tx_tail[2]),
+    .yp_tx_vc(tx_vc[2]),
+    .yp_tx_data(tx_data[2]),
+    .yp_tx_credit(tx_credit[2]),
+    .yp_tx_credit_vc(tx_credit_vc[2]),
+    .ym_rx_valid(rx_valid[3]),
+    .ym_rx_head(rx_head[3]),
+    .ym_rx_tail(rx_tail[3]),
+    .ym_rx_vc(rx_vc[3]),
+    .ym_rx_data(rx_data[3]),
+    .ym_rx_credit(rx_credit[3]),
+    .ym_rx_credit_vc(rx_credit_vc[3]),
+    .ym_tx_valid(tx_valid[3]),
+    .ym_tx_head(tx_head[3]),
+    .ym_tx_tail(tx_tail[3]),
+    .ym_tx_vc(tx_vc[3]),
+    .ym_tx_data(tx_data[3]),
+    .ym_tx_credit(tx_credit[3]),
+    .ym_tx_credit_vc(tx_credit_vc[3]),
+    .zp_rx_valid(rx_valid[4]),
+    .zp_rx_head(rx_head[4]),
+    .zp_rx_tail(rx_tail[4]),
+    .zp_rx_vc(rx_vc[4]),
+    .zp_rx_data(rx_data[4]),
+    .zp_rx_credit(rx_credit[4]),
+    .zp_rx_credit_vc(rx_credit_vc[4]),
+    .zp_tx_valid(tx_valid[4]),
+    .zp_tx_head(tx_head[4]),
+    .zp_tx_tail(tx_tail[4]),
+    .zp_tx_vc(tx_vc[4]),
+    .zp_tx_data(tx_data[4]),
+    .zp_tx_credit(tx_credit[4]),
+    .zp_tx_credit_vc(tx_credit_vc[4]),
+    .zm_rx_valid(rx_valid[5]),
+    .zm_rx_head(rx_head[5]),
+    .zm_rx_tail(rx_tail[5]),
+    .zm_rx_vc(rx_vc[5]),
+    .zm_rx_data(rx_data[5]),
+    .zm_rx_credit(rx_credit[5]),
+    .zm_rx_credit_vc(rx_credit_vc[5]),
+    .zm_tx_valid(tx_valid[5]),
+    .zm_tx_head(tx_head[5]),
+    .zm_tx_tail(tx_tail[5]),
+    .zm_tx_vc(tx_vc[5]),
+    .zm_tx_data(tx_data[5]),
+    .zm_tx_credit(tx_credit[5]),
+    .zm_tx_credit_vc(tx_credit_vc[5]),
+    .inj_valid(rx_valid[6]),
+    .inj_head(rx_head[6]),
+    .inj_tail(rx_tail[6]),
+    .inj_vc(rx_vc[6]),
+    .inj_data(rx_data[6]),
+    .inj_credit(rx_credit[6]),
+    .inj_credit_vc(rx_credit_vc[6]),
+    .ej_valid(tx_valid[6]),
+    .ej_head(tx_head[6]),
+    .ej_tail(tx_tail[6]),
+    .ej_vc(tx_vc[6]),
+    .ej_data(tx_data[6]),
+    .ej_credit(tx_credit[6]),
+    .ej_credit_vc(tx_credit_vc[6]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  rtr_scoreboard board;
+  rtr_sender senders[NUM_PORTS];
+  rtr_receiver receivers[NUM_PORTS];
+  string test_name;
+  int seed;
+  bit running;
+  int presetn_low;
+  bit apb_fresh;
+  int apb_max_waits;
+  int apb_resets;
+  int core_resets;
+  bit apb_just_written;
+  node_config_t apb_config;
+  limit_t apb_limit[NUM_PORTS];
+
+  // Run clk from the period that the run asks for
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #3.1;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Sample the outputs and drive the inputs in the middle of every cycle
+  always @(negedge clk) begin
+    bit credit;
+    logic [1:0] credit_vc;
+    flit_t flit;
+    if (running) begin
+      board.cycle = cycle;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].step(tx_valid[p], tx_head[p], tx_tail[p], tx_vc[p], tx_data[p], credit, credit_vc);
+        tx_credit[p] = credit;
+        tx_credit_vc[p] = credit_vc;
+      end
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (board.checking && !board.credits_allowed && rx_credit[i] !== 1'b0)
+          board.fail($sformatf("input %0d returned a credit while the core is in reset", i));
+        flit = senders[i].step(board.credits_allowed && rx_credit[i] === 1'b1, rx_credit_vc[i]);
+        rx_valid[i] = flit.valid;
+        rx_head[i] = flit.head;
+        rx_tail[i] = flit.tail;
+        rx_vc[i] = flit.vc;
+        rx_data[i] = flit.data;
+      end
+    end
+  end
+
+  // Hold apb_pready low through an APB reset
+  always @(negedge pclk) begin
+    if (running) begin
+      presetn_low = presetn ? 0 : presetn_low + 1;
+      if (board.checking && presetn_low >= 2 && apb_pready !== 1'b0)
+        board.fail("apb_pready is not low while presetn is low");
+    end
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #80000;
+    $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+  // One APB transfer at a time, run by a single process so that every caller stays small
+  bit apb_request;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_value;
+  logic [31:0] apb_result_data;
+  bit apb_result_error;
+  int apb_result_waits;
+  bit apb_result_aborted;
+
+  initial begin
+    apb_request = 0;
+    forever begin
+      wait (apb_request);
+      apb_result_data = '0;
+      apb_result_error = 0;
+      apb_result_waits = 0;
+      apb_result_aborted = 0;
+      @(negedge pclk);
+      if (!presetn)
+        apb_result_aborted = 1;
+      else begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_value;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        while (presetn && apb_pready !== 1'b1 && apb_result_waits <= APB_WAIT_LIMIT) begin
+          @(negedge pclk);
+          if (presetn)
+            apb_result_waits++;
+        end
+
+        // An APB reset abandons the transfer
+        if (!presetn) begin
+          apb_result_aborted = 1;
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end else begin
+          if (apb_result_waits > APB_WAIT_LIMIT)
+            board.fail($sformatf("APB access to %h never completed", apb_request_address));
+          apb_result_data = apb_prdata;
+          apb_result_error = apb_pslverr;
+          if (apb_result_waits > apb_max_waits)
+            apb_max_waits = apb_result_waits;
+          @(negedge pclk);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+      end
+      apb_request = 0;
+    end
+  end
+
+  // Bench procedures, kept as class methods so that the simulator does not inline them at every call
+  class rtr_bench;
+
+    // Register map
+    function automatic int limit_port(logic [11:0] address);
+      if (address >= REG_LIMIT && address < REG_LIMIT + 12'(4 * NUM_PORTS) && address[1:0] == 2'b00)
+        return int'(address - REG_LIMIT) / 4;
+      return -1;
+    endfunction
+
+    function automatic bit counter_address(logic [11:0] address);
+      return address >= REG_DISCARD && address < REG_DISCARD + 12'(16 * NUM_PORTS) && address[1:0] == 2'b00;
+    endfunction
+
+    function automatic bit address_listed(logic [11:0] address);
+      return address inside {REG_NODE, REG_SIZE, REG_DATELINE, REG_STATUS} || limit_port(address) >= 0
+             || counter_address(address);
+    endfunction
+
+    function automatic bit write_refused(logic [11:0] address, logic [31:0] value);
+      if (address == REG_NODE || address == REG_DATELINE)
+        return 0;
+      if (address == REG_SIZE)
+        return !size_legal(value);
+      if (limit_port(address) >= 0)
+        return !limit_legal(value, NUM_VCS);
+      return 1;
+    endfunction
+
+    function automatic logic [31:0] expected_register(logic [11:0] address);
+      if (address == REG_NODE)
+        return node_register(apb_config);
+      if (address == REG_SIZE)
+        return size_register(apb_config);
+      if (address == REG_DATELINE)
+        return dateline_register(apb_config);
+      if (limit_port(address) >= 0)
+        return limit_register(apb_limit[limit_port(address)]);
+      return '0;
+    endfunction
+
+    function automatic int expected_counter(logic [11:0] address);
+      int port = int'(address - REG_DISCARD) / 16;
+      int count;
+      case (address[3:2])
+        2'd0: count = board.framing[port].discard_count;
+        2'd1: count = board.framing[port].marks_count;
+        2'd2: count = board.framing[port].overflow_count;
+        default: count = receivers[port].credit_errors;
+      endcase
+      return (count > COUNTER_MAX) ? COUNTER_MAX : count;
+    endfunction
+
+    function automatic string counter_name(logic [11:0] address);
+      string kinds[4] = '{"DISCARD", "MARKS", "OVERFLOW", "CREDIT"};
+      return $sformatf("%s of port %0d", kinds[address[3:2]], int'(address - REG_DISCARD) / 16);
+    endfunction
+
+    // Take a register write into the expected register contents
+    function automatic void apply_write(logic [11:0] address, logic [31:0] value);
+      int port = limit_port(address);
+      if (address == REG_NODE)
+        for (int d = 0; d < 3; d++)
+          apb_config.node[d] = {1'b0, value[8*d +: 4]};
+      if (address == REG_SIZE)
+        for (int d = 0; d < 3; d++)
+          apb_config.size[d] = value[8*d +: 5];
+      if (address == REG_DATELINE)
+        for (int d = 0; d < 3; d++)
+          apb_config.dateline[d] = {1'b0, value[8*d +: 4]};
+      if (port >= 0) begin
+        apb_limit[port] = limit_from_register(value);
+        receivers[port].add_limit(apb_limit[port]);
+      end
+    endfunction
+
+    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                output logic [31:0] read_data, output bit error, output int waits, output bit aborted);
+      wait (!apb_request);
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_value = value;
+      apb_request = 1;
+      wait (!apb_request);
+      read_data = apb_result_data;
+      error = apb_result_error;
+      waits = apb_result_waits;
+      aborted = apb_result_aborted;
+    endtask
+
+    // Allow wait states only on the first access after an APB reset and on counter reads that go to the core
+    function automatic void check_waits(logic [11:0] address, bit write, bit error, int waits, bit core_reset_during);
+      if (apb_fresh) begin
+        apb_fresh = 0;
+        return;
+      end
+      if (!write && counter_address(address) && (!error || core_reset_during))
+        return;
+      if (waits != 0 && write)
+        board.fail($sformatf("APB write of %h took %0d wait states (pslverr %0d)", address, waits, error));
+      else if (waits != 0)
+        board.fail($sformatf("APB read of %h took %0d wait states (pslverr %0d)", address, waits, error));
+    endfunction
+
+    task automatic reg_write(logic [11:0] address, logic [31:0] value);
+      logic [31:0] read_data;
+      bit error;
+      int waits;
+      bit aborted;
+      bit refused = write_refused(address, value);
+      int resets = apb_resets;
+      apb_just_written = 0;
+      apb_transfer(1'b1, address, value, read_data, error, waits, aborted);
+      if (aborted)
+        return;
+      check_waits(address, 1'b1, error, waits, 1'b0);
+      if (error != refused)
+        board.fail($sformatf("write of %h to %h: pslverr %0d, expected %0d", value, address, error, refused));
+      // Drop a write that completed just before an APB reset, which has cleared it again
+      if (!refused && resets == apb_resets)
+        apply_write(address, value);
+      apb_just_written = !refused && address != REG_STATUS && !counter_address(address) && address_listed(address);
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] value, output bit error, output bit aborted);
+      int waits;
+      bit written = apb_just_written;
+      int resets = core_resets;
+      apb_just_written = 0;
+      apb_transfer(1'b0, address, '0, value, error, waits, aborted);
+      if (aborted)
+        return;
+      check_waits(address, 1'b0, error, waits, resets != core_resets);
+      if (error && value != '0)
+        board.fail($sformatf("refused read of %h returned %h", address, value));
+
+      // A copy takes several pclk cycles, so a STATUS read straight after a write still finds it pending
+      if (address == REG_STATUS && written && !aborted && !value[1])
+        board.fail("STATUS shows no copy pending straight after a configuration write");
+    endtask
+
+    // Read a configuration register, or an unlisted offset, and compare
+    task automatic check_register(logic [11:0] address);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      reg_read(address, value, error, aborted);
+      if (aborted)
+        return;
+      if (error == address_listed(address))
+        board.fail($sformatf("read of %h: pslverr %0d", address, error));
+      else if (!error && value != expected_register(address))
+        board.fail($sformatf("read of %h returned %h, expected %h", address, value, expected_register(address)));
+    endtask
+
+    task automatic read_status(output bit ready, output bit busy);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      reg_read(REG_STATUS, value, error, aborted);
+      if (error || value[31:2] != '0)
+        board.fail($sformatf("STATUS read returned %h with pslverr %0d", value, error));
+      ready = value[0];
+      busy = value[1];
+    endtask
+
+    task automatic check_counter(logic [11:0] address);
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      reg_read(address, value, error, aborted);
+      if (aborted)
+        board.fail($sformatf("read of %s abandoned", counter_name(address)));
+      else if (error)
+        board.fail($sformatf("read of %s refused", counter_name(address)));
+      else if (value != 32'(expected_counter(address)))
+        board.fail($sformatf("%s reads %0d, expected %0d", counter_name(address), value, expected_counter(address)));
+    endtask
+
+    task automatic check_counters();
+      string expected = "";
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int k = 0; k < 4; k++)
+          if (expected_counter(REG_DISCARD + 12'(16 * p + 4 * k)) != 0)
+            expected = {expected, $sformatf(", %s %0d", counter_name(REG_DISCARD + 12'(16 * p + 4 * k)),
+                                            expected_counter(REG_DISCARD + 12'(16 * p + 4 * k)))};
+      $display("  cycle %0d: reading the error counters, all 0%s", cycle, expected);
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int k = 0; k < 4; k++)
+          check_counter(REG_DISCARD + 12'(16 * p + 4 * k));
+    endtask
+
+    // Wait for the core to hold the latest configuration
+    task automatic wait_copy();
+      bit ready;
+      bit busy;
+      for (int poll = 0; poll < 50; poll++) begin
+        read_status(ready, busy);
+        if (ready && !busy) begin
+          board.configuration = apb_config;
+          return;
+        end
+      end
+      board.fail("STATUS did not show a ready core with the configuration copied");
+    endtask
+
+    task automatic set_config(node_config_t configuration);
+      reg_write(REG_NODE, node_register(configuration));
+      reg_write(REG_SIZE, size_register(configuration));
+      reg_write(REG_DATELINE, dateline_register(configuration));
+      wait_copy();
+    endtask
+
+    task automatic set_limit(int port, int total, int reserved);
+      limit_t limit;
+      limit.total = 7'(total);
+      limit.reserved = 5'(reserved);
+      reg_write(REG_LIMIT + 12'(4 * port), limit_register(limit));
+    endtask
+
+    // Traffic control
+    function automatic bit drained();
+      if (board.undelivered() != 0)
+        return 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (senders[p].busy() || senders[p].outstanding() != 0 || receivers[p].held() != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    task automatic wait_drain(int timeout, string what);
+      int waited = 0;
+      while (!drained()) begin
+        @(negedge clk);
+        waited++;
+        if (waited > timeout) begin
+          board.fail($sformatf("%s: traffic did not drain in %0d cycles (%0d packets undelivered)", what, timeout,
+                               board.undelivered()));
+          for (int p = 0; p < NUM_PORTS; p++)
+            $display("  port %0d: sender busy %0d outstanding %0d, receiver holds %0d", p, senders[p].busy(),
+                     senders[p].outstanding(), receivers[p].held());
+          return;
+        end
+      end
+      repeat (4)
+        @(negedge clk);
+    endtask
+
+    // Wait until no flit has left for the given number of cycles
+    task automatic wait_quiet(int cycles, int timeout);
+      int last = board.delivered_flits;
+      int still = 0;
+      for (int waited = 0; waited < timeout && still < cycles; waited++) begin
+        @(negedge clk);
+        if (board.delivered_flits == last)
+          still++;
+        else begin
+          still = 0;
+          last = board.delivered_flits;
+        end
+      end
+      if (still < cycles)
+        board.fail("traffic did not settle");
+    endtask
+
+    task automatic wait_cycles(int cycles);
+      repeat (cycles)
+        @(negedge clk);
+    endtask
+
+    function automatic void generate_traffic(int port, int output_port, int length, int vc, int input_class);
+      senders[port].generate_output = output_port;
+      senders[port].generate_length = length;
+      senders[port].generate_vc = vc;
+      senders[port].generate_class = input_class;
+      senders[port].generate_on = 1;
+    endfunction
+
+    function automatic void stop_traffic();
+      for (int p = 0; p < NUM_PORTS; p++)
+        senders[p].generate_on = 0;
+    endfunction
+
+    function automatic void set_credit_delay(int low, int high);
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].set_delay(low, high);
+    endfunction
+
+    // Measure flits per cycle on every output over a window
+    task automatic measure(int window, output real rates[NUM_PORTS]);
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].window_flits = 0;
+      board.window_start = cycle + 1;
+      board.window_end = board.window_start + window;
+      while (cycle <= board.window_end)
+        @(negedge clk);
+      for (int p = 0; p < NUM_PORTS; p++)
+        rates[p] = real'(receivers[p].window_flits) / real'(window);
+      board.window_start = -1;
+    endtask
+
+    // Resets
+    task automatic wait_ready();
+      bit ready;
+      bit busy;
+      for (int poll = 0; poll < 100; poll++) begin
+        read_status(ready, busy);
+        if (ready && !busy) begin
+          $display("  cycle %0d: core ready", cycle);
+          return;
+        end
+      end
+      board.fail("core did not become ready");
+    endtask
+
+    task automatic start_up();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      wait_cycles(4);
+      board.checking = 1;
+      repeat (3)
+        @(negedge pclk);
+      presetn = 1'b1;
+      apb_fresh = 1;
+      wait_cycles(2);
+      rst_n = 1'b1;
+      board.outputs_allowed = 1;
+      board.credits_allowed = 1;
+      $display("  cycle %0d: resets released", cycle);
+      wait_ready();
+    endtask
+
+    // Drop every packet inside the router from the expectations
+    function automatic void core_reset_bookkeeping();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].link_reset();
+        receivers[p].credit_errors = 0;
+        senders[p].link_reset();
+        board.framing[p].restart();
+        board.framing[p].clear_counts();
+        for (int v = 0; v < MAX_VCS; v++)
+          board.last_tail_cycle[p][v] = -1;
+      end
+      board.order.clear();
+      foreach (board.packets[id])
+        if (board.packets[id].sent && board.packets[id].expect_delivery && !board.packets[id].delivered) begin
+          board.packets[id].expect_delivery = 0;
+          board.expected_packets--;
+        end
+    endfunction
+
+    // Pulse rst_n with the router idle
+    task automatic core_reset_pulse(int cycles);
+      @(negedge clk);
+      rst_n = 1'b0;
+      core_resets++;
+      apb_just_written = 0;
+      board.checking = 0;
+      board.credits_allowed = 0;
+      core_reset_bookkeeping();
+      wait_cycles(2);
+      board.checking = 1;
+      board.outputs_allowed = 0;
+      wait_cycles(cycles - 2);
+      rst_n = 1'b1;
+      board.outputs_allowed = 1;
+      board.credits_allowed = 1;
+    endtask
+
+    task automatic apb_reset_pulse();
+      @(negedge pclk);
+      presetn = 1'b0;
+      apb_resets++;
+      apb_just_written = 0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_config.node = CONFIG_DEFAULT.node;
+      apb_config.size = CONFIG_DEFAULT.size;
+      apb_config.dateline = CONFIG_DEFAULT.dateline;
+      for (int p = 0; p < NUM_PORTS; p++)
+        apb_limit[p] = LIMIT_DEFAULT;
+      repeat (3)
+        @(negedge pclk);
+      presetn = 1'b1;
+      apb_fresh = 1;
+    endtask
+
+    // Each packet alone, every input to every output
+    task automatic test_zero_load();
+      rtr_packet packet;
+      int length;
+      $display("zero_load: one packet at a time from every input to every output");
+      board.exact_latency = 1;
+      for (int round = 0; round < 2; round++)
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          for (int o = 0; o < NUM_PORTS; o++) begin
+            length = (round == 0) ? (i + o) % MAX_LENGTH + 1 : board.random.between(1, MAX_LENGTH);
+            packet = board.packet_to(i, o, length, board.random.below(NUM_VCS), 0);
+            senders[i].send(packet);
+            wait_drain(200, "zero-load packet");
+          end
+          $display("  round %0d input %0d: largest head latency so far %0d", round, i, board.max_head_latency);
+        end
+      board.exact_latency = 0;
+      $display("FIGURE head_latency_cycles %0d", board.max_head_latency);
+    endtask
+
+    // Every input to its own output at full rate
+    task automatic run_permutation(int shift, int length, int vc, int input_class, inout real lowest);
+      real rates[NUM_PORTS];
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, (i + shift) % NUM_PORTS, length, vc, input_class);
+      wait_cycles(100);
+      measure(400, rates);
+      stop_traffic();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (rates[p] < lowest)
+          lowest = rates[p];
+        if (rates[p] < 1.0)
+          board.fail($sformatf("permutation shift %0d: output %0d carried %.4f flit per cycle", shift, p, rates[p]));
+      end
+      $display("  shift %0d, length %0d, VC %0d: lowest output rate %.4f", shift, length, vc, lowest);
+      wait_drain(2000, "permutation");
+    endtask
+
+    task automatic test_permutation();
+      real lowest = 2.0;
+      $display("permutation: every input sends each packet to a different output");
+      run_permutation(1, 1, 0, 0, lowest);
+      run_permutation(2, 0, -1, -1, lowest);
+      run_permutation(4, 5, -1, 0, lowest);
+      run_permutation(6, 2, 3, 1, lowest);
+      run_permutation(3, 1, -1, 1, lowest);
+      $display("FIGURE permutation_rate %.4f", lowest);
+    endtask
+
+    // Saturating uniform random traffic, the power workload
+    task automatic test_uniform();
+      real rates[NUM_PORTS];
+      real mean = 0.0;
+      $display("uniform: every input offers a flit whenever it has credit, outputs drawn uniformly");
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+      wait_cycles(300);
+      measure(2000, rates);
+      stop_traffic();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        $display("  output %0d: %.4f flit per cycle", p, rates[p]);
+        mean += rates[p] / NUM_PORTS;
+      end
+      $display("FIGURE uniform_rate %.4f", mean);
+      if (mean < 0.6)
+        board.fail($sformatf("uniform traffic reached %.4f flit per cycle per output, below 0.6", mean));
+      wait_drain(3000, "uniform");
+    endtask
+
+    // Interleaved VCs, gaps inside packets and uneven credit return
+    task automatic test_interleave();
+      rtr_packet packet;
+      $display("interleave: uniform traffic with VCs interleaved on every link and idle cycles inside packets");
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        senders[i].interleave = 1;
+        senders[i].gap_percent = 15;
+        generate_traffic(i, -1, 0, -1, -1);
+      end
+      set_credit_delay(1, 12);
+      receivers[PORT_ZP].interval = 3;
+      receivers[PORT_LOCAL].interval = 2;
+      wait_cycles(1500);
+      $display("  cycle %0d: %0d packets delivered", cycle, board.delivered_packets);
+      stop_traffic();
+      wait_drain(3000, "interleave");
+      receivers[PORT_ZP].interval = 1;
+      receivers[PORT_LOCAL].interval = 1;
+      set_credit_delay(1, 1);
+
+      // let each head leave before its body flits arrive, then send them back to back
+      for (int round = 0; round < 8; round++) begin
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          packet = board.packet_to(i, (i + round + 1) % NUM_PORTS, 2 + round % 4, round % NUM_VCS, 0);
+          senders[i].send_split(packet, round % 3 + 5);
+        end
+        wait_drain(300, "late body flits");
+      end
+      $display("  body flits arriving behind a head that has already left");
+    endtask
+
+    // A long packet behind a stream of one-flit packets at a congested output
+    task automatic test_congestion();
+      int interval = 8;
+      int bound = (NUM_PORTS - 1 + MAX_LENGTH) * interval + 2 * HEAD_LATENCY + 10;
+      rtr_packet packet;
+      int waited;
+      node_config_t configuration = CONFIG_DEFAULT;
+      $display("congestion: 5-flit packets behind one-flit packets to X+ with slow credit return");
+      receivers[PORT_XP].stalled = 1;
+      for (int i = PORT_YP; i <= PORT_LOCAL; i++)
+        generate_traffic(i, PORT_XP, 1, -1, 0);
+      wait_quiet(40, 2000);
+      $display("  cycle %0d: X+ downstream holds %0d flits", cycle, receivers[PORT_XP].held());
+      receivers[PORT_XP].check_full(0, 1);
+      receivers[PORT_XP].interval = interval;
+      receivers[PORT_XP].stalled = 0;
+      for (int n = 0; n < 4; n++) begin
+        wait_cycles(30 + 7 * n);
+        packet = board.packet_to(PORT_XM, PORT_XP, MAX_LENGTH, n % 2, 0);
+        senders[PORT_XM].send(packet);
+        waited = 0;
+        while (!packet.delivered && waited < bound + 100) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (!packet.delivered || packet.out_cycle[0] - packet.offer_cycle[0] > bound)
+          board.fail($sformatf("5-flit packet %0d waited %0d cycles at the congested output, bound %0d", packet.id,
+                               packet.delivered ? packet.out_cycle[0] - packet.offer_cycle[0] : waited, bound));
+        else
+          $display("  5-flit packet %0d left after %0d cycles (bound %0d)", packet.id,
+                   packet.out_cycle[0] - packet.offer_cycle[0], bound);
+      end
+      stop_traffic();
+      receivers[PORT_XP].interval = 1;
+      wait_drain(3000, "congestion");
+
+      // hold class 1 for room on every output and check that class 0 still leaves at once
+      configuration.node = '{5'd3, 5'd3, 5'd3};
+      set_config(configuration);
+      for (int o = 0; o < PORT_LOCAL; o++) begin
+        receivers[o].stalled = 1;
+        fill_output(o, o ^ 1, 1, 54);
+        wait_quiet(30, 1000);
+        receivers[o].check_full(1, 1);
+        senders[o ^ 1].send(board.packet_to(o ^ 1, o, MAX_LENGTH, -1, 1));
+        wait_cycles(20);
+        for (int n = 0; n < 4; n++) begin
+          packet = board.packet_to(PORT_LOCAL, o, 2, -1, 0);
+          senders[PORT_LOCAL].send(packet);
+          waited = 0;
+          while (!packet.delivered && waited < 40) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (!packet.delivered || packet.out_cycle[0] - packet.offer_cycle[0] > HEAD_LATENCY + 2)
+            board.fail($sformatf("output %0d held a class 0 packet for %0d cycles while class 1 lacked room", o,
+                                 packet.delivered ? packet.out_cycle[0] - packet.offer_cycle[0] : waited));
+        end
+        receivers[o].stalled = 0;
+        wait_drain(1000, "class 1 held");
+      end
+      $display("  class 0 kept moving on every output while class 1 waited for room");
+
+      // stream from every input to one output and check that the grants go round all inputs
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        for (int i = 0; i < NUM_PORTS; i++)
+          generate_traffic(i, o, 1, -1, 0);
+        wait_cycles(40);
+        receivers[o].head_inputs.delete();
+        receivers[o].record_heads = 1;
+        wait_cycles(70);
+        receivers[o].record_heads = 0;
+        stop_traffic();
+        for (int k = 0; k + NUM_PORTS <= receivers[o].head_inputs.size(); k++) begin
+          bit [NUM_PORTS-1:0] inputs = '0;
+          for (int n = k; n < k + NUM_PORTS; n++)
+            inputs[receivers[o].head_inputs[n]] = 1'b1;
+          if (inputs != '1) begin
+            board.fail($sformatf("output %0d granted %0d packets in a row without serving every waiting input (%b)", o,
+                                 NUM_PORTS, inputs));
+            break;
+          end
+        end
+        wait_drain(1000, "hot spot");
+      end
+      set_config(CONFIG_DEFAULT);
+      $display("  every output served all seven inputs in turn under a hot spot");
+    endtask
+
+    // Core reset alone in mid-traffic
+    task automatic test_core_reset();
+      node_config_t configuration = CONFIG_DEFAULT;
+      rtr_packet packet;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      bit ready;
+      bit busy;
+      int release_cycle;
+      int waited;
+      $display("core_reset: rst_n alone in mid-traffic");
+      configuration.node = '{5'd4, 5'd1, 5'd3};
+      set_config(configuration);
+      set_credit_delay(10, 14);
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+      wait_cycles(300);
+
+      // assert the reset and start offering one-flit class 0 packets on every cycle
+      $display("  cycle %0d: rst_n low with %0d packets in the router", cycle, board.undelivered());
+      rst_n = 1'b0;
+      board.checking = 0;
+      board.credits_allowed = 0;
+      core_reset_bookkeeping();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].stale_allowed = '0;
+        receivers[p].stale_counted = 0;
+        receivers[p].set_delay(1, 1);
+        senders[p].blind = 1;
+        generate_traffic(p, (p + 1) % NUM_PORTS, 1, 0, 0);
+      end
+      wait_cycles(2);
+      board.checking = 1;
+      board.outputs_allowed = 0;
+
+      // Return the class 0 credits left from before the reset while it is low, where the router ignores them.
+      // The class 1 ones wait for the release, because no class 1 packet is granted before they are all counted as errors.
+      wait_cycles(4);
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].stale_allowed = 4'b0011;
+
+      // check that the APB side keeps working
+      check_register(REG_NODE);
+      check_register(REG_LIMIT);
+      read_status(ready, busy);
+      if (ready)
+        board.fail("STATUS shows core_ready during the core reset");
+      reg_read(REG_MARKS, value, error, aborted);
+      if (!error)
+        board.fail("a counter read during the core reset was not refused");
+      wait_cycles(40);
+
+      // release, then return the class 1 credits left from before the reset, each a CREDIT error
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].stale_allowed = '0;
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      board.outputs_allowed = 1;
+      board.credits_allowed = 1;
+      $display("  cycle %0d: rst_n released", cycle);
+      wait_cycles(5);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].stale_counted = 1;
+        receivers[p].stale_allowed = 4'b1100;
+      end
+      waited = 0;
+      while (waited < 1000) begin
+        bit blind;
+        blind = 0;
+        for (int p = 0; p < NUM_PORTS; p++)
+          blind |= senders[p].blind;
+        if (!blind)
+          break;
+        @(negedge clk);
+        waited++;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (senders[p].blind)
+          board.fail($sformatf("input %0d delivered nothing after the core reset", p));
+        else if (board.first_accept_cycle[p] != board.first_accept_cycle[0])
+          board.fail($sformatf("input %0d first accepted a flit at cycle %0d, input 0 at cycle %0d", p,
+                               board.first_accept_cycle[p], board.first_accept_cycle[0]));
+      end
+      $display("  core accepted its first flits %0d cycles after the release", board.first_accept_cycle[0] - release_cycle);
+
+      wait_cycles(200);
+      stop_traffic();
+      wait_drain(2000, "after the core reset");
+      read_status(ready, busy);
+      if (!ready || busy)
+        board.fail($sformatf("STATUS after the core reset: ready %0d busy %0d", ready, busy));
+
+      // run uniform traffic on the counts left by the reset
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+      wait_cycles(400);
+      stop_traffic();
+      wait_drain(2000, "uniform after the core reset");
+      check_counters();
+
+      // reset the core at each phase of a configuration copy, then route with the new node
+      for (int phase = 0; phase < 12; phase++) begin
+        configuration.node = '{5'(phase % 5), 5'(phase % 3), 5'(phase % 8)};
+        fork
+          reg_write(REG_NODE, node_register(configuration));
+          begin
+            repeat (phase)
+              @(negedge pclk);
+            core_reset_pulse(20);
+          end
+        join
+        wait_copy();
+        for (int i = 0; i < NUM_PORTS; i++)
+          for (int n = 0; n < 3; n++)
+            senders[i].send(board.packet_to(i, board.random.below(NUM_PORTS), board.random.between(1, MAX_LENGTH), -1,
+                                            board.random.below(2)));
+        wait_drain(500, "after a core reset during a copy");
+      end
+      $display("  core reset at every phase of a copy, routing as node (%0d, %0d, %0d) afterwards",
+               board.configuration.node[0], board.configuration.node[1], board.configuration.node[2]);
+
+      // reset the core at each phase of a counter read
+      for (int phase = 0; phase < 10; phase++) begin
+        int count_before;
+        packet = board.packet_to(PORT_XM, PORT_LOCAL, 2, 1, 0);
+        packet.tail_mark[0] = 1;
+        senders[PORT_XM].send(packet);
+        wait_drain(200, "marks before a counter read");
+        count_before = board.framing[PORT_XM].marks_count;
+        fork
+          begin
+            reg_read(REG_MARKS + 12'(16 * PORT_XM), value, error, aborted);
+            if (!aborted && !error && value != 32'(count_before))
+              board.fail($sformatf("MARKS of X- read %0d around a core reset, expected %0d or pslverr", value, count_before));
+          end
+          begin
+            repeat (phase)
+              @(negedge pclk);
+            core_reset_pulse(20);
+          end
+        join
+        wait_copy();
+        check_counter(REG_MARKS + 12'(16 * PORT_XM));
+      end
+      $display("  core reset at every phase of a counter read");
+    endtask
+
+    // APB reset alone during the copy and the counter-read handshakes
+    task automatic test_apb_reset();
+      node_config_t configuration = CONFIG_DEFAULT;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      bit ready;
+      bit busy;
+      rtr_packet packet;
+      $display("apb_reset: presetn alone during each phase of the copy and counter-read handshakes");
+      configuration.node = '{5'd0, 5'd5, 5'd2};
+      set_config(configuration);
+
+      // make a known count on input Y- and output Z+
+      for (int n = 0; n < 3; n++) begin
+        packet = board.packet_to(PORT_YM, n * 2, 3, n, 0);
+        packet.tail_mark[0] = 1;
+        senders[PORT_YM].send(packet);
+      end
+      wait_drain(200, "marks");
+      receivers[PORT_ZP].spurious_credit(1);
+      receivers[PORT_ZP].spurious_credit(2);
+      wait_cycles(10);
+      set_credit_delay(1, 3);
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+
+      // reset during a configuration write and its copy
+      for (int phase = 0; phase < 9; phase++) begin
+        fork
+          reg_write(REG_NODE, node_register(configuration));
+          begin
+            repeat (phase)
+              @(negedge pclk);
+            apb_reset_pulse();
+            check_register(REG_NODE);
+          end
+        join
+        check_register(REG_SIZE);
+        check_register(REG_DATELINE);
+        for (int p = 0; p < NUM_PORTS; p++)
+          check_register(REG_LIMIT + 12'(4 * p));
+        read_status(ready, busy);
+        if (!ready || busy)
+          board.fail($sformatf("STATUS after an APB reset at phase %0d: ready %0d busy %0d", phase, ready, busy));
+        reg_write(REG_NODE, node_register(configuration));
+        wait_copy();
+        $display("  copy phase %0d: registers at reset values, core still routing as node (%0d, %0d, %0d)", phase,
+                 configuration.node[0], configuration.node[1], configuration.node[2]);
+      end
+
+      // reset during a counter read
+      for (int phase = 0; phase < 10; phase++) begin
+        fork
+          begin
+            reg_read(REG_MARKS + 12'(16 * PORT_YM), value, error, aborted);
+            if (!aborted && (error || value != 32'd3))
+              board.fail($sformatf("MARKS of Y- read %0d with pslverr %0d around an APB reset", value, error));
+          end
+          begin
+            repeat (phase)
+              @(negedge pclk);
+            apb_reset_pulse();
+            check_counter(REG_MARKS + 12'(16 * PORT_YM));
+          end
+        join
+        check_counter(REG_CREDIT + 12'(16 * PORT_ZP));
+      end
+      $display("  counter reads complete after an APB reset at every phase");
+      reg_write(REG_NODE, node_register(configuration));
+      wait_copy();
+      stop_traffic();
+    endtask
+
+    // Build a malformed packet with the given length field and flit count
+    function automatic rtr_packet raw_packet(int port, int vc, int length_field, int flits, logic [11:0] destination);
+      rtr_packet packet = board.make_packet(port, destination, 1, vc, 0);
+      packet.length = length_field;
+      packet.flit_count = flits;
+      packet.flit[0][14:12] = 3'(length_field);
+      for (int k = 0; k < MAX_FLITS; k++) begin
+        packet.head_mark[k] = (k == 0);
+        packet.tail_mark[k] = (k == flits - 1);
+      end
+      return packet;
+    endfunction
+
+    task automatic send_and_drain(int port, rtr_packet packet, string what);
+      rtr_packet good;
+      senders[port].send(packet);
+      good = board.packet_to(port, board.random.below(NUM_PORTS), board.random.between(1, MAX_LENGTH), packet.vc, 0);
+      senders[port].send(good);
+      wait_drain(300, what);
+      if (!good.delivered)
+        board.fail($sformatf("%s: the good packet behind it was not delivered", what));
+      $display("  %s on input %0d", what, port);
+    endtask
+
+    task automatic test_errors();
+      node_config_t configuration = CONFIG_DEFAULT;
+      rtr_packet packet;
+      rtr_packet pair[2];
+      rtr_packet fill[$];
+      $display("errors: malformed flits, wrong marks, overflow and extra credits");
+
+      // heads that must be discarded with their bodies
+      send_and_drain(PORT_XP, raw_packet(PORT_XP, 1, 0, 3, 12'h010), "length 0");
+      send_and_drain(PORT_XM, raw_packet(PORT_XM, 0, 6, 6, 12'h001), "length 6");
+      send_and_drain(PORT_YP, raw_packet(PORT_YP, 2, 7, 1, 12'h100), "length 7");
+      send_and_drain(PORT_YM, raw_packet(PORT_YM, 3, 2, 2, 12'h008), "destination x 8 of 8");
+      send_and_drain(PORT_ZP, raw_packet(PORT_ZP, 0, 1, 1, 12'h0C0), "destination y 12 of 8");
+      configuration.size = '{5'd10, 5'd8, 5'd8};
+      set_config(configuration);
+      send_and_drain(PORT_ZM, raw_packet(PORT_ZM, 1, 3, 3, 12'hC00), "destination z 12 of 10");
+      send_and_drain(PORT_ZM, raw_packet(PORT_ZM, 2, 2, 2, 12'hA00), "destination z 10 of 10");
+      configuration = CONFIG_DEFAULT;
+      set_config(configuration);
+      packet = raw_packet(PORT_LOCAL, 2, 2, 1, 12'h001);
+      packet.head_mark[0] = 0;
+      send_and_drain(PORT_LOCAL, packet, "body flit where a head is due");
+
+      // wrong marks on packets that are still delivered
+      packet = board.packet_to(PORT_XP, PORT_YP, 3, 0, 0);
+      packet.tail_mark[0] = 1;
+      send_and_drain(PORT_XP, packet, "tail mark on a 3-flit head");
+      packet = board.packet_to(PORT_XM, PORT_ZM, 3, 1, 0);
+      packet.head_mark[1] = 1;
+      send_and_drain(PORT_XM, packet, "head mark on a body flit");
+      packet = board.packet_to(PORT_YP, PORT_LOCAL, 2, 2, 0);
+      packet.tail_mark[1] = 0;
+      send_and_drain(PORT_YP, packet, "no tail mark on the last flit");
+      packet = board.packet_to(PORT_YM, PORT_XP, 4, 3, 0);
+      packet.tail_mark[1] = 1;
+      send_and_drain(PORT_YM, packet, "tail mark on a middle flit");
+      packet = board.packet_to(PORT_ZP, PORT_XM, 3, 0, 0);
+      packet.head_mark[1] = 1;
+      packet.tail_mark[1] = 1;
+      send_and_drain(PORT_ZP, packet, "head and tail marks on a middle flit");
+      packet = board.packet_to(PORT_ZM, PORT_YM, 1, 1, 0);
+      packet.tail_mark[0] = 0;
+      send_and_drain(PORT_ZM, packet, "no tail mark on a 1-flit packet");
+      packet = board.packet_to(PORT_LOCAL, PORT_ZP, 5, 3, 1);
+      packet.head_mark[4] = 1;
+      packet.tail_mark[4] = 0;
+      send_and_drain(PORT_LOCAL, packet, "head mark and no tail mark on the last flit");
+
+      // a bad packet interleaved with a good one on another VC of the same input
+      pair[0] = raw_packet(PORT_LOCAL, 0, 0, 3, 12'h002);
+      pair[1] = board.packet_to(PORT_LOCAL, PORT_XP, 3, 1, 0);
+      for (int k = 0; k < 3; k++) begin
+        senders[PORT_LOCAL].script.push_back(pair[0]);
+        senders[PORT_LOCAL].script.push_back(pair[1]);
+      end
+      wait_drain(300, "interleaved bad packet");
+      if (!pair[1].delivered)
+        board.fail("the good packet interleaved with a bad one was not delivered");
+      $display("  bad packet interleaved with a good one on input %0d", PORT_LOCAL);
+
+      // fill the Z+ downstream, then overrun the Y+ input buffer behind it
+      receivers[PORT_ZP].stalled = 1;
+      for (int n = 0; n < 54; n++)
+        senders[PORT_ZM].send(board.packet_to(PORT_ZM, PORT_ZP, 1, -1, 0));
+      wait_quiet(30, 1000);
+      receivers[PORT_ZP].check_full(0, 1);
+      for (int n = 0; n < 12; n++) begin
+        packet = board.packet_to(PORT_YP, PORT_ZP, 5, n % 4, 0);
+        packet.ignore_room = 1;
+        senders[PORT_YP].send(packet);
+      end
+      packet = board.packet_to(PORT_YP, PORT_ZP, 5, 0, 0);
+      packet.ignore_room = 1;
+      packet.overflow = 1;
+      senders[PORT_YP].send(packet);
+      packet = board.packet_to(PORT_YP, PORT_ZP, 1, 1, 0);
+      packet.ignore_room = 1;
+      senders[PORT_YP].send(packet);
+      while (senders[PORT_YP].busy())
+        @(negedge clk);
+      pair[0] = board.packet_to(PORT_YP, PORT_ZP, 3, 2, 0);
+      pair[1] = board.packet_to(PORT_YP, PORT_ZP, 1, 3, 0);
+      pair[1].overflow = 1;
+      senders[PORT_YP].script.push_back(pair[0]);
+      senders[PORT_YP].script.push_back(pair[1]);
+      senders[PORT_YP].script.push_back(pair[0]);
+      senders[PORT_YP].script.push_back(pair[0]);
+      wait_quiet(30, 1000);
+      receivers[PORT_ZP].stalled = 0;
+      wait_drain(1000, "overflow");
+      $display("  overflow of the Y+ input buffer, %0d flits counted", board.framing[PORT_YP].overflow_count);
+
+      // a body flit where a head is due, on every VC of every input
+      for (int i = 0; i < NUM_PORTS; i++)
+        for (int v = 0; v < NUM_VCS; v++) begin
+          packet = raw_packet(i, v, 1, 1, 12'h000);
+          packet.head_mark[0] = 0;
+          senders[i].send(packet);
+        end
+      wait_drain(300, "body flits on every VC");
+      $display("  body flits where a head is due on every VC of every input");
+
+      // overrun every input buffer behind a full downstream
+      overrun_inputs();
+
+      // credits for VCs whose count is 0, a different number on every output
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int n = 0; n <= p; n++)
+          receivers[p].spurious_credit((p + n) % NUM_VCS);
+      wait_cycles(20);
+      check_counters();
+
+      // good traffic still flows
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+      wait_cycles(400);
+      stop_traffic();
+    endtask
+
+    // Fill the downstream of output i+1 from input i, then send packets from input i regardless of room
+    task automatic overrun_inputs();
+      rtr_packet packet;
+      int stored[NUM_PORTS];
+      int lengths[$] = '{5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5, 4, 3, 5, 1, 2, 1};
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        receivers[(i + 1) % NUM_PORTS].stalled = 1;
+        for (int n = 0; n < 60; n++)
+          senders[i].send(board.packet_to(i, (i + 1) % NUM_PORTS, 1, 0, 0));
+      end
+      wait_quiet(30, 2000);
+
+      // Work out which packets find too few free slots, since nothing leaves these inputs now
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        stored[i] = 60 - receivers[(i + 1) % NUM_PORTS].held();
+        foreach (lengths[k]) begin
+          packet = board.packet_to(i, (i + 1) % NUM_PORTS, lengths[k], k % NUM_VCS, 0);
+          packet.ignore_room = 1;
+          packet.overflow = (BUFFER_SLOTS - stored[i] < lengths[k]);
+          if (!packet.overflow)
+            stored[i] += lengths[k];
+          senders[i].send(packet);
+        end
+      end
+      for (int i = 0; i < NUM_PORTS; i++)
+        while (senders[i].busy())
+          @(negedge clk);
+      wait_cycles(10);
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].stalled = 0;
+      wait_drain(3000, "overrun");
+      $display("  every input buffer overrun, overflow counts %0d %0d %0d %0d %0d %0d %0d", board.framing[0].overflow_count,
+               board.framing[1].overflow_count, board.framing[2].overflow_count, board.framing[3].overflow_count,
+               board.framing[4].overflow_count, board.framing[5].overflow_count, board.framing[6].overflow_count);
+    endtask
+
+    // Register map, refused writes and limits changed in mid-traffic
+    task automatic fill_output(int output_port, int input_port, int input_class, int count);
+      for (int n = 0; n < count; n++)
+        senders[input_port].send(board.packet_to(input_port, output_port, 1, -1, input_class));
+    endtask
+
+    task automatic test_limits();
+      logic [11:0] unlisted[$] = '{12'h001, 12'h002, 12'h00E, 12'h02C, 12'h030, 12'h0FC, 12'h102, 12'h170, 12'h17C, 12'h200,
+                                   12'hFFC};
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      bit ready;
+      bit busy;
+      rtr_packet packet;
+      node_config_t configuration;
+      $display("limits: register map, refused writes and credit limits changed in mid-traffic");
+
+      // reset values and unlisted offsets
+      check_register(REG_NODE);
+      check_register(REG_SIZE);
+      check_register(REG_DATELINE);
+      for (int p = 0; p < NUM_PORTS; p++)
+        check_register(REG_LIMIT + 12'(4 * p));
+      check_counters();
+      foreach (unlisted[k]) begin
+        check_register(unlisted[k]);
+        reg_write(unlisted[k], 32'hFFFF_FFFF);
+      end
+      reg_write(REG_STATUS, 32'h0000_0003);
+      reg_write(REG_DISCARD, 32'h0000_0001);
+      reg_write(REG_CREDIT + 12'(16 * PORT_LOCAL), 32'h0000_0001);
+      read_status(ready, busy);
+      if (!ready || busy)
+        board.fail($sformatf("STATUS after refused writes: ready %0d busy %0d", ready, busy));
+      $display("  reset values, unlisted offsets and read-only registers checked");
+
+      // legal writes with unused bits set, and refused sizes
+      reg_write(REG_NODE, 32'hFFFF_FFFF);
+      check_register(REG_NODE);
+      reg_write(REG_DATELINE, 32'hFFF3_F2F1);
+      check_register(REG_DATELINE);
+      reg_write(REG_SIZE, 32'hFFF0_F0F0);
+      check_register(REG_SIZE);
+      reg_write(REG_SIZE, 32'h0010_0800);
+      reg_write(REG_SIZE, 32'h0010_1108);
+      reg_write(REG_SIZE, 32'h001F_0808);
+      reg_write(REG_SIZE, 32'h0000_0000);
+      reg_write(REG_SIZE, 32'h0001_0101);
+      check_register(REG_SIZE);
+      reg_write(REG_NODE, node_register(CONFIG_DEFAULT));
+      reg_write(REG_SIZE, size_register(CONFIG_DEFAULT));
+      reg_write(REG_DATELINE, dateline_register(CONFIG_DEFAULT));
+      check_register(REG_SIZE);
+      $display("  NODE, SIZE and DATELINE writes checked");
+
+      // legal and refused limits
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        set_limit(p, 20, 5);
+        set_limit(p, 64, 16);
+        set_limit(p, 19, 5);
+        set_limit(p, 64, 4);
+        set_limit(p, 65, 5);
+        set_limit(p, 127, 5);
+        set_limit(p, 64, 17);
+        set_limit(p, 0, 0);
+        reg_write(REG_LIMIT + 12'(4 * p), 32'hFFFF_E8A8);
+        check_register(REG_LIMIT + 12'(4 * p));
+        set_limit(p, 64, 5);
+        check_register(REG_LIMIT + 12'(4 * p));
+      end
+      wait_copy();
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].commit_limit();
+      $display("  LIMIT writes checked on every output");
+
+      // fill every downstream in both classes at a node that crosses no dateline
+      configuration = CONFIG_DEFAULT;
+      configuration.node = '{5'd3, 5'd3, 5'd3};
+      set_config(configuration);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].stalled = 1;
+        fill_output(p, PORT_LOCAL, 0, 60);
+        if (p != PORT_LOCAL)
+          fill_output(p, p ^ 1, 1, 12);
+        wait_quiet(40, 2000);
+        receivers[p].check_full(0, 1);
+        if (p != PORT_LOCAL)
+          receivers[p].check_full(1, 1);
+        receivers[p].stalled = 0;
+        wait_drain(2000, "fill");
+      end
+      set_config(CONFIG_DEFAULT);
+      $display("  every output filled to its limits in both classes");
+
+      // fill X+ downstream in both classes with the credits stalled
+      receivers[PORT_XP].stalled = 1;
+      fill_output(PORT_XP, PORT_LOCAL, 0, 60);
+      fill_output(PORT_XP, PORT_XM, 1, 12);
+      wait_quiet(40, 2000);
+      receivers[PORT_XP].check_full(0, 1);
+      receivers[PORT_XP].check_full(1, 1);
+      $display("  cycle %0d: X+ downstream full with %0d flits under limits 64/5", cycle, receivers[PORT_XP].held());
+
+      // raise reserved while the counts are up, and hold a 3-flit class 1 packet back
+      set_limit(PORT_XP, 64, 8);
+      wait_copy();
+      packet = board.packet_to(PORT_XM, PORT_XP, 3, -1, 1);
+      senders[PORT_XM].send(packet);
+      wait_cycles(150);
+      if (packet.out_cycle[0] >= 0)
+        board.fail("a packet was granted on new limits while the output's counts were not 0");
+      receivers[PORT_XP].stalled = 0;
+      wait_drain(2000, "limits 64/8");
+      receivers[PORT_XP].commit_limit();
+
+      // refill under the new limits
+      receivers[PORT_XP].stalled = 1;
+      fill_output(PORT_XP, PORT_LOCAL, 0, 60);
+      fill_output(PORT_XP, PORT_XM, 1, 20);
+      wait_quiet(40, 2000);
+      receivers[PORT_XP].check_full(0, 1);
+      receivers[PORT_XP].check_full(1, 1);
+      $display("  cycle %0d: X+ downstream full with %0d flits under limits 64/8", cycle, receivers[PORT_XP].held());
+
+      // shrink to reserved slots only while full, then refill
+      set_limit(PORT_XP, 24, 6);
+      wait_copy();
+      receivers[PORT_XP].stalled = 0;
+      wait_drain(2000, "limits 24/6");
+      receivers[PORT_XP].commit_limit();
+      receivers[PORT_XP].stalled = 1;
+      fill_output(PORT_XP, PORT_LOCAL, 0, 20);
+      fill_output(PORT_XP, PORT_XM, 1, 3);
+      wait_quiet(40, 2000);
+      receivers[PORT_XP].check_full(0, 1);
+      $display("  cycle %0d: X+ downstream full with %0d flits under limits 24/6", cycle, receivers[PORT_XP].held());
+      receivers[PORT_XP].stalled = 0;
+      wait_drain(2000, "limits 24/6 refill");
+
+      // change every limit in mid-traffic with slow credits
+      set_credit_delay(5, 30);
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+      wait_cycles(200);
+      for (int p = 0; p < NUM_PORTS; p++)
+        set_limit(p, 40 + 3 * p, 5 + p / 2);
+      wait_copy();
+      wait_cycles(300);
+      for (int p = 0; p < NUM_PORTS; p++)
+        set_limit(p, 64, 5);
+      wait_copy();
+      wait_cycles(200);
+      stop_traffic();
+      wait_drain(3000, "limits in mid-traffic");
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].commit_limit();
+      set_credit_delay(1, 1);
+      $display("  limits changed on every output in mid-traffic");
+    endtask
+
+    // Route compute and the dateline for several nodes and sizes
+    task automatic route_case(int port, int input_class, logic [11:0] destination, int output_port, int output_class);
+      route_t expected = route(board.configuration, port, input_class, {116'd0, destination});
+      if (int'(expected.output_port) != output_port || int'(expected.output_class) != output_class)
+        board.fail($sformatf("model: input %0d class %0d to %h gives output %0d class %0d, the specification %0d class %0d",
+                             port, input_class, destination, expected.output_port, expected.output_class, output_port,
+                             output_class));
+      senders[port].send(board.make_packet(port, destination, board.random.between(1, 2),
+                                           class_first_vc(input_class, NUM_VCS), input_class));
+    endtask
+
+    task automatic test_routing();
+      node_config_t configs[$];
+      node_config_t configuration;
+      logic [11:0] destination;
+      int seen[NUM_PORTS][2];
+      $display("routing: dimension order and datelines on several nodes and torus sizes");
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int c = 0; c < 2; c++)
+          seen[p][c] = 0;
+
+      // the interface examples on an 8 x 8 x 16 torus, with X+ to (2, 1, 3) taken as the tie rule gives it
+      configuration = CONFIG_DEFAULT;
+      configuration.node = '{5'd0, 5'd5, 5'd2};
+      set_config(configuration);
+      route_case(PORT_LOCAL, 0, 12'h056, PORT_XP, 0);
+      route_case(PORT_LOCAL, 1, 12'h057, PORT_XM, 0);
+      route_case(PORT_XM, 1, 12'h013, PORT_XP, 1);
+      route_case(PORT_XP, 1, 12'h312, PORT_YP, 0);
+      route_case(PORT_YP, 0, 12'h052, PORT_LOCAL, 0);
+      wait_drain(300, "routing examples");
+
+      // nodes, sizes and datelines
+      configs.push_back('{node: '{5'd0, 5'd5, 5'd2}, size: '{5'd16, 5'd8, 5'd8}, dateline: '{5'd15, 5'd7, 5'd7}});
+      configs.push_back('{node: '{5'd15, 5'd7, 5'd7}, size: '{5'd16, 5'd8, 5'd8}, dateline: '{5'd15, 5'd7, 5'd7}});
+      configs.push_back('{node: '{5'd0, 5'd0, 5'd0}, size: '{5'd16, 5'd8, 5'd8}, dateline: '{5'd15, 5'd7, 5'd7}});
+      configs.push_back('{node: '{5'd9, 5'd3, 5'd6}, size: '{5'd16, 5'd8, 5'd8}, dateline: '{5'd8, 5'd2, 5'd6}});
+      configs.push_back('{node: '{5'd4, 5'd1, 5'd2}, size: '{5'd5, 5'd2, 5'd3}, dateline: '{5'd4, 5'd1, 5'd2}});
+      configs.push_back('{node: '{5'd0, 5'd0, 5'd0}, size: '{5'd5, 5'd2, 5'd3}, dateline: '{5'd4, 5'd1, 5'd2}});
+      configs.push_back('{node: '{5'd3, 5'd1, 5'd1}, size: '{5'd5, 5'd2, 5'd3}, dateline: '{5'd9, 5'd15, 5'd3}});
+      configs.push_back('{node: '{5'd0, 5'd2, 5'd15}, size: '{5'd1, 5'd4, 5'd16}, dateline: '{5'd0, 5'd1, 5'd15}});
+      configs.push_back('{node: '{5'd8, 5'd15, 5'd0}, size: '{5'd16, 5'd16, 5'd16}, dateline: '{5'd7, 5'd15, 5'd15}});
+      foreach (configs[n]) begin
+        set_config(configs[n]);
+        for (int i = 0; i < NUM_PORTS; i++)
+          for (int k = 0; k < 24; k++) begin
+            int input_class = k % 2;
+            for (int d = 0; d < 3; d++)
+              destination[4*d +: 4] = 4'(board.random.below(int'(configs[n].size[d])));
+            route_case_free(i, input_class, destination, seen);
+          end
+        wait_drain(3000, "routing");
+        $display("  node (%0d, %0d, %0d) of %0d x %0d x %0d, datelines (%0d, %0d, %0d): %0d packets delivered so far",
+                 configs[n].node[0], configs[n].node[1], configs[n].node[2], configs[n].size[0], configs[n].size[1],
+                 configs[n].size[2], configs[n].dateline[0], configs[n].dateline[1], configs[n].dateline[2],
+                 board.delivered_packets);
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        $display("  output %0d: %0d packets in class 0, %0d in class 1", p, seen[p][0], seen[p][1]);
+      for (int p = 0; p < PORT_LOCAL; p++)
+        if (seen[p][0] == 0 || seen[p][1] == 0)
+          board.fail($sformatf("bench: output %0d was not reached in both classes", p));
+      set_config(CONFIG_DEFAULT);
+    endtask
+
+    task automatic route_case_free(int port, int input_class, logic [11:0] destination, inout int seen[NUM_PORTS][2]);
+      rtr_packet packet = board.make_packet(port, destination, board.random.between(1, 3), -1, input_class);
+      seen[packet.route.output_port][packet.route.output_class]++;
+      senders[port].send(packet);
+    endtask
+
+    // Run one test and judge it
+    task automatic finish_run();
+      stop_traffic();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receivers[p].stalled = 0;
+        receivers[p].interval = 1;
+      end
+      wait_drain(5000, "end of the run");
+      check_counters();
+      $display("  %0d packets and %0d flits delivered, largest APB wait %0d cycles", board.delivered_packets,
+               board.delivered_flits, apb_max_waits);
+      if (board.failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d failures", board.failures);
+      $finish;
+    endtask
+
+
+    task automatic run();
+      start_up();
+      case (test_name)
+        "zero_load": test_zero_load();
+        "permutation": test_permutation();
+        "uniform": test_uniform();
+        "interleave": test_interleave();
+        "congestion": test_congestion();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "errors": test_errors();
+        "limits": test_limits();
+        "routing": test_routing();
+        default: board.fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+  endclass
+
+  rtr_bench bench;
+
+  initial begin
+    running = 0;
+    cycle = 0;
+    presetn_low = 0;
+    apb_fresh = 0;
+    apb_max_waits = 0;
+    apb_resets = 0;
+    core_resets = 0;
+    apb_just_written = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    rx_valid = '0;
+    rx_head = '0;
+    rx_tail = '0;
+    rx_vc = '0;
+    rx_data = '0;
+    tx_credit = '0;
+    tx_credit_vc = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    test_name = "uniform";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    board = new(NUM_VCS, seed);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      senders[p] = new(board, p);
+      receivers[p] = new(board, p);
+      board.senders[p] = senders[p];
+      board.receivers[p] = receivers[p];
+      apb_limit[p] = LIMIT_DEFAULT;
+    end
+    apb_config = CONFIG_DEFAULT;
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    running = 1;
+    bench = new();
+    bench.run();
+  end
+
+endmodule
