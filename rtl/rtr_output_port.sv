@@ -47,31 +47,14 @@ module rtr_output_port
   end
 
   // Occupancy state
-  // The headroom of a VC is the free shared slots plus its own unused reserved slots. A packet of
-  // length L fits on the VC exactly when L <= headroom. The comparison is also kept registered as a
-  // thermometer (room), so that the allocation loop starts from flip-flops.
+  // Headroom is the free shared slots plus the VC's unused reserved slots, and a packet of length L
+  // has room when L <= headroom. This equals the room rule while the shared slots are never
+  // overdrawn, which the rule itself ensures. The comparisons are also kept registered as a
+  // thermometer (room) to start the allocation loop at flip-flops.
   logic [6:0] occupancy [NUM_VCS];
   logic signed [7:0] headroom [NUM_VCS];
   logic [MAX_LENGTH:1] room [NUM_VCS];
   logic [4:0] reserved;
-
-  // Encode the longest packet each class can take
-  logic [1:0][MAX_LENGTH:1] class_room;
-
-  always_comb begin
-    class_room = '0;
-    for (int v = 0; v < NUM_VCS; v++) begin
-      class_room[v >= CLASS_ONE_FIRST] = class_room[v >= CLASS_ONE_FIRST] | room[v];
-    end
-    for (int c = 0; c < 2; c++) begin
-      room_length[c] = 3'd0;
-      for (int length = 1; length <= MAX_LENGTH; length++) begin
-        if (class_room[c][length]) begin
-          room_length[c] = 3'(length);
-        end
-      end
-    end
-  end
 
   // Rank VCs by occupancy, the lower number first on a tie
   logic [NUM_VCS-1:0] better [NUM_VCS];
@@ -258,8 +241,28 @@ module rtr_output_port
     end
   end
 
+  // Encode the longest packet each class can take, registered for the allocator
+  logic [1:0][MAX_LENGTH:1] class_room;
+  logic [1:0][2:0] room_length_next;
+
+  always_comb begin
+    class_room = '0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      class_room[v >= CLASS_ONE_FIRST] = class_room[v >= CLASS_ONE_FIRST] | room_next[v];
+    end
+    for (int c = 0; c < 2; c++) begin
+      room_length_next[c] = 3'd0;
+      for (int length = 1; length <= MAX_LENGTH; length++) begin
+        if (class_room[c][length]) begin
+          room_length_next[c] = 3'(length);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      room_length <= {2{3'(MAX_LENGTH)}};
       reserved <= LIMIT_DEFAULT.reserved;
       for (int v = 0; v < NUM_VCS; v++) begin
         occupancy[v] <= '0;
@@ -267,6 +270,7 @@ module rtr_output_port
         room[v] <= '1;
       end
     end else begin
+      room_length <= room_length_next;
       if (all_zero) begin
         reserved <= limit.reserved;
       end

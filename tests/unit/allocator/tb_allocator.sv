@@ -106,8 +106,9 @@ module tb_allocator;
     int arrived;
   } flit_t;
 
-  // Input buffers: stored flits and heads not yet granted, per VC
-  // Queues are kept as rings, each with a count of entries
+  // Input buffers as rings with a count of entries
+  // Rings are used instead of queues, because Verilator 5.046 returned wrong entries from
+  // queues of packed structs held in unpacked arrays.
   flit_t stored [NUM_PORTS][NUM_VCS][RING];
   int stored_first [NUM_PORTS][NUM_VCS];
   int stored_count [NUM_PORTS][NUM_VCS];
@@ -118,7 +119,6 @@ module tb_allocator;
   logic [NUM_PORTS-1:0][FLIT_BITS-1:0] read_next;
 
   // Upstream senders
-  int sending_vc [NUM_PORTS];
   int sending_left [NUM_PORTS];
   flit_t sending [NUM_PORTS];
   int next_id;
@@ -607,6 +607,10 @@ module tb_allocator;
     source_enable[0] = 1'b0;
     source_enable[1] = 1'b0;
     repeat (300) step();
+    $display("  output 0 has room for %0d flits in class 0 before the long packet", room_length[0][0]);
+    if (room_length[0][0] >= 3'(MAX_LENGTH)) begin
+      fail("the short packets leave room for a long one, so the case is not tested");
+    end
     id = next_id;
     sending[1] = '{id: id, index: 0, length: MAX_LENGTH, target: 0, packet_class: 0, source: 1, vc: NUM_VCS - 1, arrived: 0};
     sending_left[1] = MAX_LENGTH;
