@@ -42,7 +42,7 @@ Quercus-RTR connects one node of the torus to its six neighbours and to the node
 Pins
 ----
 
-Every pin is registered at the boundary. An input goes straight to a flip-flop, and an output comes straight from one. All flit and credit pins are synchronous to ``clk``, and all ``apb_*`` pins to ``pclk``. The torus bundles are shown for X+; the other directions use the prefixes ``xm``, ``yp``, ``ym``, ``zp`` and ``zm``.
+Every flit and credit pin is registered at the boundary. Such an input goes straight to a flip-flop, and every output comes straight from one. The APB inputs are decoded within the access, as APB3 needs for a transfer without wait states, and the APB outputs come from flip-flops. All flit and credit pins are synchronous to ``clk``, and all ``apb_*`` pins to ``pclk``. The torus bundles are shown for X+; the other directions use the prefixes ``xm``, ``yp``, ``ym``, ``zp`` and ``zm``.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ An access ends with ``apb_pslverr`` in these cases:
 - an access to an offset that the table does not list
 - a read of an error counter while the core is in reset or not yet ready, or when the core enters reset before the read completes
 
-``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. ``copy_busy`` reads 1 while a write has not yet been copied to the core or a copy is in flight.
+``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 while a write has not yet been copied to the core or a copy is in flight.
 
 A node coordinate or dateline beyond the ring size is accepted as written.
 
@@ -367,7 +367,7 @@ The core works from a shadow of ``NODE``, ``SIZE``, ``DATELINE`` and every ``LIM
 Error counter reads
 ~~~~~~~~~~~~~~~~~~~
 
-A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, at most eight ``pclk`` cycles while ``clk`` runs at its specified period. The value is the count at one instant during the access.
+A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, at most eight ``pclk`` cycles while ``clk`` runs at its specified period. The value is the count at one instant during the access. A read that completes before a core reset reaches the counters returns the count without an error.
 
 Resets and start-up
 -------------------
@@ -384,7 +384,7 @@ Each clock domain has its own reset, which is synchronised inside the block. Eit
    * - core, on release
      - The core asks for a copy of the configuration and becomes ready when it lands, within ten ``pclk`` cycles of the release while ``presetn`` is high. Only ``core_ready`` in ``STATUS`` shows it, so the node must not inject, and the neighbours must not send, before every router on the links reads ready. From the first cycle in which it is ready, every input accepts flits and every VC expects a head. A credit for a VC whose count is 0 is counted as an error from the release on.
    * - APB (``presetn`` low)
-     - Returns the registers to their reset values and holds ``apb_pready`` low. The core keeps its shadow and goes on routing with it until the next completed copy.
+     - Returns the registers to their reset values and holds ``apb_pready`` low from the first ``pclk`` edge after ``presetn`` falls. The core keeps its shadow and goes on routing with it until the next completed copy.
    * - APB, on release
      - An access that starts in the first cycle after ``presetn`` rises completes, with wait states until the reset has passed its synchroniser. No copy is made until the next write.
 

@@ -334,18 +334,15 @@ module rtr_apb_regs
       if (prst) begin
         value <= LIMIT_DEFAULT;
       end else begin
-        value <= '{total: write_total, reserved: write_reserved};
+        value.total <= write_total;
+        value.reserved <= write_reserved;
       end
     end
 
     assign limit_value[port] = value;
   end
 
-  assign config_value = '{
-    node_x: node_x, node_y: node_y, node_z: node_z,
-    size_x: size_x, size_y: size_y, size_z: size_z,
-    dateline_x: dateline_x, dateline_y: dateline_y, dateline_z: dateline_z
-  };
+  assign config_value = {node_x, node_y, node_z, size_x, size_y, size_z, dateline_x, dateline_y, dateline_z};
 
   // Copy handshake, four-phase. A copy starts after a write, and whenever
   // the core is not ready, which covers its request after a core reset.

@@ -4,10 +4,11 @@
 # With no argument the project's rtl/ is checked. A patch is applied to a
 # copy of rtl/ under build/, which is how the cases in tests/cases/ are run.
 #
-# Icarus 13 does not parse every construct of the RTL (named assignment
-# patterns in the package), so the RTL is elaborated by yosys read_slang and
-# its Verilog output is simulated. Kit cells and the macro stay behavioural
-# models from sim/models/.
+# The RTL is elaborated by yosys read_slang and its Verilog output is
+# simulated, because Icarus 13 does not read every construct of the RTL and
+# because yosys muxes pass an unknown select on where an RTL if statement
+# would take the else branch and hide it. Kit cells and the macro stay
+# behavioural models from sim/models/.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/rtl_c/xcheck

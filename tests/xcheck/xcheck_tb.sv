@@ -190,11 +190,17 @@ module xcheck_tb;
     end
   end
 
+  // Stop early once the outcome is clear
+  always @(negedge pclk) begin
+    if (unknown_cycles >= 100) begin
+      $display("xcheck: FAIL (stopped after %0d checks saw unknown control outputs)", unknown_cycles);
+      $finish;
+    end
+  end
+
   // Count flits on every output
   always @(posedge clk)
-    if (checking && tx_valid === 7'bx)
-      seen_valid = seen_valid;
-    else if (checking)
+    if (checking && ^tx_valid !== 1'bx)
       seen_valid = seen_valid + (tx_valid[0] + tx_valid[1] + tx_valid[2] + tx_valid[3]
                                  + tx_valid[4] + tx_valid[5] + tx_valid[6]);
 
