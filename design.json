@@ -58,6 +58,7 @@
       "+test=zero_load",
       "+test=permutation",
       "+test=uniform",
+      "+test=uniform +seed=2",
       "+test=interleave",
       "+test=congestion",
       "+test=core_reset",

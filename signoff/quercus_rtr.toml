@@ -24,6 +24,8 @@ model = ["sim/models/fakeregfile_64x64.v"]
 
 [power]
 workload = "test=uniform"
+from_ns = "uniform_window_start_ns"
+to_ns = "uniform_window_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

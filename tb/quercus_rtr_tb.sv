@@ -708,18 +708,21 @@ module quercus_rtr_tb;
     // Every input to its own output at full rate
     task automatic run_permutation(int shift, int length, int vc, int input_class, inout real lowest);
       real rates[NUM_PORTS];
+      real phase_lowest = 2.0;
       for (int i = 0; i < NUM_PORTS; i++)
         generate_traffic(i, (i + shift) % NUM_PORTS, length, vc, input_class);
       wait_cycles(100);
       measure(400, rates);
       stop_traffic();
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (rates[p] < lowest)
-          lowest = rates[p];
+        if (rates[p] < phase_lowest)
+          phase_lowest = rates[p];
         if (rates[p] < 1.0)
           board.fail($sformatf("permutation shift %0d: output %0d carried %.4f flit per cycle", shift, p, rates[p]));
       end
-      $display("  shift %0d, length %0d, VC %0d: lowest output rate %.4f", shift, length, vc, lowest);
+      if (phase_lowest < lowest)
+        lowest = phase_lowest;
+      $display("  shift %0d, length %0d, VC %0d: lowest output rate %.4f", shift, length, vc, phase_lowest);
       wait_drain(2000, "permutation");
     endtask
 
@@ -738,17 +741,23 @@ module quercus_rtr_tb;
     task automatic test_uniform();
       real rates[NUM_PORTS];
       real mean = 0.0;
+      realtime window_start_ns;
+      realtime window_end_ns;
       $display("uniform: every input offers a flit whenever it has credit, outputs drawn uniformly");
       for (int i = 0; i < NUM_PORTS; i++)
         generate_traffic(i, -1, 0, -1, -1);
       wait_cycles(300);
+      window_start_ns = $realtime;
       measure(2000, rates);
+      window_end_ns = $realtime;
       stop_traffic();
       for (int p = 0; p < NUM_PORTS; p++) begin
         $display("  output %0d: %.4f flit per cycle", p, rates[p]);
         mean += rates[p] / NUM_PORTS;
       end
       $display("FIGURE uniform_rate %.4f", mean);
+      $display("FIGURE uniform_window_start_ns %.1f", window_start_ns);
+      $display("FIGURE uniform_window_end_ns %.1f", window_end_ns);
       if (mean < 0.6)
         board.fail($sformatf("uniform traffic reached %.4f flit per cycle per output, below 0.6", mean));
       wait_drain(3000, "uniform");
@@ -829,7 +838,10 @@ module quercus_rtr_tb;
         fill_output(o, o ^ 1, 1, 54);
         wait_quiet(30, 1000);
         receivers[o].check_full(1, 1);
-        senders[o ^ 1].send(board.packet_to(o ^ 1, o, MAX_LENGTH, -1, 1));
+        for (int v = 2; v < NUM_VCS; v++) begin
+          senders[o ^ 1].send(board.packet_to(o ^ 1, o, MAX_LENGTH, v, 1));
+          senders[o].send(board.packet_to(o, o, MAX_LENGTH, v, 1));
+        end
         wait_cycles(20);
         for (int n = 0; n < 4; n++) begin
           packet = board.packet_to(PORT_LOCAL, o, 2, -1, 0);
@@ -1267,18 +1279,55 @@ module quercus_rtr_tb;
         while (senders[i].busy())
           @(negedge clk);
       wait_cycles(10);
-      for (int p = 0; p < NUM_PORTS; p++)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        board.check_blocked(p);
         receivers[p].stalled = 0;
+      end
       wait_drain(3000, "overrun");
       $display("  every input buffer overrun, overflow counts %0d %0d %0d %0d %0d %0d %0d", board.framing[0].overflow_count,
                board.framing[1].overflow_count, board.framing[2].overflow_count, board.framing[3].overflow_count,
                board.framing[4].overflow_count, board.framing[5].overflow_count, board.framing[6].overflow_count);
     endtask
 
+    // Fill every output of a class, then give it room for one flit less than a waiting packet, then for exactly that packet
+    task automatic room_staircase(int vc_class_number);
+      rtr_packet waiting[NUM_PORTS];
+      int feeder[NUM_PORTS];
+      int last = (vc_class_number == 0) ? NUM_PORTS : PORT_LOCAL;
+      for (int o = 0; o < last; o++) begin
+        feeder[o] = (vc_class_number == 0) ? (o + 1) % NUM_PORTS : o ^ 1;
+        receivers[o].stalled = 1;
+        fill_output(o, feeder[o], vc_class_number, 54);
+      end
+      wait_quiet(30, 2000);
+      for (int length = 1; length <= MAX_LENGTH; length++) begin
+        for (int o = 0; o < last; o++) begin
+          receivers[o].release_budget = length - 1;
+          waiting[o] = board.packet_to(feeder[o], o, length, -1, vc_class_number);
+          senders[feeder[o]].send(waiting[o]);
+        end
+        wait_quiet(20, 500);
+        for (int o = 0; o < last; o++) begin
+          board.check_blocked(o);
+          receivers[o].release_budget = 1;
+        end
+        wait_quiet(20, 500);
+        for (int o = 0; o < last; o++)
+          if (!waiting[o].delivered)
+            board.fail($sformatf("output %0d withheld a class %0d packet of length %0d with room for it", o,
+                                 vc_class_number, length));
+      end
+      for (int o = 0; o < last; o++)
+        receivers[o].stalled = 0;
+      wait_drain(2000, "room staircase");
+    endtask
+
     // Register map, refused writes and limits changed in mid-traffic
-    task automatic fill_output(int output_port, int input_port, int input_class, int count);
+    task automatic fill_output(int output_port, int input_port, int input_class, int count, int length = 1);
       for (int n = 0; n < count; n++)
-        senders[input_port].send(board.packet_to(input_port, output_port, 1, -1, input_class));
+        senders[input_port].send(board.packet_to(input_port, output_port,
+                                                 (length > 0) ? length : board.random.between(1, MAX_LENGTH), -1,
+                                                 input_class));
     endtask
 
     task automatic test_limits();
@@ -1351,24 +1400,14 @@ module quercus_rtr_tb;
         receivers[p].commit_limit();
       $display("  LIMIT writes checked on every output");
 
-      // fill every downstream in both classes at a node that crosses no dateline
+      // walk the room of every output through each packet length, at a node that crosses no dateline
       configuration = CONFIG_DEFAULT;
       configuration.node = '{5'd3, 5'd3, 5'd3};
       set_config(configuration);
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        receivers[p].stalled = 1;
-        fill_output(p, PORT_LOCAL, 0, 60);
-        if (p != PORT_LOCAL)
-          fill_output(p, p ^ 1, 1, 12);
-        wait_quiet(40, 2000);
-        receivers[p].check_full(0, 1);
-        if (p != PORT_LOCAL)
-          receivers[p].check_full(1, 1);
-        receivers[p].stalled = 0;
-        wait_drain(2000, "fill");
-      end
+      room_staircase(0);
+      room_staircase(1);
       set_config(CONFIG_DEFAULT);
-      $display("  every output filled to its limits in both classes");
+      $display("  every output granted each length exactly when its room allowed, in both classes");
 
       // fill X+ downstream in both classes with the credits stalled
       receivers[PORT_XP].stalled = 1;
@@ -1377,6 +1416,7 @@ module quercus_rtr_tb;
       wait_quiet(40, 2000);
       receivers[PORT_XP].check_full(0, 1);
       receivers[PORT_XP].check_full(1, 1);
+      board.check_blocked(PORT_XP);
       $display("  cycle %0d: X+ downstream full with %0d flits under limits 64/5", cycle, receivers[PORT_XP].held());
 
       // raise reserved while the counts are up, and hold a 3-flit class 1 packet back
@@ -1393,11 +1433,10 @@ module quercus_rtr_tb;
 
       // refill under the new limits
       receivers[PORT_XP].stalled = 1;
-      fill_output(PORT_XP, PORT_LOCAL, 0, 60);
-      fill_output(PORT_XP, PORT_XM, 1, 20);
+      fill_output(PORT_XP, PORT_LOCAL, 0, 24, 0);
+      fill_output(PORT_XP, PORT_XM, 1, 10, 0);
       wait_quiet(40, 2000);
-      receivers[PORT_XP].check_full(0, 1);
-      receivers[PORT_XP].check_full(1, 1);
+      board.check_blocked(PORT_XP);
       $display("  cycle %0d: X+ downstream full with %0d flits under limits 64/8", cycle, receivers[PORT_XP].held());
 
       // shrink to reserved slots only while full, then refill
@@ -1407,10 +1446,10 @@ module quercus_rtr_tb;
       wait_drain(2000, "limits 24/6");
       receivers[PORT_XP].commit_limit();
       receivers[PORT_XP].stalled = 1;
-      fill_output(PORT_XP, PORT_LOCAL, 0, 20);
-      fill_output(PORT_XP, PORT_XM, 1, 3);
+      fill_output(PORT_XP, PORT_LOCAL, 0, 8, 0);
+      fill_output(PORT_XP, PORT_XM, 1, 6, 0);
       wait_quiet(40, 2000);
-      receivers[PORT_XP].check_full(0, 1);
+      board.check_blocked(PORT_XP);
       $display("  cycle %0d: X+ downstream full with %0d flits under limits 24/6", cycle, receivers[PORT_XP].held());
       receivers[PORT_XP].stalled = 0;
       wait_drain(2000, "limits 24/6 refill");

@@ -257,6 +257,7 @@ package rtr_tb_pkg;
     extern function void flit_left(rtr_packet packet, int index);
     extern function void first_delivery(rtr_packet packet);
     extern function int undelivered();
+    extern function void check_blocked(int output_port);
   endclass
 
   class rtr_sender;
@@ -582,8 +583,9 @@ package rtr_tb_pkg;
     int port;
     int num_vcs;
 
-    // credit return
+    // credit return, with a few credits let through a stall when release_budget is set
     bit stalled;
+    int release_budget;
     int delay_min;
     int delay_max;
     int interval;
@@ -618,6 +620,7 @@ package rtr_tb_pkg;
       port = port_number;
       num_vcs = scoreboard.num_vcs;
       stalled = 0;
+      release_budget = 0;
       delay_min = 1;
       delay_max = 1;
       interval = 1;
@@ -858,7 +861,7 @@ package rtr_tb_pkg;
         credit_errors++;
         return;
       end
-      if (stalled || board.cycle - last_credit < interval)
+      if ((stalled && release_budget == 0) || board.cycle - last_credit < interval)
         return;
       foreach (held_release[n])
         if (k < 0 && held_release[n] <= board.cycle && (!held_stale[n] || stale_allowed[held_vc[n]]))
@@ -869,6 +872,8 @@ package rtr_tb_pkg;
       credit = 1;
       credit_vc = 2'(v);
       last_credit = board.cycle;
+      if (stalled)
+        release_budget--;
       if (held_stale[k]) begin
         if (stale_counted)
           credit_errors++;
@@ -922,6 +927,21 @@ package rtr_tb_pkg;
     senders[packet.input_port].end_blind(packet);
     $display("  cycle %0d: input %0d first accepted the packet offered at cycle %0d", cycle, packet.input_port,
              packet.offer_cycle[0]);
+  endfunction
+
+  // Fail when a packet at the front of its input VC still waits for this output although it has room, with credits stalled
+  function void rtr_scoreboard::check_blocked(int output_port);
+    int waiting = 0;
+    foreach (packets[id]) begin
+      rtr_packet packet = packets[id];
+      if (packet.sent && packet.expect_delivery && packet.output_vc < 0 && int'(packet.route.output_port) == output_port
+          && order.departed[packet.input_port * MAX_VCS + packet.vc] == packet.position) begin
+        receivers[output_port].check_full(int'(packet.route.output_class), packet.length);
+        waiting++;
+      end
+    end
+    if (waiting == 0)
+      fail($sformatf("bench: no packet waits for output %0d", output_port));
   endfunction
 
   function int rtr_scoreboard::undelivered();
