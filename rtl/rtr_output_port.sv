@@ -30,6 +30,10 @@ module rtr_output_port
 );
 
   localparam int CLASS_ONE_FIRST = class_one_first(NUM_VCS);
+
+  // Largest deduction for grants not yet counted that can still meet a free output
+  localparam int MAX_DEDUCTED = 2;
+  localparam int MAX_NEED = MAX_LENGTH + MAX_DEDUCTED;
   localparam logic [7:0] DEFAULT_HEADROOM = 8'(LIMIT_DEFAULT.total) - 8'(LIMIT_DEFAULT.reserved) * 8'(NUM_VCS - 1);
 
   // Credit input register
@@ -46,17 +50,70 @@ module rtr_output_port
     end
   end
 
+  // Grant of the previous cycle
+  // The allocator decides only the class and length. The VC is picked here one cycle later from
+  // exact counts, which keeps the VC choice and the count update out of the allocation loop.
+  logic grant_valid;
+  logic grant_class;
+  logic [2:0] grant_length;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_valid <= 1'b0;
+      grant_class <= 1'b0;
+      grant_length <= '0;
+    end else begin
+      grant_valid <= assign_valid;
+      grant_class <= assign_class;
+      grant_length <= assign_length;
+    end
+  end
+
   // Occupancy state
   // Headroom is the free shared slots plus the VC's unused reserved slots, and a packet of length L
   // has room when L <= headroom. This equals the room rule while the shared slots are never
-  // overdrawn, which the rule itself ensures. The comparisons are also kept registered as a
-  // thermometer (room) to start the allocation loop at flip-flops.
+  // overdrawn, which the rule itself ensures. Spare is reserved minus the count, so it is negative
+  // while the VC holds shared slots.
   logic [6:0] occupancy [NUM_VCS];
   logic signed [7:0] headroom [NUM_VCS];
-  logic [MAX_LENGTH:1] room [NUM_VCS];
-  logic [4:0] reserved;
+  logic signed [7:0] spare [NUM_VCS];
+
+  // Apply the registered credit
+  // A credit for a VC whose count is 0, or for a VC that does not exist, is refused.
+  logic [NUM_VCS-1:0] credit_hit;
+  logic credit_shared;
+  logic all_zero;
+  logic take_limit;
+
+  always_comb begin
+    all_zero = 1'b1;
+    credit_shared = 1'b0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      credit_hit[v] = credit_valid & (credit_vc == 2'(v)) & (occupancy[v] != 7'd0);
+      credit_shared = credit_shared | (credit_hit[v] & spare[v][7]);
+      all_zero = all_zero & (occupancy[v] == 7'd0);
+    end
+  end
+
+  // Take new limits only with every count at 0 and no grant waiting to be counted
+  assign take_limit = all_zero & ~grant_valid;
+
+  logic [6:0] occupancy_after [NUM_VCS];
+  logic signed [7:0] headroom_after [NUM_VCS];
+  logic signed [7:0] spare_after [NUM_VCS];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      occupancy_after[v] = occupancy[v] - 7'(credit_hit[v]);
+      headroom_after[v] = headroom[v] + 8'(credit_shared | credit_hit[v]);
+      spare_after[v] = spare[v] + 8'(credit_hit[v]);
+    end
+  end
 
   // Rank VCs by occupancy, the lower number first on a tie
+  // The choice works from the counts before this cycle's credit, which keeps the credit adders
+  // off its path. This is safe because a credit only adds room, and the room figure that let the
+  // grant through did not count on it.
   logic [NUM_VCS-1:0] better [NUM_VCS];
 
   always_comb begin
@@ -71,213 +128,192 @@ module rtr_output_port
     end
   end
 
-  // Pick a VC for every length ahead of the grant
-  logic [MAX_LENGTH:1] pick [NUM_VCS];
-
-  always_comb begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      pick[v] = room[v];
-      for (int u = 0; u < NUM_VCS; u++) begin
-        if (u != v && (u >= CLASS_ONE_FIRST) == (v >= CLASS_ONE_FIRST)) begin
-          pick[v] = pick[v] & (~room[u] | {MAX_LENGTH{better[v][u]}});
-        end
-      end
-    end
-  end
-
-  // Apply the registered credit
-  // A credit for a VC whose count is 0, or for a VC that does not exist, is refused.
-  logic [NUM_VCS-1:0] credit_hit;
-  logic [NUM_VCS-1:0] over_reserved;
-  logic credit_shared;
-  logic all_zero;
-
-  always_comb begin
-    all_zero = 1'b1;
-    for (int v = 0; v < NUM_VCS; v++) begin
-      credit_hit[v] = credit_valid & (credit_vc == 2'(v)) & (occupancy[v] != 7'd0);
-      over_reserved[v] = occupancy[v] > 7'(reserved);
-      all_zero = all_zero & (occupancy[v] == 7'd0);
-    end
-    credit_shared = |(credit_hit & over_reserved);
-  end
-
-  // Headroom with the credit applied, or from new limits when every count is 0
-  logic [7:0] limit_headroom;
-  logic [6:0] occupancy_after [NUM_VCS];
-  logic signed [7:0] headroom_after [NUM_VCS];
-
-  assign limit_headroom = 8'(limit.total) - 8'(limit.reserved) * 8'(NUM_VCS - 1);
-
-  always_comb begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      occupancy_after[v] = occupancy[v] - 7'(credit_hit[v]);
-      if (all_zero) begin
-        headroom_after[v] = limit_headroom;
-      end else begin
-        headroom_after[v] = headroom[v] + 8'(credit_shared | credit_hit[v]);
-      end
-    end
-  end
-
-  // Shared slots that a packet of each length would take on each VC
-  logic [2:0] growth [NUM_VCS][1:MAX_LENGTH];
-  logic signed [8:0] excess;
-
-  always_comb begin
-    excess = '0;
-    for (int v = 0; v < NUM_VCS; v++) begin
-      for (int length = 1; length <= MAX_LENGTH; length++) begin
-        excess = 9'(occupancy_after[v]) + 9'(length) - 9'(reserved);
-        if (excess <= 9'sd0) begin
-          growth[v][length] = 3'd0;
-        end else if (excess >= 9'(length)) begin
-          growth[v][length] = 3'(length);
-        end else begin
-          growth[v][length] = excess[2:0];
-        end
-      end
-    end
-  end
-
-  // Work out what each possible grant takes from every VC
-  // The granted VC loses the whole length and every other VC loses the shared slots it took.
-  logic [2:0] taken [NUM_VCS][2][1:MAX_LENGTH];
-  logic [2:0] shared_taken;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      for (int length = 1; length <= MAX_LENGTH; length++) begin
-        shared_taken = '0;
-        for (int v = 0; v < NUM_VCS; v++) begin
-          if ((v >= CLASS_ONE_FIRST) == (c == 1)) begin
-            shared_taken = shared_taken | ({3{pick[v][length]}} & growth[v][length]);
-          end
-        end
-        for (int v = 0; v < NUM_VCS; v++) begin
-          if ((v >= CLASS_ONE_FIRST) == (c == 1) && pick[v][length]) begin
-            taken[v][c][length] = 3'(length);
-          end else begin
-            taken[v][c][length] = shared_taken;
-          end
-        end
-      end
-    end
-  end
-
-  // Decode the grant
-  logic [1:0][MAX_LENGTH:1] grant_case;
-  logic no_grant;
+  // Pick the VC for the registered grant
+  logic [NUM_VCS-1:0] fits;
   logic [NUM_VCS-1:0] chosen;
   logic [1:0] chosen_vc;
 
   always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      for (int length = 1; length <= MAX_LENGTH; length++) begin
-        grant_case[c][length] = assign_valid & (assign_class == 1'(c)) & (assign_length == 3'(length));
-      end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      fits[v] = grant_valid & ((v >= CLASS_ONE_FIRST) == grant_class) & (int'(headroom[v]) >= int'(grant_length));
     end
-    no_grant = ~|grant_case;
     chosen_vc = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      chosen[v] = |(grant_case[v >= CLASS_ONE_FIRST] & pick[v]);
+      chosen[v] = fits[v];
+      for (int u = 0; u < NUM_VCS; u++) begin
+        if (u != v) begin
+          chosen[v] = chosen[v] & (~fits[u] | better[v][u]);
+        end
+      end
       chosen_vc = chosen_vc | ({2{chosen[v]}} & 2'(v));
     end
   end
 
-  // Select every next value by the amount taken, from copies prepared for each amount
-  logic [MAX_LENGTH:0] taken_hot [NUM_VCS];
-  logic [2:0] amount_taken;
-  logic borrow;
-  logic [2:0] low_headroom;
-  logic [4:0] high_headroom;
-  logic [3:0] low_occupancy;
-  logic [3:0] high_occupancy;
+  // Count the grant
+  // The chosen VC loses the whole length and every other VC loses the shared slots it took.
+  logic signed [7:0] growth [NUM_VCS];
+  logic [2:0] shared_taken;
+  logic [7:0] limit_headroom;
   logic [6:0] occupancy_next [NUM_VCS];
   logic signed [7:0] headroom_next [NUM_VCS];
-  logic [MAX_LENGTH:1] room_next [NUM_VCS];
+  logic signed [7:0] spare_next [NUM_VCS];
+
+  assign limit_headroom = 8'(limit.total) - 8'(limit.reserved) * 8'(NUM_VCS - 1);
 
   always_comb begin
-    amount_taken = '0;
-    borrow = 1'b0;
-    low_headroom = '0;
-    high_headroom = '0;
-    low_occupancy = '0;
-    high_occupancy = '0;
+    shared_taken = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      taken_hot[v] = '0;
-      taken_hot[v][0] = no_grant;
-      for (int c = 0; c < 2; c++) begin
-        for (int length = 1; length <= MAX_LENGTH; length++) begin
-          for (int amount = 0; amount <= MAX_LENGTH; amount++) begin
-            if (taken[v][c][length] == 3'(amount)) begin
-              taken_hot[v][amount] = taken_hot[v][amount] | grant_case[c][length];
-            end
-          end
-        end
+      growth[v] = 8'(grant_length) - (spare_after[v][7] ? 8'sd0 : spare_after[v]);
+      if (growth[v] > 8'sd0) begin
+        shared_taken = shared_taken | ({3{chosen[v]}} & growth[v][2:0]);
       end
-
-      // Room thermometer
-      for (int length = 1; length <= MAX_LENGTH; length++) begin
-        room_next[v][length] = 1'b0;
-        for (int amount = 0; amount <= MAX_LENGTH; amount++) begin
-          room_next[v][length] = room_next[v][length] | (taken_hot[v][amount] & (headroom_after[v] >= 8'(length + amount)));
-        end
-      end
-
-      // Headroom, the low bits subtracted late and the borrow selecting the high bits
-      amount_taken = '0;
-      for (int amount = 0; amount <= MAX_LENGTH; amount++) begin
-        amount_taken = amount_taken | ({3{taken_hot[v][amount]}} & 3'(amount));
-      end
-      {borrow, low_headroom} = {1'b0, headroom_after[v][2:0]} - {1'b0, amount_taken};
-      high_headroom = borrow ? headroom_after[v][7:3] - 5'd1 : headroom_after[v][7:3];
-      headroom_next[v] = {high_headroom, low_headroom};
-
-      // Occupancy, the carry selecting the high bits
-      low_occupancy = {1'b0, occupancy_after[v][2:0]} + {1'b0, assign_length};
-      high_occupancy = low_occupancy[3] ? occupancy_after[v][6:3] + 4'd1 : occupancy_after[v][6:3];
-      occupancy_next[v] = chosen[v] ? {high_occupancy, low_occupancy[2:0]} : occupancy_after[v];
     end
-  end
-
-  // Encode the longest packet each class can take, registered for the allocator
-  logic [1:0][MAX_LENGTH:1] class_room;
-  logic [1:0][2:0] room_length_next;
-
-  always_comb begin
-    class_room = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
-      class_room[v >= CLASS_ONE_FIRST] = class_room[v >= CLASS_ONE_FIRST] | room_next[v];
-    end
-    for (int c = 0; c < 2; c++) begin
-      room_length_next[c] = 3'd0;
-      for (int length = 1; length <= MAX_LENGTH; length++) begin
-        if (class_room[c][length]) begin
-          room_length_next[c] = 3'(length);
-        end
+      if (take_limit) begin
+        occupancy_next[v] = '0;
+        headroom_next[v] = limit_headroom;
+        spare_next[v] = 8'(limit.reserved);
+      end else if (chosen[v]) begin
+        occupancy_next[v] = occupancy_after[v] + 7'(grant_length);
+        headroom_next[v] = headroom_after[v] - 8'(grant_length);
+        spare_next[v] = spare_after[v] - 8'(grant_length);
+      end else begin
+        occupancy_next[v] = occupancy_after[v];
+        headroom_next[v] = headroom_after[v] - 8'(shared_taken);
+        spare_next[v] = spare_after[v];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      room_length <= {2{3'(MAX_LENGTH)}};
-      reserved <= LIMIT_DEFAULT.reserved;
       for (int v = 0; v < NUM_VCS; v++) begin
         occupancy[v] <= '0;
         headroom[v] <= DEFAULT_HEADROOM;
-        room[v] <= '1;
+        spare[v] <= 8'(LIMIT_DEFAULT.reserved);
       end
     end else begin
-      room_length <= room_length_next;
-      if (all_zero) begin
-        reserved <= limit.reserved;
-      end
       for (int v = 0; v < NUM_VCS; v++) begin
         occupancy[v] <= occupancy_next[v];
         headroom[v] <= headroom_next[v];
-        room[v] <= room_next[v];
+        spare[v] <= spare_next[v];
+      end
+    end
+  end
+
+  // Find the room of each class before the registered grant
+  // A class has room for L when some VC has headroom or unused reserved slots of at least L. The
+  // room is taken from the new limits in the cycle they are taken, because a grant of this cycle
+  // is counted under them. The unused reserved slots that a VC choice can rely on are those before
+  // this cycle's credit, as the choice does not see it.
+  logic signed [7:0] headroom_basis [NUM_VCS];
+  logic signed [7:0] spare_basis [NUM_VCS];
+  logic signed [7:0] spare_chosen_basis [NUM_VCS];
+  logic [MAX_NEED:1] headroom_at_least [2];
+  logic [MAX_NEED:1] spare_at_least [2];
+  logic [MAX_NEED:1] spare_chosen_at_least [2];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      headroom_basis[v] = take_limit ? limit_headroom : headroom_after[v];
+      spare_basis[v] = take_limit ? 8'(limit.reserved) : spare_after[v];
+      spare_chosen_basis[v] = take_limit ? 8'(limit.reserved) : spare[v];
+    end
+    for (int c = 0; c < 2; c++) begin
+      headroom_at_least[c] = '0;
+      spare_at_least[c] = '0;
+      spare_chosen_at_least[c] = '0;
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      for (int length = 1; length <= MAX_NEED; length++) begin
+        headroom_at_least[v >= CLASS_ONE_FIRST][length] = headroom_at_least[v >= CLASS_ONE_FIRST][length]
+          | (int'(headroom_basis[v]) >= length);
+        spare_at_least[v >= CLASS_ONE_FIRST][length] = spare_at_least[v >= CLASS_ONE_FIRST][length]
+          | (int'(spare_basis[v]) >= length);
+        spare_chosen_at_least[v >= CLASS_ONE_FIRST][length] = spare_chosen_at_least[v >= CLASS_ONE_FIRST][length]
+          | (int'(spare_chosen_basis[v]) >= length);
+      end
+    end
+  end
+
+  // Longest packet that still fits after deducting the given amounts
+  function automatic logic [2:0] room_after(
+    input logic [MAX_NEED:1] headroom_hot,
+    input logic [MAX_NEED:1] spare_hot,
+    input logic [3:0] all_deducted,
+    input logic [3:0] same_deducted
+  );
+    logic [2:0] longest;
+    longest = 3'd0;
+    for (int length = 1; length <= MAX_LENGTH; length++) begin
+      for (int amount = 0; amount <= MAX_DEDUCTED; amount++) begin
+        if ((all_deducted == 4'(amount) && headroom_hot[length + amount])
+            || (same_deducted == 4'(amount) && spare_hot[length + amount])) begin
+          longest = 3'(length);
+        end
+      end
+    end
+    return longest;
+  endfunction
+
+  // Part of a class's grants that its best unused reserved slots cannot hold
+  function automatic logic [3:0] beyond_spare(
+    input logic [3:0] amount,
+    input logic [MAX_NEED:1] spare_hot
+  );
+    logic [3:0] beyond;
+    beyond = amount;
+    for (int covered = 1; covered <= MAX_NEED; covered++) begin
+      if (spare_hot[covered] && 4'(covered) <= amount) begin
+        beyond = amount - 4'(covered);
+      end
+    end
+    return beyond;
+  endfunction
+
+  // Deduct the grants that the counts do not yet hold
+  // A grant takes at most its length from the headroom of a VC of its own class. A grant of the
+  // other class takes only shared slots, and only the part that the least occupied VC of that class
+  // cannot hold in its unused reserved slots. The figure is conservative, so a packet can wait a
+  // cycle longer near a full buffer but never overfills it. The room for the next cycle is
+  // prepared three ways and picked by this cycle's grant: none, one of the same class or one of
+  // the other class. Only a one-flit grant can be followed by another grant in the
+  // next cycle, so one flit is deducted for it. A deduction above two flits leaves no room, which
+  // is harmless because it happens only while the output is still busy.
+  logic [3:0] pending [2];
+  logic [1:0][2:0] room_none;
+  logic [1:0][2:0] room_same;
+  logic [1:0][2:0] room_other;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      pending[c] = (grant_valid && grant_class == 1'(c)) ? 4'(grant_length) : 4'd0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      room_none[c] = room_after(headroom_at_least[c], spare_at_least[c],
+        pending[c] + beyond_spare(pending[1 - c], spare_chosen_at_least[1 - c]), pending[c]);
+      room_same[c] = room_after(headroom_at_least[c], spare_at_least[c],
+        pending[c] + 4'd1 + beyond_spare(pending[1 - c], spare_chosen_at_least[1 - c]), pending[c] + 4'd1);
+      room_other[c] = room_after(headroom_at_least[c], spare_at_least[c],
+        pending[c] + beyond_spare(pending[1 - c] + 4'd1, spare_chosen_at_least[1 - c]), pending[c]);
+    end
+  end
+
+  // Register the room that goes with this cycle's grant
+  // The select comes late from the allocator, so the room leaves this port straight from
+  // flip-flops at the start of the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_length <= {2{3'(MAX_LENGTH)}};
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (!assign_valid) begin
+          room_length[c] <= room_none[c];
+        end else if (assign_class == 1'(c)) begin
+          room_length[c] <= room_same[c];
+        end else begin
+          room_length[c] <= room_other[c];
+        end
       end
     end
   end
@@ -293,16 +329,20 @@ module rtr_output_port
 
   // Hold the VC of the packet in flight
   logic [1:0] packet_vc;
+  logic [1:0] send_vc;
+
+  assign send_vc = grant_valid ? chosen_vc : packet_vc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_vc <= '0;
-    end else if (assign_valid) begin
-      packet_vc <= chosen_vc;
+    end else begin
+      packet_vc <= send_vc;
     end
   end
 
   // Delay the send by one cycle to meet the SRAM data
+  // The head is sent in the cycle after its grant, so its VC comes straight from the choice.
   logic stage_valid;
   logic stage_head;
   logic stage_tail;
@@ -320,7 +360,7 @@ module rtr_output_port
       stage_valid <= send_valid;
       stage_head <= send_head;
       stage_tail <= send_tail;
-      stage_vc <= packet_vc;
+      stage_vc <= send_vc;
       stage_select <= send_select;
     end
   end

@@ -2,7 +2,7 @@
 # Allocator unit test
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/rtl_b/allocator}
+BUILD=${BUILD:-$ROOT/build/rtl_b2/allocator}
 mkdir -p "$BUILD"
 RTL="$ROOT/rtl/rtr_pkg.sv $ROOT/rtl/rtr_clock_gate.sv $ROOT/rtl/rtr_crossbar.sv $ROOT/rtl/rtr_round_robin.sv $ROOT/rtl/rtr_allocator.sv $ROOT/rtl/rtr_output_port.sv"
 MODEL="$ROOT/sim/models/ICGx2_ASAP7_75t_R.v"

@@ -2,7 +2,7 @@
 # Output port unit test
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-$ROOT/build/rtl_b/output_port}
+BUILD=${BUILD:-$ROOT/build/rtl_b2/output_port}
 mkdir -p "$BUILD"
 RTL="$ROOT/rtl/rtr_pkg.sv $ROOT/rtl/rtr_clock_gate.sv $ROOT/rtl/rtr_crossbar.sv $ROOT/rtl/rtr_output_port.sv"
 MODEL="$ROOT/sim/models/ICGx2_ASAP7_75t_R.v"

@@ -68,6 +68,16 @@ module tb_output_port;
   int credit_register_vc;
   bit error_expected;
 
+  // Grant waiting for its VC, and the grants of the last two cycles
+  bit pending_valid;
+  int pending_class;
+  int pending_length;
+  bit granted_last;
+  bit granted_before;
+
+  // Downstream buffer, filled from the pins
+  int buffer [NUM_VCS];
+
   // Flits in the output pipeline
   typedef struct {
     bit valid;
@@ -93,6 +103,10 @@ module tb_output_port;
   int send_percent;
   int credit_percent;
   int bogus_percent;
+  int forced_class;
+  int forced_length;
+  credit_limit_t limit_request;
+  bit limit_requested;
 
   // Coverage counts
   int errors;
@@ -102,6 +116,8 @@ module tb_output_port;
   int credit_errors;
   int short_room;
   int ties;
+  int cautious;
+  int back_to_back;
 
   function automatic int class_of(int v);
     return (v >= CLASS_ONE_FIRST) ? 1 : 0;
@@ -149,6 +165,23 @@ module tb_output_port;
     return best;
   endfunction
 
+  // Every VC keeps its reserved slots, and nothing overfills the buffer
+  function automatic bit shares_kept(int counts [NUM_VCS]);
+    int others;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      others = 0;
+      for (int u = 0; u < NUM_VCS; u++) begin
+        if (u != v) begin
+          others += counts[u];
+        end
+      end
+      if (others + ((counts[v] > reserved_now) ? counts[v] : reserved_now) > total_now) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic fail(string what);
     errors++;
     if (errors <= 10) begin
@@ -169,13 +202,20 @@ module tb_output_port;
   // Check the outputs against the reference
   task automatic check_outputs();
     for (int c = 0; c < 2; c++) begin
-      if (int'(room_length[c]) != model_room_length(c)) begin
+      if (!granted_last && !granted_before && int'(room_length[c]) != model_room_length(c)) begin
         fail($sformatf("room_length[%0d] = %0d, expected %0d (occupancy %p, total %0d, reserved %0d)",
           c, room_length[c], model_room_length(c), occupancy, total_now, reserved_now));
+      end
+      if (int'(room_length[c]) > MAX_LENGTH) begin
+        fail($sformatf("room_length[%0d] = %0d", c, room_length[c]));
       end
       if (model_room_length(c) < MAX_LENGTH) begin
         short_room++;
       end
+    end
+    if (!shares_kept(occupancy) || !shares_kept(buffer)) begin
+      fail($sformatf("reserved share lost (counts %p, buffer %p, total %0d, reserved %0d)",
+        occupancy, buffer, total_now, reserved_now));
     end
     if (tx_valid != expected.valid) begin
       fail($sformatf("tx_valid = %0d, expected %0d", tx_valid, expected.valid));
@@ -190,6 +230,9 @@ module tb_output_port;
       if (tx_data != expected.data) begin
         fail("tx_data differs from the selected input");
       end
+      if (tx_vc < NUM_VCS) begin
+        buffer[tx_vc]++;
+      end
     end
     if (error_credit != error_expected) begin
       fail($sformatf("error_credit = %0d, expected %0d", error_credit, error_expected));
@@ -202,9 +245,70 @@ module tb_output_port;
     bit assign_now;
     bit tail_now;
     int assign_vc;
+    int grant_vc;
     int tie_count;
     int owed;
     flit_t next_sent;
+
+    // Change the limits along with this cycle's grant when asked
+    if (limit_requested) begin
+      limit = limit_request;
+      limit_requested = 1'b0;
+    end
+
+    // Take new limits and judge the registered credit
+    credit_taken = 1'b0;
+    error_expected = 1'b0;
+    if (occupancy.sum() == 0 && !pending_valid) begin
+      if (total_now != int'(limit.total) || reserved_now != int'(limit.reserved)) begin
+        limit_takes++;
+      end
+      total_now = int'(limit.total);
+      reserved_now = int'(limit.reserved);
+    end
+    if (credit_register_valid) begin
+      if (credit_register_vc < NUM_VCS && occupancy[credit_register_vc] > 0) begin
+        credit_taken = 1'b1;
+      end else begin
+        error_expected = 1'b1;
+        credit_errors++;
+      end
+    end
+
+    // Pick the VC of last cycle's grant from the counts before the credit
+    if (pending_valid) begin
+      assign_vc = model_choice(pending_class, pending_length);
+      tie_count = 0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (v != assign_vc && class_of(v) == pending_class && has_room(v, pending_length)
+            && occupancy[v] == occupancy[assign_vc]) begin
+          tie_count++;
+        end
+      end
+      if (tie_count > 0) begin
+        ties++;
+      end
+      if (assign_vc < 0) begin
+        fail($sformatf("no VC of class %0d has room for a granted packet of %0d flits (occupancy %p)",
+          pending_class, pending_length, occupancy));
+        assign_vc = 0;
+      end
+      grant_vc = assign_vc;
+      packet_length = pending_length;
+      packet_sent = 0;
+      packet_vc = assign_vc;
+      packet_source = int'($urandom % NUM_PORTS);
+      head_due = 1'b1;
+      packets++;
+    end
+
+    // Count the credit, then the grant
+    if (credit_taken) begin
+      occupancy[credit_register_vc]--;
+    end
+    if (pending_valid) begin
+      occupancy[grant_vc] += pending_length;
+    end
 
     // Send the next flit of the packet in flight
     next_sent = '{default: 0};
@@ -230,13 +334,28 @@ module tb_output_port;
     assign_valid = 1'b0;
     assign_class = 1'(int'($urandom % 2));
     assign_length = 3'(1 + int'($urandom % MAX_LENGTH));
-    if ((packet_sent == packet_length || tail_now) && int'($urandom % 100) < assign_percent
-        && assign_length <= room_length[assign_class]) begin
+    if (tail_now && int'($urandom % 100) < assign_percent) begin
+      assign_length = 3'd1;
+    end
+    if (forced_length > 0) begin
+      assign_class = 1'(forced_class);
+      assign_length = 3'(forced_length);
+      if (assign_length > room_length[assign_class]) begin
+        assign_length = room_length[assign_class];
+      end
+    end
+    if ((packet_sent == packet_length || tail_now) && (int'($urandom % 100) < assign_percent || forced_length > 0)
+        && assign_length != 3'd0 && assign_length <= room_length[assign_class]) begin
       assign_now = 1'b1;
       assign_valid = 1'b1;
+      if (granted_last) begin
+        back_to_back++;
+      end
+    end else if (int'(room_length[assign_class]) < model_room_length(int'(assign_class))) begin
+      cautious++;
     end
 
-    // Return credits still owed, now and then one that is not
+    // Return credits for flits in the downstream buffer, now and then one that is not owed
     tx_credit = 1'b0;
     tx_credit_vc = 2'($urandom % NUM_VCS);
     if (int'($urandom % 1000) < bogus_percent * 10) begin
@@ -244,14 +363,14 @@ module tb_output_port;
     end
     owed = 0;
     if (tx_credit_vc < NUM_VCS) begin
-      owed = occupancy[tx_credit_vc];
-      if (credit_register_valid && credit_register_vc == int'(tx_credit_vc)) begin
-        owed--;
-      end
+      owed = buffer[tx_credit_vc];
     end
     if (owed > 0) begin
       tx_credit = int'($urandom % 100) < credit_percent;
-    end else begin
+      if (tx_credit) begin
+        buffer[tx_credit_vc]--;
+      end
+    end else if (occupancy[tx_credit_vc % NUM_VCS] == 0 || tx_credit_vc >= NUM_VCS) begin
       tx_credit = int'($urandom % 1000) < bogus_percent * 10;
     end
 
@@ -261,53 +380,12 @@ module tb_output_port;
     end
     staged.data = read_data[staged.source];
 
-    // Step the reference
-    credit_taken = 1'b0;
-    error_expected = 1'b0;
-    if (credit_register_valid) begin
-      if (credit_register_vc < NUM_VCS && occupancy[credit_register_vc] > 0) begin
-        credit_taken = 1'b1;
-      end else begin
-        error_expected = 1'b1;
-        credit_errors++;
-      end
-    end
-    if (assign_now) begin
-      assign_vc = model_choice(int'(assign_class), int'(assign_length));
-      tie_count = 0;
-      for (int v = 0; v < NUM_VCS; v++) begin
-        if (v != assign_vc && class_of(v) == class_of(assign_vc) && has_room(v, int'(assign_length))
-            && occupancy[v] == occupancy[assign_vc]) begin
-          tie_count++;
-        end
-      end
-      if (tie_count > 0) begin
-        ties++;
-      end
-      if (assign_vc < 0) begin
-        fail("the reference finds no VC for a packet that fits room_length");
-        assign_vc = 0;
-      end
-    end
-    if (occupancy.sum() == 0) begin
-      if (total_now != int'(limit.total) || reserved_now != int'(limit.reserved)) begin
-        limit_takes++;
-      end
-      total_now = int'(limit.total);
-      reserved_now = int'(limit.reserved);
-    end
-    if (credit_taken) begin
-      occupancy[credit_register_vc]--;
-    end
-    if (assign_now) begin
-      occupancy[assign_vc] += int'(assign_length);
-      packet_length = int'(assign_length);
-      packet_sent = 0;
-      packet_vc = assign_vc;
-      packet_source = int'($urandom % NUM_PORTS);
-      head_due = 1'b1;
-      packets++;
-    end
+    // Step the pipeline state
+    pending_valid = assign_now;
+    pending_class = int'(assign_class);
+    pending_length = int'(assign_length);
+    granted_before = granted_last;
+    granted_last = assign_now;
     credit_register_valid = tx_credit;
     credit_register_vc = int'(tx_credit_vc);
     expected = staged;
@@ -335,6 +413,12 @@ module tb_output_port;
     reserved_now = int'(LIMIT_DEFAULT.reserved);
     credit_register_valid = 1'b0;
     error_expected = 1'b0;
+    pending_valid = 1'b0;
+    granted_last = 1'b0;
+    granted_before = 1'b0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      buffer[v] = 0;
+    end
     staged = '{default: 0};
     expected = '{default: 0};
     head_due = 1'b0;
@@ -347,6 +431,8 @@ module tb_output_port;
     send_percent = 100;
     credit_percent = 90;
     bogus_percent = 0;
+    forced_length = 0;
+    limit_requested = 1'b0;
     run_phase("full rate, prompt credits", CYCLES / 5);
 
     send_percent = 70;
@@ -361,6 +447,7 @@ module tb_output_port;
 
     for (int round = 0; round < 40; round++) begin
       random_limit();
+
       assign_percent = 80;
       credit_percent = 30;
       run_phase($sformatf("limits total %0d reserved %0d", limit.total, limit.reserved), CYCLES / 100);
@@ -369,9 +456,28 @@ module tb_output_port;
       run_phase("drain", 200);
     end
 
+    // Take the tightest limits with a grant in the same cycle, then offer a long packet of that class
+    for (int round = 0; round < 4; round++) begin
+      limit_request.total = 7'(NUM_VCS * 5);
+      limit_request.reserved = 5'd5;
+      limit_requested = 1'b1;
+      forced_class = round % 2;
+      forced_length = 1;
+      run_phase($sformatf("grant of class %0d as tight limits are taken", forced_class), 1);
+      forced_length = MAX_LENGTH;
+      run_phase("long packet after it", 1);
+      forced_length = 0;
+      assign_percent = 0;
+      run_phase("drain", 100);
+      limit = LIMIT_DEFAULT;
+      run_phase("default limits", 20);
+    end
+
     $display("packets %0d, flits %0d, limit changes taken %0d, refused credits %0d, short room cycles %0d, ties %0d",
       packets, flits, limit_takes, credit_errors, short_room, ties);
-    if (packets < CYCLES / 20 || limit_takes < 20 || credit_errors < 10 || short_room < 100 || (NUM_VCS == 4 && ties < 20)) begin
+    $display("back-to-back grants %0d, grants held back by the cautious room %0d", back_to_back, cautious);
+    if (packets < CYCLES / 20 || limit_takes < 20 || credit_errors < 10 || short_room < 100 || (NUM_VCS == 4 && ties < 20)
+        || back_to_back < 100 || cautious < 10) begin
       fail("too little exercised");
     end
     if (errors == 0) begin
