@@ -1,0 +1,149 @@
+# Quercus-RTR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR ?= /tmp
+
+PROJECT_ROOT := $(CURDIR)
+TECH_DIR := build/tech
+FLOW_DIR := build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line. DFFHQx4 is
+# barred so that flops map to DFFHQNx*, which have scan twins.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	WORK_HOME=$(PROJECT_ROOT)/$(FLOW_DIR) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+RESULTS := $(FLOW_DIR)/results/asap7/quercus_rtr/$(FLOW_VARIANT)
+REPORTS := $(FLOW_DIR)/reports/asap7/quercus_rtr/$(FLOW_VARIANT)
+STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
+SETTINGS := flow/config.mk
+STAMP := scripts/flow/stamp.sh
+
+.PHONY: all tech synth floorplan place cts route finish ci-place place-report check-placed check-placed-cases ci clean-flow FORCE
+
+all: place
+
+# Technology constraints
+tech: $(TECH_DIR)/quercus_rtr.tech.sdc
+
+$(TECH_DIR)/quercus_rtr.tech.sdc: scripts/tech/quercus_tech.tcl
+	QUERCUS_TECH_DIR=$(TECH_DIR) openroad -no_init -no_splash -exit scripts/tech/quercus_tech.tcl
+
+# Stage stamps
+# Each stamp holds the content hash of its stage's inputs and of the previous stamp. It is
+# rewritten only when one of them changes, and each stage below runs when its stamp is newer
+# than its database.
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv))
+FLOORPLAN_INPUTS := $(sort $(wildcard constraints/*.sdc)) \
+	$(TECH_DIR)/quercus_rtr.tech.sdc $(TECH_DIR)/quercus_rtr.tech.tcl \
+	flow/scripts/parasitics.tcl flow/scripts/pins.tcl flow/scripts/post_floorplan.tcl \
+	flow/scripts/scan_replace.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
+CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+ROUTE_INPUTS :=
+FINISH_INPUTS :=
+
+$(STAMPS)/synth.stamp: FORCE
+	$(STAMP) $@ Synthesis $(SETTINGS) none "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp $(TECH_DIR)/quercus_rtr.tech.sdc FORCE
+	$(STAMP) $@ Floorplan $(SETTINGS) $< "" $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.stamp: $(STAMPS)/floorplan.stamp FORCE
+	$(STAMP) $@ Placement $(SETTINGS) $< "" $(PLACE_INPUTS)
+
+$(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
+	$(STAMP) $@ "Clock tree" $(SETTINGS) $< "" $(CTS_INPUTS)
+
+$(STAMPS)/route.stamp: $(STAMPS)/cts.stamp FORCE
+	$(STAMP) $@ Routing $(SETTINGS) $< "" $(ROUTE_INPUTS)
+
+$(STAMPS)/finish.stamp: $(STAMPS)/route.stamp FORCE
+	$(STAMP) $@ Finishing $(SETTINGS) $< "" $(FINISH_INPUTS)
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.stamp
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, with scan replacement and the power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Give the floorplan the current constraints, since synthesis keeps a copy of its own
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.stamp $(RESULTS)/1_synth.odb
+	cp constraints/quercus_rtr.flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+
+# Placement, with scan stitching
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.stamp $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# Clock tree, with timing repair against the built tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.stamp $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+# Global and detailed routing, antenna repair and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+# Final report and GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.stamp $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Placement reports at the aged slow corner, and a picture
+place-report: place
+	$(ORFS) RUN_LOG_NAME_STEM=place_report RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_report.tcl run
+	QUERCUS_IMAGE_DEF=$(RESULTS)/3_place.def QUERCUS_IMAGE_PNG=$(FLOW_DIR)/quercus_rtr_$(FLOW_VARIANT)_place.png \
+	  klayout -zz -r flow/scripts/layout_image.py
+
+# Placement checks
+ci-place: place
+	$(ORFS) RUN_LOG_NAME_STEM=place_check RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_check.tcl run
+
+check-placed: place
+	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/check/check_placed.tcl
+
+check-placed-cases: place
+	CHECK_ODB=$(RESULTS)/3_place.odb tests/cases/check_placed_cases.sh
+
+# Continuous integration
+ci:
+	scripts/ci.sh
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*/asap7/quercus_rtr/$(FLOW_VARIANT) $(STAMPS)
+
+FORCE:
+
+# Simulation
+# (sim targets are added here)
+
+# Models
+.PHONY: model
+model:
+	model/murphi/run_model.sh
+	model/murphi/run_buffer_manager.sh
+
+# Sign-off
+# (signoff targets are added here)

@@ -1,0 +1,95 @@
+# Quercus-RTR flow settings
+
+export PLATFORM    = asap7
+export DESIGN_NAME = quercus_rtr
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Buffer SRAM
+SRAM_NAME = fakeregfile_64x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: synthesis at the slow one, repair at both
+export ASAP7_USE_VT  = LVT RVT SLVT
+export CORNER        = WC
+export CORNERS       = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Reports: the project's own reports replace the stock metrics
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis stage
+
+# Sources
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# Mapping
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# Floorplan stage
+
+# Constraints
+# The flow reads its own set, which leaves scan_en free. The sign-off modes are func and shift.
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/quercus_rtr.flow.sdc
+export QUERCUS_SDC        = $(SDC_FILE)
+export QUERCUS_FUNC_SDC   = $(PROJECT_ROOT)/constraints/quercus_rtr.func.sdc
+export QUERCUS_TECH_TCL   = $(PROJECT_ROOT)/build/tech/quercus_rtr.tech.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/parasitics.tcl
+
+# Take out the ABC buffers at the floorplan instead of repairing timing there. Repair
+# without wires cost 14 minutes on the first real netlist and is redone in placement.
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline
+# The core holds the synthesized cells and macros (15,472 um2) at 48%, at 1.3 to 1 on the
+# site and row grid, and the die adds four rows on each side.
+export DIE_AREA  = 0 0 207.144 159.84
+export CORE_AREA = 1.08 1.08 206.064 158.76
+
+# Pins, macros, keep-out, taps and power grid
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.81
+export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER     = M7
+
+# Placement stage
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_detail_place.tcl
+
+# Clock tree stage
+
+# Repair timing in the hook, once the constraints are read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+
+# Balance the gated branches
+# About 950 clock gates split the clk tree, and the tree builder balances gated and free
+# branches only coarsely unless it keeps their depths alike.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+
+# Margins
+export HOLD_SLACK_MARGIN = 10
+
+# Routing stage
+
+# Finishing stage

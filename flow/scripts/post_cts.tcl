@@ -1,0 +1,158 @@
+# SRAM clocks, timing repair and report after the tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc post_cts_is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc post_cts_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc post_cts_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Find the leaf buffers of a tree: buffers reached from its root through buffers alone, that drive flops
+proc post_cts_leaf_buffers {root} {
+  set leaves {}
+  set nets [list $root]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[post_cts_is_clock_buffer $inst]} {
+        lappend nets [post_cts_output_net $inst]
+      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        incr flops
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$flops > 0 && $driver ne "NULL" && [post_cts_is_clock_buffer [$driver getInst]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the
+# nearest leaf buffer, so that the SRAM clock arrives with the flops' clock.
+set sram_count 0
+foreach {name} [lsort -unique [lmap item $::sram_clock_pins {lindex $item 0}]] {
+  set inst [$block findInst $name]
+  set pins {}
+  set root_name ""
+  foreach item $::sram_clock_pins {
+    if {[lindex $item 0] eq $name} {
+      lappend pins [lindex $item 1]
+      set root_name [lindex $item 2]
+    }
+  }
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "post_cts: the clock net $root_name of $name is gone"
+  }
+  set leaves [post_cts_leaf_buffers $root]
+  if {![llength $leaves]} {
+    error "post_cts: the tree of $root_name has no leaf buffer"
+  }
+
+  # Find the nearest leaf to the SRAM's clock pins
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+
+  # Place a copy of that leaf buffer on the logic side of the pins
+  set master [$nearest getMaster]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x [expr {[$box xMax] + $dbu}]
+  } else {
+    set x [expr {[$box xMin] - $dbu - [$master getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$sram_count"]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$sram_count"]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect [post_cts_input_net $nearest]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  puts [format "post_cts: %-36s on %s beside %s, %.1f um away" $name [$master getName] [$nearest getName] \
+    [expr {double($nearest_distance) / $dbu}]]
+  incr sram_count
+}
+global_connect
+
+# Time the tree with the port budgets at its mean arrival
+set ::clock_tree_built 1
+source $::env(QUERCUS_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report insertion delay and skew of clk at each corner
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+if {[dict exists $latencies clk]} {
+  set by_corner [dict create]
+  dict for {pin corners} [dict get $latencies clk] {
+    dict for {corner seconds} $corners {
+      dict lappend by_corner $corner [expr {$seconds * 1e12}]
+    }
+  }
+  dict for {corner values} $by_corner {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "post_cts: clk at %-4s %d registers, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+      $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+  }
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
