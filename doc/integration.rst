@@ -23,7 +23,7 @@ The pins follow the torus, so that each link leaves the block on the side of its
    * - south
      - ``inj_*``, ``ej_*``, ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 
-The receive and transmit bundles of each direction sit together, in bit order. Every flit, credit and APB pin is registered inside the block, so an input goes straight to a flip-flop and an output comes straight from one. The block's constraints assume that each input is driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 10 fF. If your wire to a pin is longer than that load allows, place a buffer near the pin.
+The receive and transmit bundles of each direction sit together, in bit order, with each bundle's ready pin beside its credit pins. Every flit, credit, ready and APB pin is registered inside the block, so an input goes straight to a flip-flop and an output comes straight from one. The block's constraints assume that each input is driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 10 fF. If your wire to a pin is longer than that load allows, place a buffer near the pin.
 
 
 Clocks
@@ -82,6 +82,36 @@ The setup uncertainty is 35 ps and the hold uncertainty 8 ps. The budgets hold a
 Because the budgets count from the block's mean register arrival, the registers of your chip that talk to the router must be clocked in step with that arrival. Balance your tree to the insertion delay of the block. The minimum delays are 0. Data that you drive into the block must not change before that mean arrival, and the block's outputs can change one clock-to-output after it, so your capturing registers must meet hold against that.
 
 
+Link ready
+----------
+
+Each link carries a ready signal in each direction, so that neither end sends before the other accepts flits. Connect the pins as below. A router's ``rx_ready`` pin of one direction goes to the ``tx_ready`` pin of the opposite direction on the neighbour, as the credit pins do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - this router's pin
+     - connect to
+   * - ``xp_tx_ready`` (in)
+     - ``xm_rx_ready`` of the X+ neighbour
+   * - ``xp_rx_ready`` (out)
+     - ``xm_tx_ready`` of the X+ neighbour
+   * - ``xm_tx_ready``, ``xm_rx_ready``
+     - ``xp_rx_ready`` and ``xp_tx_ready`` of the X- neighbour
+   * - ``yp_*``, ``ym_*``, ``zp_*``, ``zm_*``
+     - likewise, for the Y and Z neighbours
+   * - ``ej_ready`` (in)
+     - the node, 1 in every cycle in which its ejection buffer accepts flits
+   * - ``inj_ready`` (out)
+     - the node, which may inject only in cycles in which it reads 1
+
+An input's ready pin is 1 from the cycle after the core holds its first copy of the configuration until the next core reset. A flit offered while it reads 0 is dropped without a credit. While the ready that an output receives is 0, the output starts no packet, holds its credit counts at 0 and ignores credits. A packet that waits leaves 4 cycles after the ready rises.
+
+If your node lowers ``ej_ready``, it must keep it low for at least 4 cycles. After raising it, the node must drop the flits that arrive on each VC before the first head, and it may return a credit for each of them only within 4 cycles. The rest of a packet that was leaving when the ready fell can arrive then. A neighbouring Quercus-RTR does both by itself.
+
+The ready pins sit under the same port budgets as the flit pins of their bundle.
+
+
 Resets
 ------
 
@@ -89,25 +119,26 @@ Resets
 
 You can assert either reset alone at any time. The interface description, section Resets and start-up, gives what each does at the pins. In short:
 
-- A core reset alone discards the packets inside the router, sets its credit counts to 0 and returns no credits. No input accepts a flit and no output sends one until the core is ready again.
-- An APB reset alone returns the registers to their reset values, while the core goes on routing with its copy of the old values.
+- A core reset alone discards the packets inside the router, sets its credit counts to 0 and returns no credits. Its ready pins fall, and no input accepts a flit and no output sends one until the core is ready again.
+- An APB reset alone returns the registers to their reset values, while the core goes on routing with its copy of the old values until the next ``COMMIT``.
 
-A core reset of one router leaves the credit counts on both sides of its links wrong. Its partners wait for credits of discarded flits that never come, and the credits that they return for flits they still hold are counted here as ``CREDIT`` errors. **Reset the two ends of every link together.** Every router shares links with six others, so in practice you reset the routers of the whole machine together.
+When one router resets alone, its partners see its ready pins fall, so they hold their counts for it at 0 and wait until it is ready again. The router that reset has lost the counts of the flits that its partners still hold, and the credits that they return for them are counted there as ``CREDIT`` errors, while it can overfill those buffers. **Reset the two ends of every link together.** Every router shares links with six others, so in practice you reset the routers of the whole machine together.
 
 
 Configuration after reset
 -------------------------
 
-After both resets, configure the router before any node injects a packet:
+Writes to ``NODE``, ``SIZE``, ``DATELINE`` and ``LIMIT`` change only the APB registers. The core takes them all at once when you write 1 to ``COMMIT``, and it also takes them by itself when it leaves reset. After both resets, configure the router before any node injects a packet:
 
 1. Write ``NODE`` with the node's coordinates.
 2. Write ``SIZE`` and ``DATELINE``, if your machine's values differ from the reset values.
 3. Write the ``LIMIT`` of each output whose downstream buffer differs from the reset limits.
-4. Read ``STATUS`` until ``copy_busy`` is 0 and ``core_ready`` is 1.
+4. Write ``COMMIT`` with bit 0 set.
+5. Read ``STATUS`` until ``copy_busy`` is 0 and ``core_ready`` is 1.
 
-A node must not inject until all routers in the machine read ``core_ready`` 1 with their configuration copied. A router with the reset coordinates routes to the wrong node, and a flit that reaches a router before it is ready is dropped without a credit.
+The ready pins keep each link safe, but they do not show whether a router has your configuration. A router that comes up with the reset coordinates routes to the wrong node, so a node must not inject until all routers in the machine have committed their configuration. The copy that the core takes by itself carries the registers as they stood when that copy started, which can be long before the core leaves reset, so write ``COMMIT`` after your configuration in every case.
 
-Each write copies the whole register set to the core. After an APB reset alone, the first write therefore gives the core the reset values of every register that you have not yet rewritten. Rewrite ``NODE`` first, because the other reset values are those of the 8 x 8 x 16 machine. If your machine uses other sizes, datelines or limits, stop traffic through the router until ``copy_busy`` reads 0 after the last write, or reset the core with it.
+After an APB reset alone, the core goes on routing with its old configuration. Write every register that your machine sets, in any order, and then write ``COMMIT``. Traffic can go on meanwhile, because the core sees the new values only together.
 
 
 Power

@@ -42,7 +42,7 @@ Quercus-RTR connects one node of the torus to its six neighbours and to the node
 Pins
 ----
 
-Every flit and credit pin is registered at the boundary. Such an input goes straight to a flip-flop, and every output comes straight from one. The APB inputs are decoded within the access, as APB3 needs for a transfer without wait states, and the APB outputs come from flip-flops. All flit and credit pins are synchronous to ``clk``, and all ``apb_*`` pins to ``pclk``. The torus bundles are shown for X+; the other directions use the prefixes ``xm``, ``yp``, ``ym``, ``zp`` and ``zm``.
+Every flit, credit and ready pin is registered at the boundary. Such an input goes straight to a flip-flop, and every output comes straight from one. The APB inputs are decoded within the access, as APB3 needs for a transfer without wait states, and the APB outputs come from flip-flops. All flit and credit pins are synchronous to ``clk``, and all ``apb_*`` pins to ``pclk``. The torus bundles are shown for X+; the other directions use the prefixes ``xm``, ``yp``, ``ym``, ``zp`` and ``zm``.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,10 @@ Every flit and credit pin is registered at the boundary. Such an input goes stra
      - out
      - 1, 2
      - one slot of that VC freed in this input's buffer
+   * - ``xp_rx_ready``
+     - out
+     - 1
+     - this input accepts flits in this cycle
    * - ``xp_tx_valid``, ``xp_tx_head``, ``xp_tx_tail``
      - out
      - 1 each
@@ -95,6 +99,10 @@ Every flit and credit pin is registered at the boundary. Such an input goes stra
      - in
      - 1, 2
      - the downstream buffer freed one slot of that VC
+   * - ``xp_tx_ready``
+     - in
+     - 1
+     - the partner's input accepts flits in this cycle
    * - ``inj_valid``, ``inj_head``, ``inj_tail``, ``inj_vc``, ``inj_data``
      - in
      - 1, 1, 1, 2, 128
@@ -103,6 +111,10 @@ Every flit and credit pin is registered at the boundary. Such an input goes stra
      - out
      - 1, 2
      - injection credits
+   * - ``inj_ready``
+     - out
+     - 1
+     - the injection input accepts flits in this cycle
    * - ``ej_valid``, ``ej_head``, ``ej_tail``, ``ej_vc``, ``ej_data``
      - out
      - 1, 1, 1, 2, 128
@@ -111,6 +123,10 @@ Every flit and credit pin is registered at the boundary. Such an input goes stra
      - in
      - 1, 2
      - ejection credits
+   * - ``ej_ready``
+     - in
+     - 1
+     - the node's ejection buffer accepts flits in this cycle
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -155,9 +171,9 @@ A packet has one to five flits. The first flit is the head, and it carries the r
    * - 14:12
      - ``length``, 1 to 5 flits
 
-A valid flit is presented for exactly one cycle with ``valid`` high. Flits of different VCs may be interleaved on a link, and the flits of one packet may have idle cycles between them. The flits of one packet all use one VC. Each input frames the packets of each VC by their length, and the head and tail marks are checked against that framing but never used to frame.
+A valid flit is presented for exactly one cycle with ``valid`` high. Flits of packets on different VCs may be interleaved on any link, the injection port included, and the flits of one packet may have idle cycles between them. The flits of one packet all use one VC. Each input frames the packets of each VC by their length, and it checks the head and tail marks against that framing. A packet whose marks end it before its length is cut short there, as given in the section Framing and errors.
 
-On an output, a packet always leaves well formed. ``head`` is set on its first flit and ``tail`` on its last, as its length gives, whatever marks it arrived with. All flits of a packet leave on one downstream VC, in order, and no flit of another packet leaves that output between them. Idle cycles can occur inside a packet only when its next flit has not yet arrived at its input.
+On an output, a packet always leaves well formed and whole. ``head`` is set on its first flit and ``tail`` on its last, as its length gives, whatever marks it arrived with. A packet that was cut short is filled up to its length with filler flits, whose 128 data bits are all 0. All flits of a packet leave on one downstream VC, in order, and no flit of another packet leaves that output between them. Idle cycles can occur inside a packet only when its next flit has not yet arrived at its input, and for at most one cycle before the first filler flit.
 
 Routing
 -------
@@ -216,9 +232,27 @@ Each input buffer holds 64 flits, shared by its VCs. The upstream side of a link
 
 Each output keeps an occupancy count ``occ[v]`` for each downstream VC. Of the downstream buffer's ``total`` slots, ``reserved`` belong to each VC and the rest, ``total - NUM_VCS * reserved``, are shared. A VC uses shared slots for the part of ``occ[v]`` above ``reserved``. A packet of length ``L`` has room on VC ``v`` when ``occ[v] + L <= reserved``, or when ``max(occ[v] + L - reserved, 0) - max(occ[v] - reserved, 0)``, its growth above the reserved slots, is at most the shared slots still free. The arithmetic is signed.
 
-When a packet is granted to an output, the output picks the VC of the packet's class with the lowest count among those with room for it, and the lower VC number on a tie. It adds the whole length to that VC's count. Every credit on ``tx_credit`` subtracts one from the count of ``tx_credit_vc``. A credit for a VC whose count is 0 leaves the count at 0 and adds one to the output's ``CREDIT`` error counter. A credit and a grant on the same VC in the same cycle both apply, and the credit is judged against the count before the grant. A credit is seen by the room rule from the second cycle after it is on the pins.
+When a packet is granted to an output, the output picks the VC of the packet's class with the lowest count among those with room for it, and the lower VC number on a tie. It adds the whole length to that VC's count. Every credit on ``tx_credit`` subtracts one from the count of ``tx_credit_vc``. A credit for a VC whose count is 0 leaves the count at 0 and, while the output's link is up, adds one to the output's ``CREDIT`` error counter. A credit and a grant on the same VC in the same cycle both apply, and the credit is judged against the count before the grant. A credit is seen by the room rule from the second cycle after it is on the pins.
 
-Arbitration is round-robin at the inputs over their VCs and at the outputs over the inputs. A packet waits at the head of its VC until its output and a downstream VC of its class with room are both free. An output's packet frees it for a new grant in the cycle in which its tail is read, so an output can carry back-to-back packets without an idle cycle, and so can one input VC. When an output's turn reaches a packet that lacks only room, the output keeps that turn and grants no other packet of that class until the room appears. A long packet therefore waits at most until enough credits return, however many short packets compete for the same VCs.
+Arbitration is round-robin at the inputs over their VCs and at the outputs over the inputs. A packet waits at the head of its VC until its output and a downstream VC of its class with room are both free. An output's packet frees it for a new grant in the cycle in which its tail is read, so an output can carry back-to-back packets without an idle cycle, and so can one input VC.
+
+Room hold
+~~~~~~~~~
+
+Each output has a turn for each class. When the turn of a class reaches a packet that lacks only room, the output holds that class for that packet until the packet itself is granted, and it grants no other packet of that class meanwhile. The other class of the output is never held by it. While the held packet lacks room, its input goes on offering and sending the packets of its other VCs. As soon as the room exists, the input offers the held packet before its other VCs, and from the next cycle it starts no other packet until the held one is granted or its room is lost again.
+
+A held packet is granted at most 9 cycles after the room test first shows room for it, which is 2 cycles after the credit that makes the room is on the ``tx_credit`` pins. An input whose packets are held by several outputs or classes serves them one at a time in round-robin order, so in the worst case, with a held packet on every VC of the input, the bound is 9 x ``NUM_VCS`` cycles (36 with four VCs). Both bounds hold while the room lasts and while the flits of the packets already granted at that input and output arrive without gaps. Only a packet of the other class can take shared slots away from a held packet, and the reserved slots of a VC are never taken by another VC, so the room for a held packet lasts at the latest once one VC of its class has the packet's length free in its reserved slots.
+
+Link ready
+~~~~~~~~~~
+
+Each input shows on ``rx_ready`` (``inj_ready`` at the injection port) whether it accepts flits. The pin reads 1 in exactly the cycles in which the input accepts a flit, which is from the first cycle after the core is out of reset and holds its first copy of the configuration. A flit offered while the pin reads 0 is dropped, with no credit and no count. Each output takes its partner's ready on ``tx_ready`` (``ej_ready`` at the ejection port) into a register.
+
+While the registered ready is 0, the output starts no packet, holds its occupancy counts at 0, takes its limits as they stand in the core, and ignores every credit that arrives, with no ``CREDIT`` count. A packet already in progress when the ready falls is finished on the pins, and the partner drops it. When the ready rises again with the output idle, the output may grant from the next cycle on, starting from empty counts, and a head that waits leaves on the output pins 4 cycles after the first cycle in which ``tx_ready`` reads 1.
+
+A packet may still be leaving when the ready rises again, because its flits arrive late at its input. The partner then discards the rest of it and returns credits for those flits. The output therefore stays down until that packet has left the pins and 8 more cycles have passed, and it ignores the credits of that time.
+
+A partner that lowers its ready must keep it low for at least 4 cycles, so that no head granted before the fall reaches it. After it raises its ready, it must drop the flits that arrive before the first head of each VC, and return a credit for each of them within 4 cycles or not at all. A Quercus-RTR input does both, because its ready falls only with a core reset.
 
 Order
 -----
@@ -234,23 +268,31 @@ The following outcomes hold wherever requests meet on one resource.
      - leave in their arrival order, whatever their outputs
    * - packets of different VCs of one input
      - order free
+   * - flits of packets on different VCs interleaved on one link
+     - each VC framed on its own, every packet intact
    * - packets of different inputs for one output
      - order free (round-robin), each packet whole
    * - two heads of one class, one downstream VC with room
      - one is granted, the other waits
+   * - a held packet and other packets of its class for one output
+     - the held packet is granted first, the other class goes on
    * - a freed slot and a discarded flit of one input in one cycle
      - both credits are returned, one per cycle
    * - a credit and a grant on one downstream VC in one cycle
      - both apply, the credit judged against the count before the grant
    * - an APB write to a register while a copy of the configuration is in flight
-     - the write lands in the APB register at once and reaches the core with the next copy
+     - the write lands in the APB register at once and reaches the core with the next copy after a ``COMMIT`` write
+   * - a ``COMMIT`` write while a copy is in flight
+     - one more copy starts after it
    * - new credit limits while an output has packets outstanding
      - the output keeps its old limits until all its counts are 0
+   * - the partner's ready falls while a packet leaves
+     - the packet is finished on the pins, the counts are held at 0
 
 Latency and throughput
 ----------------------
 
-A head flit that finds its VC and output idle, with no other packet in the router, appears on the output pins 5 cycles after the cycle in which it is on the input pins. Each following flit of the packet follows one cycle behind, if it arrived one cycle behind. The specification's limit is 7 cycles.
+A head flit that finds its VC and output idle, with no other packet in the router, appears on the output pins 5 cycles after the cycle in which it is on the input pins. Each following flit of the packet follows one cycle behind, if it arrived one cycle behind. The specification's limit is 7 cycles. A head that waits only for its output's link leaves 4 cycles after ``tx_ready`` rises.
 
 Each output can send one flit in every cycle, and each input can accept one in every cycle. With every input sending each packet to a different output, every output carries one flit per cycle.
 
@@ -277,14 +319,22 @@ Each input checks every flit before it is stored, against the framing of the fli
    * - head mark clear where a head is due
      - discarded
      - ``DISCARD``
-   * - a body flit where the length says a body flit is due
+   * - head mark clear where the length says a body flit is due
      - stored
-     - ``MARKS`` if its head mark is set or its tail mark disagrees with the length, once for the flit
+     - ``MARKS`` if its tail mark disagrees with the length
+   * - tail mark set on a stored flit before the length is reached (early tail)
+     - stored, and the packet ends with this flit
+     - ``MARKS`` once
+   * - head mark set where a body flit is due (missing tail)
+     - the open packet of the VC ends before this flit, which is then judged as a head by the other rows
+     - ``MARKS`` once for the cut, and the counts of the flit as a head
    * - a good head that finds fewer free slots than its length
      - discarded, with the rest of its packet
      - ``OVERFLOW`` for each flit
 
-Free slots are counted after deducting those still owed to packets whose heads are stored. A body flit that framing accepts therefore always finds a slot. An overflow means that the upstream side broke the room rule. Every discarded flit returns its credit.
+A packet that ends early, at an early tail or at a missing tail, gives its unused reserved slots back at once, and the next flit of its VC is due as a head. It still leaves whole. The output sends it at its full length, with filler flits of zero data after its last stored flit and with the head and tail marks given by the length, so the counts downstream stay right. Filler flits take no slot and return no credit. A flit that cuts a packet short and also has wrong marks of its own adds 2 to ``MARKS``. A packet that is being discarded for overflow is framed by its length, except that a head mark ends it like a missing tail.
+
+Free slots are counted after deducting those still owed to packets whose heads are stored. A head is admitted only when its whole length fits, so a body flit that framing accepts always finds a slot. An overflow means that the upstream side broke the room rule. Every flit that arrives while the input is ready returns exactly one credit, when its slot is freed or when it is discarded. A bad packet costs only itself, and the packets after it, on its VC and on the other VCs, arrive intact.
 
 Every counter is 16 bits wide, saturates at 65,535, and is cleared only by a core reset.
 
@@ -326,6 +376,11 @@ The registers are in the ``pclk`` domain. A read or write of a configuration reg
      - RW
      - ``total`` [6:0], ``reserved`` [12:8]
      - 64, 5
+   * - 0x030
+     - ``COMMIT``
+     - WO
+     - ``copy`` [0], write 1 to send the configuration to the core, reads 0
+     - 0
    * - 0x100 + 16p
      - ``DISCARD`` of input p
      - RO
@@ -355,14 +410,16 @@ An access ends with ``apb_pslverr`` in these cases:
 - an access to an offset that the table does not list
 - a read of an error counter while the core is in reset or not yet ready, or when the core enters reset before the read completes
 
-``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 while a write has not yet been copied to the core or a copy is in flight.
+``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
 
 A node coordinate or dateline beyond the ring size is accepted as written.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
-The core works from a shadow of ``NODE``, ``SIZE``, ``DATELINE`` and every ``LIMIT``. After each write of one of them, the whole set is copied across to ``clk`` as one, so the core never sees part of a write. A copy takes at most eight ``pclk`` cycles, and writes that land meanwhile are carried by the next copy. Every copy carries every register, so the first copy after an APB reset alone also carries the reset values of the registers not written since. Wait for ``copy_busy`` to read 0 to know that the core has the latest values. Node, size and dateline take effect for every head routed after the copy lands. An output takes new limits only in a cycle in which all its counts are 0.
+The core works from a shadow of ``NODE``, ``SIZE``, ``DATELINE`` and every ``LIMIT``. A write to one of these registers changes only the APB register. The whole set is copied across to ``clk`` as one in two cases only: when you write 1 to bit 0 of ``COMMIT``, and when the core leaves reset (the start-up copy). The core therefore never sees part of a configuration, and it runs on its old shadow until you commit. A copy takes at most eight ``pclk`` cycles. A ``COMMIT`` written while a copy is in flight starts one more copy after it, which carries the writes that landed meanwhile. Wait for ``copy_busy`` to read 0 to know that the core has the committed values. Node, size and dateline take effect for every head routed after the copy lands. An output takes new limits only in a cycle in which all its counts are 0, or while its link is down.
+
+After an APB reset alone, the APB registers hold their reset values while the core keeps its shadow. Restore every register that your machine sets, then write ``COMMIT``.
 
 Error counter reads
 ~~~~~~~~~~~~~~~~~~~
@@ -380,14 +437,14 @@ Each clock domain has its own reset, which is synchronised inside the block. Eit
    * - reset
      - what it does
    * - core (``rst_n`` low)
-     - Discards every packet inside the router, sets every occupancy count to 0, clears every error counter and returns no credits. While it is low, and until the core is ready afterwards, no input accepts a flit and no output sends one. A flit offered meanwhile is dropped, with no credit and no count. A credit that arrives meanwhile is ignored while the reset is low.
+     - Discards every packet inside the router, sets every occupancy count to 0, clears every error counter and returns no credits. Every ``rx_ready`` and ``inj_ready`` falls. While the reset is low, and until the core is ready afterwards, no input accepts a flit and no output sends one. A flit offered meanwhile is dropped, with no credit and no count. A credit that arrives meanwhile is ignored while the reset is low.
    * - core, on release
-     - The core asks for a copy of the configuration and becomes ready when it lands, within ten ``pclk`` cycles of the release while ``presetn`` is high. Only ``core_ready`` in ``STATUS`` shows it, so the node must not inject, and the neighbours must not send, before every router on the links reads ready. From the first cycle in which it is ready, every input accepts flits and every VC expects a head. A credit for a VC whose count is 0 is counted as an error from the release on.
+     - The core asks for a copy of the configuration and becomes ready when it lands, within ten ``pclk`` cycles of the release while ``presetn`` is high. The copy carries the APB registers as they stood when it started, committed or not, and a ``COMMIT`` written meanwhile sends one more copy after it. Every ``rx_ready`` and ``inj_ready`` rises one ``clk`` cycle after the copy lands, and ``core_ready`` in ``STATUS`` follows through its synchroniser. From that cycle every input accepts flits and every VC expects a head. A credit for a VC whose count is 0 is counted as an error while the output's link is up.
    * - APB (``presetn`` low)
      - Returns the registers to their reset values and holds ``apb_pready`` low from the first ``pclk`` edge after ``presetn`` falls. The core keeps its shadow and goes on routing with it until the next completed copy.
    * - APB, on release
-     - An access that starts in the first cycle after ``presetn`` rises completes, with wait states until the reset has passed its synchroniser. No copy is made until the next write.
+     - An access that starts in the first cycle after ``presetn`` rises completes, with wait states until the reset has passed its synchroniser. No copy is made until the next ``COMMIT`` write.
 
-A reset of one end of a link leaves the other end's counts wrong, so the machine resets the two ends of a link together. Credits that the partner returns after this router's reset alone are counted as ``CREDIT`` errors.
+When a partner resets, its ready falls, so this router's output holds its counts at 0 and ignores the partner's credits until the partner is ready again. The router that resets alone still loses the counts of the flits that its partners hold, and the credits that they return for them are counted as ``CREDIT`` errors, so the machine resets the two ends of a link together.
 
 The reset synchronisers are bypassed when ``scan_mode`` is 1.

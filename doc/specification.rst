@@ -3,7 +3,7 @@ Specification
 
 Quercus-RTR is the router of one node chip in a machine of 1,024 nodes linked as an 8 x 8 x 16 torus. It has seven input and seven output ports, one for each torus direction (X+, X-, Y+, Y-, Z+, Z-) and one pair for the node itself (injection and ejection). It moves packets of one to five 128-bit flits by virtual cut-through, so a packet is forwarded before its tail arrives once the downstream virtual channel (VC) has room for all of it. Each input keeps its flits in a 64-flit buffer shared by its VCs. An APB3 port sets the node coordinates, the torus size, the datelines and the credit limits, and reads the error counters.
 
-The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1.176 ns) at the aged slow corner. It holds about 50,000 standard-cell instances and 14 SRAM macros. What you can see at the pins and registers is fixed in the interface description, and this document does not repeat it. Read it first for the port numbering, the flit format, the routing and dateline rules, the room rule, the error counters and the register map.
+The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1.176 ns) at the aged slow corner. It was planned at about 50,000 standard-cell instances and holds about 93,000 after synthesis, with 14 SRAM macros. What you can see at the pins and registers is fixed in the interface description, and this document does not repeat it. Read it first for the port numbering, the flit format, the routing and dateline rules, the room rule, the error counters and the register map.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -11,7 +11,7 @@ The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1
    * - item
      - value
    * - ports
-     - 7 in, 7 out, 136 pins per direction and side (133 flit, 3 credit)
+     - 7 in, 7 out, 137 pins per direction and side (133 flit, 3 credit, 1 ready)
    * - flit
      - 128 bits, 2-bit VC, head and tail marks
    * - VCs per port
@@ -25,7 +25,7 @@ The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1
    * - clocks
      - ``clk`` 1.176 ns, ``pclk`` 10 ns, asynchronous
 
-Trial synthesis has not yet been run, so ``NUM_VCS`` stays at 4. The figures in this document assume four VCs.
+Trial synthesis gave 92,809 cells and 14,181 flip-flops at four VCs and 82,941 cells at two (run r01 of the run records), against a plan of about 50,000 instances and a ceiling of 100,000. The VC count moves the count by only 11%, because the per-slot arrays of the buffer managers do not depend on it, while two VCs would leave one VC per class at the injection port. ``NUM_VCS`` therefore stays at 4, and the figures in this document assume four VCs.
 
 
 Units
@@ -39,25 +39,25 @@ Units
      - contents
    * - ``rtr_input_port``
      - 7
-     - input register, framing and error checks, route compute, buffer manager, SRAM pair, read stage, credit return
+     - ready pin, input register, framing and error checks, route compute, buffer manager, SRAM pair, read stage with filler, credit return
    * - ``rtr_route_compute``
      - 7
      - dimension order X, Y, Z, shorter way round each ring, VC class at the dateline
    * - ``rtr_buffer_manager``
      - 7
-     - per-VC linked lists and the free list in flip-flops, 64 slots
+     - per-VC linked lists and the free list in flip-flops, 64 slots, the ends of short packets
    * - ``rtr_allocator``
      - 1
-     - separable input-first VC and switch allocator, round-robin at both stages, grant held until the tail
+     - separable input-first VC and switch allocator, round-robin at both stages, grant held until the tail, room holds
    * - ``rtr_crossbar``
      - 7
      - 7:1 AND-OR slice placed next to its output register
    * - ``rtr_output_port``
      - 7
-     - output register, occupancy counters of the downstream VCs, VC choice
+     - output register, occupancy counters of the downstream VCs, VC choice, link ready
    * - ``rtr_apb_regs``
      - 1
-     - APB3 registers on ``pclk``, configuration copy and counter snapshot to and from ``clk``
+     - APB3 registers on ``pclk``, configuration copy on ``COMMIT`` and counter snapshot to and from ``clk``
    * - ``rtr_sync``, ``rtr_reset_sync``, ``rtr_clock_gate``, ``rtr_sram_64x64``
      - as needed
      - wrappers of the synchroniser, the reset synchroniser, the ICG cell and the SRAM
@@ -134,11 +134,17 @@ Each input port stores flit payloads in two ``fakeregfile_64x64`` macros side by
    * - framing
      - per VC
      - flits still due in the open packet, discard state, slots owed to the open packet
+   * - short end
+     - 64 x 1 bit
+     - set on the last stored flit of a packet that ended early
+   * - filling
+     - per VC, 1 bit
+     - the granted packet of the VC has no stored flit left and reads fillers
    * - pending credits
      - per VC, 7 bits
      - credits not yet returned on ``rx_credit``
 
-The estimate for one input port is about 1,060 flip-flops and 800 um2 of cells before the clock tree and repair.
+The estimate for one input port is about 1,060 flip-flops and 800 um2 of cells before the clock tree and repair. The short-end flags and the filling state add about 70 flip-flops.
 
 Operations in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +187,15 @@ Each VC holds the route records of its two oldest packets that are not yet grant
 
 The record behind the second is found through the packet link. A head that arrives while two older packets of its VC wait is written into the link entry of the newest head, and the VC counts it as a later packet. When the second record moves up, the new second is read from the link entry of the old second. The packet link and the route record share one entry, so no separate route array is kept.
 
+Short packets
+~~~~~~~~~~~~~
+
+A packet ends early at an early tail (a tail mark on a stored flit before the length) or at a missing tail (a head mark where a body flit is due). The framing of the VC then expects a head, and the slots still owed to the packet go back into the free count in the same cycle. The head admission of that cycle still sees the free count before the release. This is safe, because the upstream side counted the packet at its full length until this moment.
+
+The read side must supply filler flits after the last stored flit, so it has to know where that flit is. An early tail marks its own slot as the short end when it is written. A missing tail marks the tail slot of its VC, which holds the packet's last stored flit. When that flit is read in the same cycle, or has already been read, there is no slot left to mark, and the VC starts filling at once instead. A read of a marked slot starts filling from the next cycle. While a VC is filling, a read takes no slot from its list, frees nothing, returns no credit and leaves the SRAM idle. A register in the read stage then forces the data of the flit to 0 on its way to the crossbar. The VC stops filling with the last read of the packet, which the allocator marks on ``read_tail``. Filling is shown to the allocator as a flit waiting, so the packet is read to its length. When nothing else of the VC is stored, one idle cycle comes before the first filler, because the flag is read from a register.
+
+The short-end flag and the filling state enter the buffer manager loop only from flip-flops. The filling flag of a VC masks its read decode together with the registered ``read_valid`` and ``read_vc``, and the flag lookup of the slot being read goes only to the filling register. The slot release is summed ahead of the admission, which then selects one of two precomputed free counts, so the admission path keeps its depth.
+
 Credit return
 ~~~~~~~~~~~~~
 
@@ -194,9 +209,25 @@ Each output keeps an occupancy count ``occ[v]`` for each downstream VC, 7 bits w
 
 The allocator, the occupancy counts and the room tests form one loop, which must close in one cycle, so that a one-flit packet can follow another on every cycle from the same VC or another. An input VC or an output whose packet sends its last flit in the current cycle counts as free for the next grant.
 
-Arbitration is round-robin over the VCs at each input and over the inputs at each output. An output whose turn reaches a request that lacks only room keeps the turn and grants no other request of that class until the room appears. A long packet therefore cannot be passed for ever by shorter packets to the same class. At most one grant to each other input of its class can pass a waiting request.
+Arbitration is round-robin over the VCs at each input and over the inputs at each output.
 
 A grant and a change of limits can meet in one cycle. The grant is then judged with the old limits against counts that are all 0, and the new limits apply from the next cycle with the granted length already counted.
+
+Room holds
+~~~~~~~~~~
+
+The room hold of the interface description is kept in registers. For each output and class, a hold register names the input and the VC of the held packet. It is set when the first waiting input at the turn has a packet for that output and class that lacks room, while the output is free and its link is up. In that cycle the class is stopped by the same turn check as before the hold existed, so no other packet slips through. From the next cycle the hold masks every other request for that output and class at its input arbiter, and the held VC is preferred at its own input. The hold ends in the cycle after the held packet is granted, which the registered grant shows, so a back-to-back grant to that class is still possible.
+
+Each input also has a serve register. Once one of its held packets has room and its output's link is up, the input serves that packet alone from the next cycle, so that its other VCs cannot keep it busy while the output finishes a packet of the other class. It serves held packets one at a time, in the round-robin order of its VCs, and it drops the serve when the room is lost. When only one class of an output is held, that class is favoured in the class choice.
+
+The hold and serve registers are computed from the room and the turn, but they feed the allocation loop only from flip-flops. They enter the masks that are already ANDed with the room test, and the preferred VC enters the priority matrix of the input arbiter, which depends only on registers. The depth of the loop does not change.
+
+The bound of 9 cycles is the worst case of one packet on each side. In the cycle in which the room appears, the input can still be granted a packet of up to 5 flits on another VC, because the serve register starts in the next cycle, and the input is free for a new grant 5 cycles later. Until then the output can be granted a packet of the other class, at the latest in the fourth of those cycles, and it is free again 5 cycles after that, 9 cycles after the room appeared. The held class then wins the class choice, because the last grant of the output was of the other class.
+
+Link ready
+~~~~~~~~~~
+
+Each input registers ``core_ready`` into its ``rx_ready`` pin and takes a flit only when that register is 1, so the pin shows exactly the cycles of acceptance. Each output registers ``tx_ready``. The link is up when that register is 1 and either it was up in the last cycle or the output is idle, with no open packet, no flit in the send stage or the output register and no flit sent during the last 8 cycles while the link was down. The link state is a function of flip-flops only. While the link is down, the allocator treats the output as busy, the output takes its limits every cycle, which holds the counts at 0, and it neither applies nor counts a credit.
 
 Credit loop
 ~~~~~~~~~~~
@@ -231,16 +262,16 @@ The two clocks are asynchronous. In the shift mode both run at 10 ns.
 Crossings
 ~~~~~~~~~
 
-The configuration registers live on ``pclk``. After each write of ``NODE``, ``SIZE``, ``DATELINE`` or a ``LIMIT``, the whole set is carried to a shadow on ``clk`` by a four-phase request and acknowledge handshake. The data is held while the request is up, so it crosses as a qualified bus with only the request and the acknowledge synchronised. The error counters live on ``clk``, and an APB read fetches a snapshot of one through a second four-phase handshake. The core's reset state crosses to ``pclk`` through a synchroniser, so that ``STATUS`` can show it and a counter read can be refused while the core is in reset.
+The configuration registers live on ``pclk``. After each ``COMMIT`` write, and whenever the core is not ready, the whole set is carried to a shadow on ``clk`` by a four-phase request and acknowledge handshake. A ``COMMIT`` that lands while a copy is in flight leaves one copy pending, which starts when the handshake is idle again. The data is held while the request is up, so it crosses as a qualified bus with only the request and the acknowledge synchronised. The error counters live on ``clk``, and an APB read fetches a snapshot of one through a second four-phase handshake. The core's reset state crosses to ``pclk`` through a synchroniser, so that ``STATUS`` can show it and a counter read can be refused while the core is in reset.
 
-A reset on one side clears only that side's half of a handshake. Both handshakes return to their idle state when either side resets in any phase, and neither side ever sees a spurious request. The core asks for a copy each time it leaves reset, and ``core_ready`` rises only when that copy has landed.
+A reset on one side clears only that side's half of a handshake. Both handshakes return to their idle state when either side resets in any phase, and neither side ever sees a spurious request. The core asks for a copy each time it leaves reset, and ``core_ready`` rises only when that copy has landed. The input ready pins follow ``core_ready`` one cycle later.
 
 Resets
 ~~~~~~
 
 Each reset pin is asserted asynchronously and released through a reset synchroniser in its domain, two ``DFFASRHQNx1`` flip-flops that are the only ones in the block without scan. All other flip-flops have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The clocks must therefore run while their resets are low. When ``scan_mode`` is 1 the synchronisers are bypassed and the reset pins drive the resets directly.
 
-What each reset alone does is part of the contract, given in the interface description, section Resets and start-up. Inside the block it means the following. A core reset clears the buffers, the lists, the occupancy counts, the pending credits and the error counters, and it returns no credit. After it, every VC expects a head, so flits of a packet cut by the reset are discarded until the next head mark. An APB reset returns the registers to their reset values and holds ``apb_pready`` low, while the core keeps its shadow.
+What each reset alone does is part of the contract, given in the interface description, section Resets and start-up. Inside the block it means the following. A core reset clears the buffers, the lists, the occupancy counts, the pending credits, the room holds and the error counters, and it returns no credit. After it, every VC expects a head, so flits of a packet cut by the reset are discarded until the next head mark. An APB reset returns the registers to their reset values and holds ``apb_pready`` low, while the core keeps its shadow.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -290,6 +321,8 @@ The outline follows from the estimated area at 48% utilisation and a width to he
      - 21,500
 
 The height is the square root of 21,500 / 1.3, about 129 um, and the width is 1.3 x 129, about 167 um. The floorplan rounds this to a die of 168.48 x 129.6 um, with the core inset by four rows (1.08 um) on each side. **This outline is provisional.** It is fixed at RTL freeze from the area measured by synthesis, at the same utilisation and ratio, and the positions in this section scale with it. The coordinates below are in um from the lower left corner of the core and are rounded to the estimate of 167 x 129 um.
+
+The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run records), about 1.45 times the estimate, and the plan's outline placed at 71% effective utilization and did not converge (run r02). Until freeze the floorplan therefore takes its outline from the measured area in the same way. The synthesis of the restructured allocator measured 15,472 um2 (run r03), so the core needs 15,472 / 0.48 = 32,230 um2. At 1.3:1 on the site and row grid (0.054 and 0.27 um) that is a core of 204.98 x 157.68 um, and the die adds four rows on each side, 207.14 x 159.84 um. The flow sets this outline as a fixed die, and the scripts find every other position from it, so the macros, the keep-out and the pin order scale with it.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
@@ -343,20 +376,20 @@ Pins
      - spacing
    * - west
      - ``xm_*``, ``ym_*``
-     - 544
-     - 237 nm over 129 um
+     - 548
+     - 235 nm over 129 um
    * - east
      - ``xp_*``, ``yp_*``
-     - 544
-     - 237 nm
+     - 548
+     - 235 nm
    * - north
      - ``zp_*``, ``zm_*``
-     - 544
-     - 307 nm over 167 um
+     - 548
+     - 305 nm over 167 um
    * - south
      - ``inj_*``, ``ej_*``, ``apb_*``, clocks, resets, scan
-     - 391
-     - 427 nm
+     - 393
+     - 425 nm
 
 Each direction's receive and transmit bundles sit together, in bit order. The densest edges use about one track in four of M6 (64 nm pitch). The west and east pins cross the SRAM columns on M6 or reach the port registers through a gap between the edge and the column. Which of the two is used, and the pin layers, are set by the floorplan script and recorded in the hand-off LEF.
 
@@ -464,12 +497,12 @@ The credit and virtual cut-through protocol and the buffer manager's pipeline ar
      - one output, two inputs, two VCs in one class or in two, packets of up to 2 flits, a downstream buffer of 6 with 2 reserved per VC, one flit and one credit in flight
      - counts equal flits and credits outstanding, no overflow, reserved slots kept, packet order and framing on each VC, no waiting request passed by more than one round of grants, everything delivered
    * - ``model/murphi/buffer_manager.m``
-     - one input, cycle by cycle, 4 slots, two VCs, packets of up to 2 flits, two outputs
-     - every slot owned exactly once, no slot read and written in one cycle, an admitted flit always finds a slot, flits read in order and in frame, the granted record equal to the stored head
+     - one input, cycle by cycle, 4 slots, two VCs, early and missing tails, packets of up to 2 flits for two outputs, and in a second run of up to 3 flits for one output
+     - every slot owned exactly once, no slot read and written in one cycle, an admitted flit always finds a slot, flits read in order and in frame, the granted record equal to the stored head, a packet that ends early read to its length with fillers and its owed slots freed, fillers only in the granted packet and never at its head
 
-The link model leaves out errors, discards and resets, and it writes only legal limits, because the refusal of an illegal pair is an APB matter. Its writer had to decide what a grant and a limit change in one cycle do, which is given in the section Flow control. The buffer manager model leaves out the credit return and the allocator, whose grants it takes as free choices among the VCs with a packet waiting.
+The link model leaves out errors, discards and resets, and it writes only legal limits, because the refusal of an illegal pair is an APB matter. Its writer had to decide what a grant and a limit change in one cycle do, which is given in the section Flow control. The buffer manager model leaves out the credit return, the data of the filler flits and the allocator, whose grants it takes as free choices among the VCs with a packet waiting. Its reader takes a filler as soon as the VC fills, one cycle earlier than the allocator can when nothing else of the VC is stored. Neither model covers the room holds or the link ready, which the unit tests check.
 
-Each model has switches that plant a fault, to show that the checker finds it. The link model has three (a limit change with counts above 0, no turn keeping, and a strict room test), and the buffer manager model five (a slot freed in its read cycle, and each of the four bypasses removed).
+Each model has switches that plant a fault, to show that the checker finds it. The link model has three (a limit change with counts above 0, no turn keeping, and a strict room test), and the buffer manager model seven (a slot freed in its read cycle, each of the four bypasses removed, a cut packet that marks the slot being read, and owed slots kept after a packet ends early).
 
 
 Open items

@@ -17,6 +17,7 @@ module quercus_rtr
   input  logic [127:0] xp_rx_data,
   output logic         xp_rx_credit,
   output logic [1:0]   xp_rx_credit_vc,
+  output logic         xp_rx_ready,
   output logic         xp_tx_valid,
   output logic         xp_tx_head,
   output logic         xp_tx_tail,
@@ -24,6 +25,7 @@ module quercus_rtr
   output logic [127:0] xp_tx_data,
   input  logic         xp_tx_credit,
   input  logic [1:0]   xp_tx_credit_vc,
+  input  logic         xp_tx_ready,
 
   input  logic         xm_rx_valid,
   input  logic         xm_rx_head,
@@ -32,6 +34,7 @@ module quercus_rtr
   input  logic [127:0] xm_rx_data,
   output logic         xm_rx_credit,
   output logic [1:0]   xm_rx_credit_vc,
+  output logic         xm_rx_ready,
   output logic         xm_tx_valid,
   output logic         xm_tx_head,
   output logic         xm_tx_tail,
@@ -39,6 +42,7 @@ module quercus_rtr
   output logic [127:0] xm_tx_data,
   input  logic         xm_tx_credit,
   input  logic [1:0]   xm_tx_credit_vc,
+  input  logic         xm_tx_ready,
 
   input  logic         yp_rx_valid,
   input  logic         yp_rx_head,
@@ -47,6 +51,7 @@ module quercus_rtr
   input  logic [127:0] yp_rx_data,
   output logic         yp_rx_credit,
   output logic [1:0]   yp_rx_credit_vc,
+  output logic         yp_rx_ready,
   output logic         yp_tx_valid,
   output logic         yp_tx_head,
   output logic         yp_tx_tail,
@@ -54,6 +59,7 @@ module quercus_rtr
   output logic [127:0] yp_tx_data,
   input  logic         yp_tx_credit,
   input  logic [1:0]   yp_tx_credit_vc,
+  input  logic         yp_tx_ready,
 
   input  logic         ym_rx_valid,
   input  logic         ym_rx_head,
@@ -62,6 +68,7 @@ module quercus_rtr
   input  logic [127:0] ym_rx_data,
   output logic         ym_rx_credit,
   output logic [1:0]   ym_rx_credit_vc,
+  output logic         ym_rx_ready,
   output logic         ym_tx_valid,
   output logic         ym_tx_head,
   output logic         ym_tx_tail,
@@ -69,6 +76,7 @@ module quercus_rtr
   output logic [127:0] ym_tx_data,
   input  logic         ym_tx_credit,
   input  logic [1:0]   ym_tx_credit_vc,
+  input  logic         ym_tx_ready,
 
   input  logic         zp_rx_valid,
   input  logic         zp_rx_head,
@@ -77,6 +85,7 @@ module quercus_rtr
   input  logic [127:0] zp_rx_data,
   output logic         zp_rx_credit,
   output logic [1:0]   zp_rx_credit_vc,
+  output logic         zp_rx_ready,
   output logic         zp_tx_valid,
   output logic         zp_tx_head,
   output logic         zp_tx_tail,
@@ -84,6 +93,7 @@ module quercus_rtr
   output logic [127:0] zp_tx_data,
   input  logic         zp_tx_credit,
   input  logic [1:0]   zp_tx_credit_vc,
+  input  logic         zp_tx_ready,
 
   input  logic         zm_rx_valid,
   input  logic         zm_rx_head,
@@ -92,6 +102,7 @@ module quercus_rtr
   input  logic [127:0] zm_rx_data,
   output logic         zm_rx_credit,
   output logic [1:0]   zm_rx_credit_vc,
+  output logic         zm_rx_ready,
   output logic         zm_tx_valid,
   output logic         zm_tx_head,
   output logic         zm_tx_tail,
@@ -99,6 +110,7 @@ module quercus_rtr
   output logic [127:0] zm_tx_data,
   input  logic         zm_tx_credit,
   input  logic [1:0]   zm_tx_credit_vc,
+  input  logic         zm_tx_ready,
 
   input  logic         inj_valid,
   input  logic         inj_head,
@@ -107,6 +119,7 @@ module quercus_rtr
   input  logic [127:0] inj_data,
   output logic         inj_credit,
   output logic [1:0]   inj_credit_vc,
+  output logic         inj_ready,
   output logic         ej_valid,
   output logic         ej_head,
   output logic         ej_tail,
@@ -114,6 +127,7 @@ module quercus_rtr
   output logic [127:0] ej_data,
   input  logic         ej_credit,
   input  logic [1:0]   ej_credit_vc,
+  input  logic         ej_ready,
 
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -146,6 +160,7 @@ module quercus_rtr
   logic [NUM_PORTS-1:0][FLIT_BITS-1:0] rx_data;
   logic [NUM_PORTS-1:0] rx_credit;
   logic [NUM_PORTS-1:0][1:0] rx_credit_vc;
+  logic [NUM_PORTS-1:0] rx_ready;
   logic [NUM_PORTS-1:0] tx_valid;
   logic [NUM_PORTS-1:0] tx_head;
   logic [NUM_PORTS-1:0] tx_tail;
@@ -153,12 +168,15 @@ module quercus_rtr
   logic [NUM_PORTS-1:0][FLIT_BITS-1:0] tx_data;
   logic [NUM_PORTS-1:0] tx_credit;
   logic [NUM_PORTS-1:0][1:0] tx_credit_vc;
+  logic [NUM_PORTS-1:0] tx_ready;
+  logic [NUM_PORTS-1:0] output_ready;
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] request_valid;
   route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] request_record;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting;
   logic [NUM_PORTS-1:0] read_valid;
   logic [NUM_PORTS-1:0] read_head;
+  logic [NUM_PORTS-1:0] read_tail;
   logic [NUM_PORTS-1:0][1:0] read_vc;
   logic [NUM_PORTS-1:0][FLIT_BITS-1:0] read_data;
   logic [NUM_PORTS-1:0][1:0][2:0] room_length;
@@ -170,7 +188,7 @@ module quercus_rtr
   logic [NUM_PORTS-1:0] send_tail;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] send_select;
   logic [NUM_PORTS-1:0] error_discard;
-  logic [NUM_PORTS-1:0] error_marks;
+  logic [NUM_PORTS-1:0][1:0] error_marks;
   logic [NUM_PORTS-1:0] error_overflow;
   logic [NUM_PORTS-1:0] error_credit;
 
@@ -197,9 +215,11 @@ module quercus_rtr
   assign rx_data = {inj_data, zm_rx_data, zp_rx_data, ym_rx_data, yp_rx_data, xm_rx_data, xp_rx_data};
   assign tx_credit = {ej_credit, zm_tx_credit, zp_tx_credit, ym_tx_credit, yp_tx_credit, xm_tx_credit, xp_tx_credit};
   assign tx_credit_vc = {ej_credit_vc, zm_tx_credit_vc, zp_tx_credit_vc, ym_tx_credit_vc, yp_tx_credit_vc, xm_tx_credit_vc, xp_tx_credit_vc};
+  assign tx_ready = {ej_ready, zm_tx_ready, zp_tx_ready, ym_tx_ready, yp_tx_ready, xm_tx_ready, xp_tx_ready};
 
   assign {inj_credit, zm_rx_credit, zp_rx_credit, ym_rx_credit, yp_rx_credit, xm_rx_credit, xp_rx_credit} = rx_credit;
   assign {inj_credit_vc, zm_rx_credit_vc, zp_rx_credit_vc, ym_rx_credit_vc, yp_rx_credit_vc, xm_rx_credit_vc, xp_rx_credit_vc} = rx_credit_vc;
+  assign {inj_ready, zm_rx_ready, zp_rx_ready, ym_rx_ready, yp_rx_ready, xm_rx_ready, xp_rx_ready} = rx_ready;
   assign {ej_valid, zm_tx_valid, zp_tx_valid, ym_tx_valid, yp_tx_valid, xm_tx_valid, xp_tx_valid} = tx_valid;
   assign {ej_head, zm_tx_head, zp_tx_head, ym_tx_head, yp_tx_head, xm_tx_head, xp_tx_head} = tx_head;
   assign {ej_tail, zm_tx_tail, zp_tx_tail, ym_tx_tail, yp_tx_tail, xm_tx_tail, xp_tx_tail} = tx_tail;
@@ -225,12 +245,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_XP]),
     .rx_credit(rx_credit[PORT_XP]),
     .rx_credit_vc(rx_credit_vc[PORT_XP]),
+    .rx_ready(rx_ready[PORT_XP]),
     .request_valid(request_valid[PORT_XP]),
     .request_record(request_record[PORT_XP]),
     .flit_waiting(flit_waiting[PORT_XP]),
     .read_valid(read_valid[PORT_XP]),
     .read_vc(read_vc[PORT_XP]),
     .read_head(read_head[PORT_XP]),
+    .read_tail(read_tail[PORT_XP]),
     .read_data(read_data[PORT_XP]),
     .error_discard(error_discard[PORT_XP]),
     .error_marks(error_marks[PORT_XP]),
@@ -253,12 +275,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_XM]),
     .rx_credit(rx_credit[PORT_XM]),
     .rx_credit_vc(rx_credit_vc[PORT_XM]),
+    .rx_ready(rx_ready[PORT_XM]),
     .request_valid(request_valid[PORT_XM]),
     .request_record(request_record[PORT_XM]),
     .flit_waiting(flit_waiting[PORT_XM]),
     .read_valid(read_valid[PORT_XM]),
     .read_vc(read_vc[PORT_XM]),
     .read_head(read_head[PORT_XM]),
+    .read_tail(read_tail[PORT_XM]),
     .read_data(read_data[PORT_XM]),
     .error_discard(error_discard[PORT_XM]),
     .error_marks(error_marks[PORT_XM]),
@@ -281,12 +305,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_YP]),
     .rx_credit(rx_credit[PORT_YP]),
     .rx_credit_vc(rx_credit_vc[PORT_YP]),
+    .rx_ready(rx_ready[PORT_YP]),
     .request_valid(request_valid[PORT_YP]),
     .request_record(request_record[PORT_YP]),
     .flit_waiting(flit_waiting[PORT_YP]),
     .read_valid(read_valid[PORT_YP]),
     .read_vc(read_vc[PORT_YP]),
     .read_head(read_head[PORT_YP]),
+    .read_tail(read_tail[PORT_YP]),
     .read_data(read_data[PORT_YP]),
     .error_discard(error_discard[PORT_YP]),
     .error_marks(error_marks[PORT_YP]),
@@ -309,12 +335,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_YM]),
     .rx_credit(rx_credit[PORT_YM]),
     .rx_credit_vc(rx_credit_vc[PORT_YM]),
+    .rx_ready(rx_ready[PORT_YM]),
     .request_valid(request_valid[PORT_YM]),
     .request_record(request_record[PORT_YM]),
     .flit_waiting(flit_waiting[PORT_YM]),
     .read_valid(read_valid[PORT_YM]),
     .read_vc(read_vc[PORT_YM]),
     .read_head(read_head[PORT_YM]),
+    .read_tail(read_tail[PORT_YM]),
     .read_data(read_data[PORT_YM]),
     .error_discard(error_discard[PORT_YM]),
     .error_marks(error_marks[PORT_YM]),
@@ -337,12 +365,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_ZP]),
     .rx_credit(rx_credit[PORT_ZP]),
     .rx_credit_vc(rx_credit_vc[PORT_ZP]),
+    .rx_ready(rx_ready[PORT_ZP]),
     .request_valid(request_valid[PORT_ZP]),
     .request_record(request_record[PORT_ZP]),
     .flit_waiting(flit_waiting[PORT_ZP]),
     .read_valid(read_valid[PORT_ZP]),
     .read_vc(read_vc[PORT_ZP]),
     .read_head(read_head[PORT_ZP]),
+    .read_tail(read_tail[PORT_ZP]),
     .read_data(read_data[PORT_ZP]),
     .error_discard(error_discard[PORT_ZP]),
     .error_marks(error_marks[PORT_ZP]),
@@ -365,12 +395,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_ZM]),
     .rx_credit(rx_credit[PORT_ZM]),
     .rx_credit_vc(rx_credit_vc[PORT_ZM]),
+    .rx_ready(rx_ready[PORT_ZM]),
     .request_valid(request_valid[PORT_ZM]),
     .request_record(request_record[PORT_ZM]),
     .flit_waiting(flit_waiting[PORT_ZM]),
     .read_valid(read_valid[PORT_ZM]),
     .read_vc(read_vc[PORT_ZM]),
     .read_head(read_head[PORT_ZM]),
+    .read_tail(read_tail[PORT_ZM]),
     .read_data(read_data[PORT_ZM]),
     .error_discard(error_discard[PORT_ZM]),
     .error_marks(error_marks[PORT_ZM]),
@@ -393,12 +425,14 @@ module quercus_rtr
     .rx_data(rx_data[PORT_LOCAL]),
     .rx_credit(rx_credit[PORT_LOCAL]),
     .rx_credit_vc(rx_credit_vc[PORT_LOCAL]),
+    .rx_ready(rx_ready[PORT_LOCAL]),
     .request_valid(request_valid[PORT_LOCAL]),
     .request_record(request_record[PORT_LOCAL]),
     .flit_waiting(flit_waiting[PORT_LOCAL]),
     .read_valid(read_valid[PORT_LOCAL]),
     .read_vc(read_vc[PORT_LOCAL]),
     .read_head(read_head[PORT_LOCAL]),
+    .read_tail(read_tail[PORT_LOCAL]),
     .read_data(read_data[PORT_LOCAL]),
     .error_discard(error_discard[PORT_LOCAL]),
     .error_marks(error_marks[PORT_LOCAL]),
@@ -417,7 +451,9 @@ module quercus_rtr
     .read_valid(read_valid),
     .read_head(read_head),
     .read_vc(read_vc),
+    .read_tail(read_tail),
     .room_length(room_length),
+    .output_ready(output_ready),
     .assign_valid(assign_valid),
     .assign_class(assign_class),
     .assign_length(assign_length),
@@ -438,6 +474,8 @@ module quercus_rtr
     .limit(limit[PORT_XP]),
     .tx_credit(tx_credit[PORT_XP]),
     .tx_credit_vc(tx_credit_vc[PORT_XP]),
+    .tx_ready(tx_ready[PORT_XP]),
+    .link_ready(output_ready[PORT_XP]),
     .room_length(room_length[PORT_XP]),
     .assign_valid(assign_valid[PORT_XP]),
     .assign_class(assign_class[PORT_XP]),
@@ -465,6 +503,8 @@ module quercus_rtr
     .limit(limit[PORT_XM]),
     .tx_credit(tx_credit[PORT_XM]),
     .tx_credit_vc(tx_credit_vc[PORT_XM]),
+    .tx_ready(tx_ready[PORT_XM]),
+    .link_ready(output_ready[PORT_XM]),
     .room_length(room_length[PORT_XM]),
     .assign_valid(assign_valid[PORT_XM]),
     .assign_class(assign_class[PORT_XM]),
@@ -492,6 +532,8 @@ module quercus_rtr
     .limit(limit[PORT_YP]),
     .tx_credit(tx_credit[PORT_YP]),
     .tx_credit_vc(tx_credit_vc[PORT_YP]),
+    .tx_ready(tx_ready[PORT_YP]),
+    .link_ready(output_ready[PORT_YP]),
     .room_length(room_length[PORT_YP]),
     .assign_valid(assign_valid[PORT_YP]),
     .assign_class(assign_class[PORT_YP]),
@@ -519,6 +561,8 @@ module quercus_rtr
     .limit(limit[PORT_YM]),
     .tx_credit(tx_credit[PORT_YM]),
     .tx_credit_vc(tx_credit_vc[PORT_YM]),
+    .tx_ready(tx_ready[PORT_YM]),
+    .link_ready(output_ready[PORT_YM]),
     .room_length(room_length[PORT_YM]),
     .assign_valid(assign_valid[PORT_YM]),
     .assign_class(assign_class[PORT_YM]),
@@ -546,6 +590,8 @@ module quercus_rtr
     .limit(limit[PORT_ZP]),
     .tx_credit(tx_credit[PORT_ZP]),
     .tx_credit_vc(tx_credit_vc[PORT_ZP]),
+    .tx_ready(tx_ready[PORT_ZP]),
+    .link_ready(output_ready[PORT_ZP]),
     .room_length(room_length[PORT_ZP]),
     .assign_valid(assign_valid[PORT_ZP]),
     .assign_class(assign_class[PORT_ZP]),
@@ -573,6 +619,8 @@ module quercus_rtr
     .limit(limit[PORT_ZM]),
     .tx_credit(tx_credit[PORT_ZM]),
     .tx_credit_vc(tx_credit_vc[PORT_ZM]),
+    .tx_ready(tx_ready[PORT_ZM]),
+    .link_ready(output_ready[PORT_ZM]),
     .room_length(room_length[PORT_ZM]),
     .assign_valid(assign_valid[PORT_ZM]),
     .assign_class(assign_class[PORT_ZM]),
@@ -600,6 +648,8 @@ module quercus_rtr
     .limit(limit[PORT_LOCAL]),
     .tx_credit(tx_credit[PORT_LOCAL]),
     .tx_credit_vc(tx_credit_vc[PORT_LOCAL]),
+    .tx_ready(tx_ready[PORT_LOCAL]),
+    .link_ready(output_ready[PORT_LOCAL]),
     .room_length(room_length[PORT_LOCAL]),
     .assign_valid(assign_valid[PORT_LOCAL]),
     .assign_class(assign_class[PORT_LOCAL]),

@@ -13,7 +13,9 @@ module rtr_allocator
   output logic [NUM_PORTS-1:0] read_valid,
   output logic [NUM_PORTS-1:0] read_head,
   output logic [NUM_PORTS-1:0][1:0] read_vc,
+  output logic [NUM_PORTS-1:0] read_tail,
   input  logic [NUM_PORTS-1:0][1:0][2:0] room_length,
+  input  logic [NUM_PORTS-1:0] output_ready,
   output logic [NUM_PORTS-1:0] assign_valid,
   output logic [NUM_PORTS-1:0] assign_class,
   output logic [NUM_PORTS-1:0][2:0] assign_length,
@@ -27,6 +29,14 @@ module rtr_allocator
   logic [NUM_PORTS-1:0] input_busy;
   logic [2:0] remaining [NUM_PORTS];
   logic [NUM_PORTS-1:0] output_busy;
+  logic [NUM_PORTS-1:0] send_class;
+
+  // Packet that keeps the turn of each output and class, and the held packet each input serves
+  logic [1:0] hold_saved [NUM_PORTS];
+  logic [NUM_PORTS-1:0] hold_port [NUM_PORTS][2];
+  logic [NUM_VCS-1:0] hold_vc [NUM_PORTS][2];
+  logic [NUM_PORTS-1:0] serve_saved;
+  logic [NUM_VCS-1:0] serve_vc [NUM_PORTS];
 
   // Decode every request into a one-hot route and length
   logic [NUM_PORTS-1:0] target [NUM_PORTS][NUM_VCS];
@@ -44,6 +54,48 @@ module rtr_allocator
           for (int c = 0; c < 2; c++) begin
             route[p][v][c][o] = request_valid[p][v] & target[p][v][o] & (request_record[p][v].output_class == 1'(c));
           end
+        end
+      end
+    end
+  end
+
+  // Decode the holds
+  // A hold ends in the cycle after its packet is granted, which the registered grant shows, so
+  // the class is free again for a back-to-back grant.
+  logic [1:0] hold_active [NUM_PORTS];
+  logic [NUM_VCS-1:0] held [NUM_PORTS];
+  logic [NUM_VCS-1:0] blocked [NUM_PORTS];
+  logic [NUM_PORTS-1:0] serve_active;
+  logic [NUM_PORTS-1:0] output_blocked;
+  logic [NUM_VCS-1:0] allowed [NUM_PORTS];
+  logic [1:0][NUM_PORTS-1:0] route_open [NUM_PORTS][NUM_VCS];
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int c = 0; c < 2; c++) begin
+        hold_active[o][c] = hold_saved[o][c] & ~(send_head[o] & (send_class[o] == 1'(c)));
+      end
+    end
+    output_blocked = output_busy | ~output_ready;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      serve_active[p] = serve_saved[p];
+      for (int v = 0; v < NUM_VCS; v++) begin
+        serve_active[p] = serve_active[p] & ~(read_head[p] & (read_vc[p] == 2'(v)) & serve_vc[p][v]);
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        held[p][v] = 1'b0;
+        blocked[p][v] = 1'b0;
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          for (int c = 0; c < 2; c++) begin
+            held[p][v] = held[p][v] | (hold_active[o][c] & hold_port[o][c][p] & hold_vc[o][c][v]);
+            blocked[p][v] = blocked[p][v]
+              | (route[p][v][c][o] & hold_active[o][c] & ~(hold_port[o][c][p] & hold_vc[o][c][v]));
+          end
+        end
+        allowed[p][v] = ~input_busy[p] & ~|(target[p][v] & output_blocked) & ~blocked[p][v]
+          & (~serve_active[p] | serve_vc[p][v]);
+        for (int c = 0; c < 2; c++) begin
+          route_open[p][v][c] = route[p][v][c] & {NUM_PORTS{~blocked[p][v]}};
         end
       end
     end
@@ -73,12 +125,12 @@ module rtr_allocator
             fits[p][v] = fits[p][v] | (route[p][v][c][o] & |(length_hot[p][v] & room_at_least[o][c]));
           end
         end
-        eligible[p][v] = fits[p][v] & ~input_busy[p] & ~|(target[p][v] & output_busy);
+        eligible[p][v] = fits[p][v] & allowed[p][v];
       end
     end
   end
 
-  // Pick one VC per input among those whose output can take the packet now
+  // Pick one VC per input among those whose output can take the packet now, a held packet first
   logic [NUM_VCS-1:0] vc_favoured [NUM_PORTS];
   logic [NUM_VCS-1:0] vc_pick [NUM_PORTS];
 
@@ -88,6 +140,7 @@ module rtr_allocator
     ) u_arbiter (
       .request(eligible[p]),
       .favoured(vc_favoured[p]),
+      .preferred(held[p]),
       .grant(vc_pick[p])
     );
   end
@@ -118,19 +171,19 @@ module rtr_allocator
     end
   end
 
-  // Sort every request by output and class for the room hold
+  // Sort the open requests by output and class for the room hold
   logic [NUM_PORTS-1:0] waiting [NUM_PORTS][2];
-  logic [NUM_PORTS-1:0] waiting_fits [NUM_PORTS][2];
+  logic [NUM_PORTS-1:0] lacking [NUM_PORTS][2];
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int c = 0; c < 2; c++) begin
         for (int p = 0; p < NUM_PORTS; p++) begin
           waiting[o][c][p] = 1'b0;
-          waiting_fits[o][c][p] = 1'b0;
+          lacking[o][c][p] = 1'b0;
           for (int v = 0; v < NUM_VCS; v++) begin
-            waiting[o][c][p] = waiting[o][c][p] | route[p][v][c][o];
-            waiting_fits[o][c][p] = waiting_fits[o][c][p] | (route[p][v][c][o] & fits[p][v]);
+            waiting[o][c][p] = waiting[o][c][p] | route_open[p][v][c][o];
+            lacking[o][c][p] = lacking[o][c][p] | (route_open[p][v][c][o] & ~fits[p][v]);
           end
         end
       end
@@ -138,8 +191,9 @@ module rtr_allocator
   end
 
   // Arbitrate each output and class from its own turn
-  // The first waiting input at the turn holds the class while none of its packets fits, so
-  // that shorter packets of other inputs cannot take the room a long packet waits for.
+  // The first waiting input at the turn stops the class while one of its packets lacks room, and
+  // the hold registered below then keeps the class for that packet alone, so that shorter packets
+  // cannot take the room a long packet waits for.
   logic [NUM_PORTS-1:0] turn [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] class_winner [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] turn_holder [NUM_PORTS][2];
@@ -152,6 +206,7 @@ module rtr_allocator
       ) u_arbiter (
         .request(class_offer[o][c]),
         .favoured(turn[o][c]),
+        .preferred('0),
         .grant(class_winner[o][c])
       );
 
@@ -160,16 +215,18 @@ module rtr_allocator
       ) u_turn_holder (
         .request(waiting[o][c]),
         .favoured(turn[o][c]),
+        .preferred('0),
         .grant(turn_holder[o][c])
       );
 
-      assign ready[o][c] = |class_offer[o][c] & ~|(turn_holder[o][c] & ~waiting_fits[o][c]);
+      assign ready[o][c] = |class_offer[o][c] & ~|(turn_holder[o][c] & lacking[o][c]);
     end
   end
 
   // Choose the class, alternating when both are ready
   // Each class decides from its own offers in parallel with its arbiter, and the winner is then
-  // gated by the class choice in one AND-OR.
+  // gated by the class choice in one AND-OR. A class with a hold is favoured while the other has
+  // none.
   logic [NUM_PORTS-1:0] class_favoured;
   logic [1:0] class_take [NUM_PORTS];
   logic [NUM_PORTS-1:0] output_grant [NUM_PORTS];
@@ -221,6 +278,7 @@ module rtr_allocator
     if (rst) begin
       read_valid <= '0;
       read_head <= '0;
+      read_tail <= '0;
       read_vc <= '0;
       input_busy <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -229,6 +287,9 @@ module rtr_allocator
     end else begin
       read_valid <= continue_read | input_grant;
       read_head <= input_grant;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        read_tail[p] <= input_busy[p] ? last_read[p] : input_grant[p] & (offer_length[p] == 3'd1);
+      end
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (!input_busy[p]) begin
           read_vc[p] <= offer_vc[p];
@@ -252,7 +313,7 @@ module rtr_allocator
   logic [NUM_VCS-1:0] vc_favoured_saved [NUM_PORTS];
   logic [NUM_PORTS-1:0] turn_saved [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] class_favoured_saved;
-  logic [NUM_PORTS-1:0] send_class;
+  logic [NUM_PORTS-1:0] class_turn;
   logic [NUM_PORTS-1:0] after_winner [NUM_PORTS];
 
   always_comb begin
@@ -262,7 +323,12 @@ module rtr_allocator
       end
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
-      class_favoured[o] = send_head[o] ? ~send_class[o] : class_favoured_saved[o];
+      class_turn[o] = send_head[o] ? ~send_class[o] : class_favoured_saved[o];
+      if (hold_active[o][0] != hold_active[o][1]) begin
+        class_favoured[o] = hold_active[o][1];
+      end else begin
+        class_favoured[o] = class_turn[o];
+      end
       after_winner[o][0] = 1'b0;
       for (int p = 1; p < NUM_PORTS; p++) begin
         after_winner[o][p] = after_winner[o][p - 1] | send_select[o][p - 1];
@@ -288,12 +354,121 @@ module rtr_allocator
         turn_saved[o][1] <= '1;
       end
     end else begin
-      class_favoured_saved <= class_favoured;
+      class_favoured_saved <= class_turn;
       for (int p = 0; p < NUM_PORTS; p++) begin
         vc_favoured_saved[p] <= vc_favoured[p];
       end
       for (int o = 0; o < NUM_PORTS; o++) begin
         turn_saved[o] <= turn[o];
+      end
+    end
+  end
+
+  // Hold the turn for a packet that lacks room
+  // The turn holder's packet is picked among its VCs that lack room, in the input's own VC order.
+  // Every term here ends in a flip-flop, so none of it lengthens the allocation loop.
+  logic [1:0] hold_set [NUM_PORTS];
+  logic [NUM_VCS-1:0] lacking_vc [NUM_PORTS][2];
+  logic [NUM_VCS-1:0] holder_favoured [NUM_PORTS][2];
+  logic [NUM_VCS-1:0] hold_pick [NUM_PORTS][2];
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int c = 0; c < 2; c++) begin
+        hold_set[o][c] = ~hold_active[o][c] & ~output_busy[o] & output_ready[o]
+          & |(turn_holder[o][c] & lacking[o][c]);
+        lacking_vc[o][c] = '0;
+        holder_favoured[o][c] = '0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          holder_favoured[o][c] = holder_favoured[o][c] | ({NUM_VCS{turn_holder[o][c][p]}} & vc_favoured[p]);
+          for (int v = 0; v < NUM_VCS; v++) begin
+            lacking_vc[o][c][v] = lacking_vc[o][c][v] | (turn_holder[o][c][p] & route_open[p][v][c][o] & ~fits[p][v]);
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_hold
+    for (genvar c = 0; c < 2; c++) begin : g_class
+      rtr_round_robin #(
+        .WIDTH(NUM_VCS)
+      ) u_pick (
+        .request(lacking_vc[o][c]),
+        .favoured(holder_favoured[o][c]),
+        .preferred('0),
+        .grant(hold_pick[o][c])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        hold_saved[o] <= '0;
+        for (int c = 0; c < 2; c++) begin
+          hold_port[o][c] <= '0;
+          hold_vc[o][c] <= '0;
+        end
+      end
+    end else begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        for (int c = 0; c < 2; c++) begin
+          hold_saved[o][c] <= hold_active[o][c] | hold_set[o][c];
+          if (hold_set[o][c]) begin
+            hold_port[o][c] <= turn_holder[o][c];
+            hold_vc[o][c] <= hold_pick[o][c];
+          end
+        end
+      end
+    end
+  end
+
+  // Serve one held packet per input once it has room
+  // From the next cycle the input offers that packet alone, so that its other VCs cannot keep it
+  // busy while the output frees. It goes back to its other VCs if the room is lost again.
+  logic [NUM_VCS-1:0] held_room [NUM_PORTS];
+  logic [NUM_VCS-1:0] serve_pick [NUM_PORTS];
+  logic [NUM_PORTS-1:0] serve_keep;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        held_room[p][v] = 1'b0;
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          for (int c = 0; c < 2; c++) begin
+            held_room[p][v] = held_room[p][v]
+              | (hold_active[o][c] & hold_port[o][c][p] & hold_vc[o][c][v] & output_ready[o] & fits[p][v]);
+          end
+        end
+      end
+      serve_keep[p] = serve_active[p] & |(serve_vc[p] & held_room[p]);
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_serve
+    rtr_round_robin #(
+      .WIDTH(NUM_VCS)
+    ) u_pick (
+      .request(held_room[p]),
+      .favoured(vc_favoured[p]),
+      .preferred('0),
+      .grant(serve_pick[p])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serve_saved <= '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        serve_vc[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (!serve_keep[p]) begin
+          serve_saved[p] <= |held_room[p];
+          serve_vc[p] <= serve_pick[p];
+        end
       end
     end
   end

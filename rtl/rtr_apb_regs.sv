@@ -28,7 +28,7 @@ module rtr_apb_regs
   output logic                          core_ready,
 
   input  logic [NUM_PORTS-1:0]          error_discard,
-  input  logic [NUM_PORTS-1:0]          error_marks,
+  input  logic [NUM_PORTS-1:0][1:0]     error_marks,
   input  logic [NUM_PORTS-1:0]          error_overflow,
   input  logic [NUM_PORTS-1:0]          error_credit
 );
@@ -40,6 +40,7 @@ module rtr_apb_regs
   localparam logic [9:0] WORD_STATUS = 10'h003;
   localparam logic [9:0] WORD_LIMIT_FIRST = 10'h004;
   localparam logic [9:0] WORD_LIMIT_LAST = 10'h00a;
+  localparam logic [9:0] WORD_COMMIT = 10'h00c;
   localparam logic [4:0] WORD_COUNTER_BLOCK = 5'b00010;
 
   logic [1:0] settle;
@@ -72,6 +73,7 @@ module rtr_apb_regs
   logic hit_dateline;
   logic hit_status;
   logic hit_limit;
+  logic hit_commit;
   logic hit_counter;
   logic unmapped;
   logic [2:0] limit_port;
@@ -85,6 +87,7 @@ module rtr_apb_regs
   logic [7:0] reserved_sum;
   logic write_error;
   logic write_ok;
+  logic commit;
   logic counter_read;
   logic config_read;
   logic access_error;
@@ -160,8 +163,9 @@ module rtr_apb_regs
   assign hit_dateline = aligned & (word == WORD_DATELINE);
   assign hit_status = aligned & (word == WORD_STATUS);
   assign hit_limit = aligned & (word >= WORD_LIMIT_FIRST) & (word <= WORD_LIMIT_LAST);
+  assign hit_commit = aligned & (word == WORD_COMMIT);
   assign hit_counter = aligned & (word[9:5] == WORD_COUNTER_BLOCK) & (word[4:2] != 3'd7);
-  assign unmapped = ~(hit_node | hit_size | hit_dateline | hit_status | hit_limit | hit_counter);
+  assign unmapped = ~(hit_node | hit_size | hit_dateline | hit_status | hit_limit | hit_commit | hit_counter);
   assign limit_port = 3'(word - WORD_LIMIT_FIRST);
 
   // Check written values
@@ -182,6 +186,7 @@ module rtr_apb_regs
 
   // Classify the transfer
   assign write_ok = serve & apb_pwrite & ~unmapped & ~write_error;
+  assign commit = write_ok & hit_commit & apb_pwdata[0];
   assign counter_read = serve & ~apb_pwrite & hit_counter;
   assign config_read = serve & ~apb_pwrite & ~unmapped & ~hit_counter;
   assign access_error = serve & (unmapped | (apb_pwrite & write_error) | (counter_read & ~core_ready_seen));
@@ -344,8 +349,9 @@ module rtr_apb_regs
 
   assign config_value = {node_x, node_y, node_z, size_x, size_y, size_z, dateline_x, dateline_y, dateline_z};
 
-  // Copy handshake, four-phase. A copy starts after a write, and whenever
-  // the core is not ready, which covers its request after a core reset.
+  // Copy handshake, four-phase. A copy starts after a COMMIT write, and
+  // whenever the core is not ready, which covers its request after a core reset.
+  // A COMMIT written while a copy is in flight leaves one more copy pending.
   assign copy_idle = ~copy_request & ~copy_ack_seen;
   assign copy_start = live & copy_idle & (copy_pending | ~core_ready_seen);
 
@@ -353,7 +359,7 @@ module rtr_apb_regs
     if (prst) begin
       copy_pending <= 1'b0;
     end else begin
-      copy_pending <= write_ok | (copy_pending & ~copy_start);
+      copy_pending <= commit | (copy_pending & ~copy_start);
     end
   end
 

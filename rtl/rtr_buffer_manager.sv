@@ -12,13 +12,17 @@ module rtr_buffer_manager
   input  logic                        append_valid,
   input  logic [1:0]                  append_vc,
   input  logic                        append_head,
+  input  logic                        append_short,
   input  route_record_t               append_record,
+  input  logic                        close_valid,
   output logic [SLOT_BITS-1:0]        write_slot,
 
   input  logic                        read_valid,
   input  logic [1:0]                  read_vc,
   input  logic                        read_head,
+  input  logic                        read_tail,
   output logic [SLOT_BITS-1:0]        read_slot,
+  output logic                        read_filler,
 
   output logic [NUM_VCS-1:0]          request_valid,
   output route_record_t [NUM_VCS-1:0] request_record,
@@ -52,6 +56,10 @@ module rtr_buffer_manager
   slot_t  vc_tail [NUM_VCS];
   count_t vc_count [NUM_VCS];
 
+  // Last stored flit of a packet cut short, per slot, and the VCs now reading fillers
+  logic [SLOTS-1:0]   short_end;
+  logic [NUM_VCS-1:0] filling;
+
   // packets not yet granted, per VC
   logic                 first_valid [NUM_VCS];
   route_record_t        first_record [NUM_VCS];
@@ -65,6 +73,11 @@ module rtr_buffer_manager
   logic [NUM_VCS-1:0] read_onehot;
   logic [NUM_VCS-1:0] arrive_onehot;
   logic [NUM_VCS-1:0] grant_onehot;
+  logic [NUM_VCS-1:0] close_onehot;
+  logic [NUM_VCS-1:0] close_drained;
+  logic [NUM_VCS-1:0] last_read_onehot;
+  logic               close_stored;
+  logic               read_short_end;
 
   logic   free_empty;
   logic   free_single;
@@ -86,12 +99,17 @@ module rtr_buffer_manager
   logic [SLOTS-1:0] link_write;
 
   // Decode the VC of each operation
+  // A read of a VC that is filling takes no slot, so read_onehot leaves it out.
   always_comb begin
+    read_filler = 1'b0;
     for (int v = 0; v < NUM_VCS; v++) begin
       append_onehot[v] = append_valid && append_vc == 2'(v);
-      read_onehot[v] = read_valid && read_vc == 2'(v);
+      read_onehot[v] = read_valid && read_vc == 2'(v) && !filling[v];
       arrive_onehot[v] = append_onehot[v] && append_head;
       grant_onehot[v] = read_onehot[v] && read_head;
+      close_onehot[v] = close_valid && append_vc == 2'(v);
+      last_read_onehot[v] = read_valid && read_vc == 2'(v) && read_tail;
+      read_filler = read_filler || (read_valid && read_vc == 2'(v) && filling[v]);
     end
   end
 
@@ -199,6 +217,40 @@ module rtr_buffer_manager
     assign packet_link[s] = entry;
   end
 
+  // Mark the last stored flit of a packet cut short
+  // An early tail marks its own slot. A packet cut by a head mark marks its VC tail, unless
+  // that flit is read in this cycle or already gone, and then the VC starts filling at once.
+  always_comb begin
+    close_stored = 1'b0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      close_drained[v] = close_onehot[v]
+        && (vc_count[v] == '0 || (vc_count[v] == COUNT_BITS'(1) && read_onehot[v]));
+      close_stored = close_stored || (close_onehot[v] && !close_drained[v]);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      short_end <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        if (append_valid && write_slot == SLOT_BITS'(s))
+          short_end[s] <= append_short;
+        else if (close_stored && append_tail == SLOT_BITS'(s))
+          short_end[s] <= 1'b1;
+
+  // Fill from the read of a marked slot until the packet's last read
+  // The flag comes from flip-flops in the next cycle, so the read loop only sees it registered.
+  assign read_short_end = short_end[read_slot];
+
+  always_ff @(posedge clk)
+    if (rst)
+      filling <= '0;
+    else
+      for (int v = 0; v < NUM_VCS; v++)
+        filling[v] <= (read_onehot[v] && read_short_end) || close_drained[v]
+                   || (filling[v] && !last_read_onehot[v]);
+
   // Look up the packet behind the second one of the granted VC
   always_comb begin
     second_slot_read = second_slot[0];
@@ -236,7 +288,7 @@ module rtr_buffer_manager
       free_single <= free_count_next == COUNT_BITS'(1);
 
       // Free the read slot one cycle late, so that it is never written in its read cycle
-      freed_valid <= read_valid;
+      freed_valid <= read_valid && !read_filler;
       freed_slot <= read_slot;
     end
 
@@ -313,7 +365,7 @@ module rtr_buffer_manager
     assign request_valid[v] = grant_onehot[v] ? second_valid[v] : first_valid[v];
     assign request_record[v] = grant_onehot[v] ? second_record[v] : first_record[v];
 
-    assign flit_waiting[v] = append_onehot[v] || vc_count[v] > COUNT_BITS'(1) || (single && !read_onehot[v]);
+    assign flit_waiting[v] = append_onehot[v] || filling[v] || vc_count[v] > COUNT_BITS'(1) || (single && !read_onehot[v]);
   end
 
 endmodule

@@ -7,7 +7,7 @@ module rtr_error_counters
   input  logic                    rst,
   input  logic                    scan_en,
   input  logic [NUM_PORTS-1:0]    error_discard,
-  input  logic [NUM_PORTS-1:0]    error_marks,
+  input  logic [NUM_PORTS-1:0][1:0] error_marks,
   input  logic [NUM_PORTS-1:0]    error_overflow,
   input  logic [NUM_PORTS-1:0]    error_credit,
   input  logic                    counter_request,
@@ -19,7 +19,7 @@ module rtr_error_counters
 
   localparam int KINDS = 4;
 
-  logic [KINDS-1:0][NUM_PORTS-1:0] error_pulse;
+  logic [KINDS-1:0][NUM_PORTS-1:0][1:0] error_amount;
   logic [NUM_PORTS*KINDS-1:0][COUNTER_BITS-1:0] counts;
   logic request_seen;
   logic fresh;
@@ -27,26 +27,39 @@ module rtr_error_counters
   logic snapshot_clk;
 
   // Order the kinds as their register offsets
-  assign error_pulse = {error_credit, error_overflow, error_marks, error_discard};
+  // A marks count can step by two, when one flit cuts a packet short and has wrong marks itself.
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      error_amount[0][port] = {1'b0, error_discard[port]};
+      error_amount[1][port] = error_marks[port];
+      error_amount[2][port] = {1'b0, error_overflow[port]};
+      error_amount[3][port] = {1'b0, error_credit[port]};
+    end
+  end
 
   // Saturating counters
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
     for (genvar kind = 0; kind < KINDS; kind++) begin : g_kind
       logic counter_clk;
       logic [COUNTER_BITS-1:0] count;
+      logic [COUNTER_BITS:0] sum;
 
       rtr_clock_gate u_gate (
         .clk(clk),
-        .enable(error_pulse[kind][port] | rst),
+        .enable((|error_amount[kind][port]) | rst),
         .test_enable(scan_en),
         .gated_clk(counter_clk)
       );
 
+      assign sum = {1'b0, count} + (COUNTER_BITS+1)'(error_amount[kind][port]);
+
       always_ff @(posedge counter_clk) begin
         if (rst) begin
           count <= '0;
-        end else if (~&count) begin
-          count <= count + 1'b1;
+        end else if (sum[COUNTER_BITS]) begin
+          count <= '1;
+        end else begin
+          count <= sum[COUNTER_BITS-1:0];
         end
       end
 

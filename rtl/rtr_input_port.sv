@@ -19,6 +19,7 @@ module rtr_input_port
   input  logic [FLIT_BITS-1:0]        rx_data,
   output logic                        rx_credit,
   output logic [1:0]                  rx_credit_vc,
+  output logic                        rx_ready,
 
   output logic [NUM_VCS-1:0]          request_valid,
   output route_record_t [NUM_VCS-1:0] request_record,
@@ -27,10 +28,11 @@ module rtr_input_port
   input  logic                        read_valid,
   input  logic [1:0]                  read_vc,
   input  logic                        read_head,
+  input  logic                        read_tail,
   output logic [FLIT_BITS-1:0]        read_data,
 
   output logic                        error_discard,
-  output logic                        error_marks,
+  output logic [1:0]                  error_marks,
   output logic                        error_overflow
 );
 
@@ -63,28 +65,50 @@ module rtr_input_port
   logic          remaining_dropping;
   logic          vc_known;
   logic          head_due;
+  logic          judge_head;
+  logic          missing_tail;
   logic          length_good;
   logic          destination_good;
   logic          good_head;
   logic          fits;
   logic          store_head;
   logic          store_body;
+  logic          early_tail;
+  logic          close_open;
   logic          drop_overflow;
   logic          discard;
-  logic          marks;
+  logic          head_marks;
+  logic          body_marks;
   logic          append_valid;
   route_record_t append_record;
 
+  // slots given back by a packet that ends early
+  logic [2:0]            released;
+  logic [COUNT_BITS-1:0] head_reserve;
+  logic [COUNT_BITS-1:0] available_kept;
+  logic [COUNT_BITS-1:0] available_taken;
+
   logic [SLOT_BITS-1:0] write_slot;
   logic [SLOT_BITS-1:0] read_slot;
+  logic                 read_filler;
+  logic                 read_stored;
+  logic                 filler_data;
+  logic [FLIT_BITS-1:0] stored_data;
 
   logic [PIN_VCS-1:0] credit_candidate;
   logic [PIN_VCS-1:0] credit_pick;
   logic               credit_any;
   logic [1:0]         credit_pick_vc;
 
+  // Show the ready state on the pins
+  always_ff @(posedge clk)
+    if (rst)
+      rx_ready <= 1'b0;
+    else
+      rx_ready <= core_ready;
+
   // Register the pins
-  // A flit offered before the core is ready is dropped here, with no credit and no count.
+  // A flit offered while rx_ready is low is dropped here, with no credit and no count.
   always_ff @(posedge clk)
     if (rst) begin
       flit_valid <= 1'b0;
@@ -93,7 +117,7 @@ module rtr_input_port
       flit_vc <= '0;
       flit_data <= '0;
     end else begin
-      flit_valid <= rx_valid && core_ready;
+      flit_valid <= rx_valid && rx_ready;
       flit_head <= rx_head;
       flit_tail <= rx_tail;
       flit_vc <= rx_vc;
@@ -123,16 +147,27 @@ module rtr_input_port
   assign good_head = flit_head && length_good && destination_good;
   assign fits = COUNT_BITS'(length) <= available;
 
+  // Judge a head mark where a body flit is due as the head of a new packet
+  assign missing_tail = flit_valid && vc_known && !head_due && flit_head;
+  assign judge_head = head_due || flit_head;
+
   // Sort the flit into stored, dropped for overflow and discarded
-  assign store_head = flit_valid && vc_known && head_due && good_head && fits;
-  assign store_body = flit_valid && vc_known && !head_due && !remaining_dropping;
-  assign drop_overflow = flit_valid && vc_known && (head_due ? good_head && !fits : remaining_dropping);
-  assign discard = flit_valid && !(vc_known && (!head_due || good_head));
+  assign store_head = flit_valid && vc_known && judge_head && good_head && fits;
+  assign store_body = flit_valid && vc_known && !judge_head && !remaining_dropping;
+  assign drop_overflow = flit_valid && vc_known && (judge_head ? good_head && !fits : remaining_dropping);
+  assign discard = flit_valid && !(vc_known && (!judge_head || good_head));
   assign append_valid = store_head || store_body;
 
+  // End a stored packet at a tail mark before its length
+  assign early_tail = flit_tail && (store_head ? length != 3'd1 : store_body && remaining != 3'd1);
+
+  // End the open packet of the VC at its last stored flit when a head mark cuts it short
+  assign close_open = missing_tail && !remaining_dropping;
+
   // Check the marks of a stored flit against the length
-  assign marks = store_head ? flit_tail != (length == 3'd1)
-               : store_body && (flit_head || flit_tail != (remaining == 3'd1));
+  // A flit that cuts a packet short counts once for that and once more for its own marks.
+  assign head_marks = store_head && flit_tail != (length == 3'd1);
+  assign body_marks = store_body && flit_tail != (remaining == 3'd1);
 
   // Route the head
   rtr_route_compute #(
@@ -158,23 +193,42 @@ module rtr_input_port
         head_expected[v] <= 1'b1;
         dropping[v] <= 1'b0;
       end else if (flit_valid && flit_vc == 2'(v)) begin
-        if (!head_due) begin
-          body_remaining[v] <= remaining - 3'd1;
-          head_expected[v] <= remaining == 3'd1;
+        if (!judge_head) begin
+          body_remaining[v] <= early_tail ? 3'd0 : remaining - 3'd1;
+          head_expected[v] <= remaining == 3'd1 || early_tail;
         end else if (good_head) begin
-          body_remaining[v] <= length - 3'd1;
-          head_expected[v] <= length == 3'd1;
+          body_remaining[v] <= early_tail ? 3'd0 : length - 3'd1;
+          head_expected[v] <= length == 3'd1 || early_tail;
           dropping[v] <= !fits;
+        end else begin
+          body_remaining[v] <= '0;
+          head_expected[v] <= 1'b1;
         end
       end
   end
 
-  // Reserve the whole packet at its head, and count a slot free again from its read
+  // Give back the slots still owed to a packet that ends early
+  always_comb begin
+    released = '0;
+    if (early_tail && store_body)
+      released = remaining - 3'd1;
+    else if (close_open)
+      released = remaining;
+  end
+
+  // Reserve the whole packet at its head, or only the head when it ends there
+  assign head_reserve = early_tail ? COUNT_BITS'(1) : COUNT_BITS'(length);
+
+  // Count a slot free again from its read
+  // Both sums are formed ahead of the admission, which then only selects one.
+  assign available_kept = available + COUNT_BITS'(released) + COUNT_BITS'(read_stored);
+  assign available_taken = available_kept - head_reserve;
+
   always_ff @(posedge clk)
     if (rst)
       available <= COUNT_BITS'(SLOTS);
     else
-      available <= available - (store_head ? COUNT_BITS'(length) : '0) + COUNT_BITS'(read_valid);
+      available <= store_head ? available_taken : available_kept;
 
   // Keep the linked lists
   rtr_buffer_manager #(
@@ -186,23 +240,29 @@ module rtr_input_port
     .append_valid   (append_valid),
     .append_vc      (flit_vc),
     .append_head    (store_head),
+    .append_short   (early_tail),
     .append_record  (append_record),
+    .close_valid    (close_open),
     .write_slot     (write_slot),
     .read_valid     (read_valid),
     .read_vc        (read_vc),
     .read_head      (read_head),
+    .read_tail      (read_tail),
     .read_slot      (read_slot),
+    .read_filler    (read_filler),
     .request_valid  (request_valid),
     .request_record (request_record),
     .flit_waiting   (flit_waiting)
   );
 
   // Store the payload
+  assign read_stored = read_valid && !read_filler;
+
   rtr_sram_64x64 u_sram_lo (
     .clk           (clk),
-    .read_enable   (read_valid),
+    .read_enable   (read_stored),
     .read_address  (read_slot),
-    .read_data     (read_data[63:0]),
+    .read_data     (stored_data[63:0]),
     .write_enable  (append_valid),
     .write_address (write_slot),
     .write_data    (flit_data[63:0])
@@ -210,13 +270,22 @@ module rtr_input_port
 
   rtr_sram_64x64 u_sram_hi (
     .clk           (clk),
-    .read_enable   (read_valid),
+    .read_enable   (read_stored),
     .read_address  (read_slot),
-    .read_data     (read_data[127:64]),
+    .read_data     (stored_data[127:64]),
     .write_enable  (append_valid),
     .write_address (write_slot),
     .write_data    (flit_data[127:64])
   );
+
+  // Send zero data for a filler flit
+  always_ff @(posedge clk)
+    if (rst)
+      filler_data <= 1'b0;
+    else
+      filler_data <= read_valid && read_filler;
+
+  assign read_data = filler_data ? '0 : stored_data;
 
   // Register the credit of a dropped flit
   // Framing is too deep to feed the credit choice in the same cycle, and a dropped flit has no latency bound.
@@ -233,7 +302,7 @@ module rtr_input_port
   always_comb begin
     for (int v = 0; v < PIN_VCS; v++)
       credit_candidate[v] = credit_pending[v] != '0
-                         || (read_valid && read_vc == 2'(v))
+                         || (read_stored && read_vc == 2'(v))
                          || (dropped_valid && dropped_vc == 2'(v));
   end
 
@@ -259,7 +328,7 @@ module rtr_input_port
     logic [COUNT_BITS:0] credit_sum;
 
     assign credit_sum = {1'b0, credit_pending[v]}
-                      + (COUNT_BITS+1)'(read_valid && read_vc == 2'(v))
+                      + (COUNT_BITS+1)'(read_stored && read_vc == 2'(v))
                       + (COUNT_BITS+1)'(dropped_valid && dropped_vc == 2'(v))
                       - (COUNT_BITS+1)'(credit_pick[v]);
 
@@ -279,7 +348,7 @@ module rtr_input_port
       rx_credit_vc <= '0;
       credit_last <= '0;
       error_discard <= 1'b0;
-      error_marks <= 1'b0;
+      error_marks <= '0;
       error_overflow <= 1'b0;
     end else begin
       rx_credit <= credit_any;
@@ -287,7 +356,7 @@ module rtr_input_port
       if (credit_any)
         credit_last <= credit_pick_vc;
       error_discard <= discard;
-      error_marks <= marks;
+      error_marks <= 2'(missing_tail) + 2'(head_marks || body_marks);
       error_overflow <= drop_overflow;
     end
 

@@ -12,6 +12,8 @@ module rtr_output_port
   input  credit_limit_t limit,
   input  logic tx_credit,
   input  logic [1:0] tx_credit_vc,
+  input  logic tx_ready,
+  output logic link_ready,
   output logic [1:0][2:0] room_length,
   input  logic assign_valid,
   input  logic assign_class,
@@ -36,17 +38,55 @@ module rtr_output_port
   localparam int MAX_NEED = MAX_LENGTH + MAX_DEDUCTED;
   localparam logic [7:0] DEFAULT_HEADROOM = 8'(LIMIT_DEFAULT.total) - 8'(LIMIT_DEFAULT.reserved) * 8'(NUM_VCS - 1);
 
-  // Credit input register
+  // Credit and ready input registers
   logic credit_valid;
   logic [1:0] credit_vc;
+  logic partner_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_valid <= 1'b0;
       credit_vc <= '0;
+      partner_ready <= 1'b0;
     end else begin
       credit_valid <= tx_credit;
       credit_vc <= tx_credit_vc;
+      partner_ready <= tx_ready;
+    end
+  end
+
+  // Hold the link down after a packet that was still leaving when the partner dropped ready
+  // Such a packet is finished on the pins. If the partner is back by then, it discards the rest
+  // of the packet and returns credits, so the link comes up only once the packet has left and
+  // QUIET_CYCLES more have passed, and those credits are ignored. A link that comes up idle comes
+  // up at once.
+  localparam logic [2:0] QUIET_CYCLES = 3'd7;
+
+  logic packet_open;
+  logic stage_valid;
+  logic [2:0] quiet;
+  logic ready_seen;
+  logic output_idle;
+
+  // No grant is made while the link is down, so a flit at the send stage always belongs to an open packet.
+  assign output_idle = ~packet_open & ~stage_valid & ~tx_valid & (quiet == '0);
+  assign link_ready = partner_ready & (ready_seen | output_idle);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_open <= 1'b0;
+      quiet <= '0;
+      ready_seen <= 1'b0;
+    end else begin
+      if (send_valid) begin
+        packet_open <= ~send_tail;
+      end
+      if (tx_valid & ~link_ready) begin
+        quiet <= QUIET_CYCLES;
+      end else if (quiet != '0) begin
+        quiet <= quiet - 3'd1;
+      end
+      ready_seen <= link_ready;
     end
   end
 
@@ -96,7 +136,8 @@ module rtr_output_port
   end
 
   // Take new limits only with every count at 0 and no grant waiting to be counted
-  assign take_limit = all_zero & ~grant_valid;
+  // While the link is down, the counts are held at 0 on the limits and every credit is ignored.
+  assign take_limit = ~link_ready | (all_zero & ~grant_valid);
 
   logic [6:0] occupancy_after [NUM_VCS];
   logic signed [7:0] headroom_after [NUM_VCS];
@@ -323,7 +364,7 @@ module rtr_output_port
     if (rst) begin
       error_credit <= 1'b0;
     end else begin
-      error_credit <= credit_valid & ~|credit_hit;
+      error_credit <= credit_valid & link_ready & ~|credit_hit;
     end
   end
 
@@ -343,7 +384,6 @@ module rtr_output_port
 
   // Delay the send by one cycle to meet the SRAM data
   // The head is sent in the cycle after its grant, so its VC comes straight from the choice.
-  logic stage_valid;
   logic stage_head;
   logic stage_tail;
   logic [1:0] stage_vc;

@@ -5,18 +5,22 @@ module rtr_round_robin #(
 ) (
   input  logic [WIDTH-1:0] request,
   input  logic [WIDTH-1:0] favoured,
+  input  logic [WIDTH-1:0] preferred,
   output logic [WIDTH-1:0] grant
 );
 
   // The favoured mask is a thermometer, set from the position that has priority upward. Position i
-  // beats j when only i is favoured, or when both are on one side of the turn and i is lower. The
-  // matrix form keeps the pick two gates deep after the requests.
+  // beats j when only i is favoured, or when both are on one side of the turn and i is lower. A
+  // preferred position beats every position that is not preferred. The matrix depends only on the
+  // masks, so the pick stays two gates deep after the requests.
   logic [WIDTH-1:0] beats [WIDTH];
 
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
       for (int j = 0; j < WIDTH; j++) begin
-        if (i < j) begin
+        if (preferred[i] != preferred[j]) begin
+          beats[i][j] = preferred[i];
+        end else if (i < j) begin
           beats[i][j] = favoured[i] | ~favoured[j];
         end else begin
           beats[i][j] = favoured[i] & ~favoured[j];

@@ -16,6 +16,8 @@ const
   BROKEN_NO_FREE_NEXT_BYPASS: false;
   BROKEN_NO_APPEND_BYPASS: false;
   BROKEN_NO_LOOKAHEAD_BYPASS: false;
+  BROKEN_CUT_MARKS_READ_SLOT: false;
+  BROKEN_NO_RELEASE: false;
 
 type
   slot_t: scalarset(SLOTS);
@@ -29,6 +31,10 @@ type
   dest_t: 0..DESTS-1;
   tag_t: 0..TAGS-1;
   depth_t: 0..1;
+
+  -- Marks of an arriving flit: as framed, a tail before the length, a head where a body is due,
+  -- or a head where a body is due that also carries a tail before its own length
+  mark_t: enum { MARKS_GOOD, EARLY_TAIL, MISSING_TAIL, MISSING_AND_EARLY_TAIL };
 
   route_r: record
     dest: dest_t;
@@ -59,6 +65,9 @@ var
   -- Each waiting head keeps the head slot of the packet behind it. A refill of the
   -- look-ahead then takes one lookup instead of a walk along the flits.
   link: array [slot_t] of slot_t;
+
+  -- last stored flit of a packet that ended early
+  short_end: array [slot_t] of boolean;
 
   -- VC lists
   vc_head: array [vc_t] of slot_t;
@@ -92,6 +101,9 @@ var
   grant_left: left_t;
   read_tag: array [vc_t] of tag_t;
 
+  -- the granted packet has no stored flit left, and the reads that remain are fillers
+  filling: array [vc_t] of boolean;
+
 -- Helpers
 function as_count(b: boolean): count_t;
 begin
@@ -109,12 +121,12 @@ end;
 -- Reader state
 function reading(): boolean;
 begin
-  return granted & vc_count[grant_vc] > 0;
+  return granted & (vc_count[grant_vc] > 0 | filling[grant_vc]);
 end;
 
 function can_grant(): boolean;
 begin
-  return !granted | (grant_left = 1 & vc_count[grant_vc] > 0);
+  return !granted | (grant_left = 1 & reading());
 end;
 
 -- Head of the granted packet still to be read
@@ -133,13 +145,29 @@ begin
 end;
 
 -- Flits of the granted packet still in the list of v, once it has left the look-ahead
+-- A packet that ended early stops at its marked slot.
 function granted_stored(v: vc_t): count_t;
+var
+  slot: slot_t;
+  found: count_t;
+  ended: boolean;
 begin
-  if granted & grant_vc = v & !(SHIFT_AT_HEAD_READ & head_unread()) then
-    if grant_left < vc_count[v] then
-      return grant_left;
+  if granted & grant_vc = v & !(SHIFT_AT_HEAD_READ & head_unread()) & !filling[v] then
+    found := 0;
+    ended := false;
+    if vc_count[v] > 0 then
+      slot := vc_head[v];
     endif;
-    return vc_count[v];
+    for i: 1..SLOTS do
+      if i <= vc_count[v] & found < grant_left & !ended then
+        found := found + 1;
+        ended := short_end[slot];
+        if i < vc_count[v] then
+          slot := next[slot];
+        endif;
+      endif;
+    endfor;
+    return found;
   endif;
   return 0;
 end;
@@ -206,6 +234,7 @@ begin
   for s: slot_t do
     if !in_list[s] then
       undefine word[s];
+      undefine short_end[s];
     endif;
     if !has_next[s] then
       undefine next[s];
@@ -282,6 +311,7 @@ begin
   undefine next;
   undefine route;
   undefine link;
+  undefine short_end;
   undefine vc_head;
   undefine vc_tail;
   undefine ahead;
@@ -293,6 +323,7 @@ begin
     dropping[v] := false;
     write_tag[v] := 0;
     read_tag[v] := 0;
+    filling[v] := false;
     for d: depth_t do
       ahead[v][d].valid := false;
     endfor;
@@ -321,10 +352,17 @@ begin
 end;
 
 -- One clock cycle: an optional arriving flit and an optional grant
-ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none_t do
+-- A flit with an early tail carries a tail mark before its packet's length. A flit with a
+-- missing tail carries a head mark where a body flit is due, and is then judged as a head.
+ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; mark: mark_t; grant: vc_or_none_t do
   rule "cycle"
     -- Body flits carry no route, so each is explored with one value of dest and length.
-    (arrival = NUM_VCS | due[arrival] = 0 | (dest = 0 & length = 1))
+    (arrival = NUM_VCS
+     | (mark = MARKS_GOOD & (due[arrival] = 0 | (dest = 0 & length = 1)))
+     | (mark = EARLY_TAIL & due[arrival] = 0 & length > 1)
+     | (mark = EARLY_TAIL & due[arrival] > 1 & !dropping[arrival] & dest = 0 & length = 1)
+     | (mark = MISSING_TAIL & due[arrival] > 0)
+     | (mark = MISSING_AND_EARLY_TAIL & due[arrival] > 0 & length > 1))
     & (grant = NUM_VCS | (can_grant() & offered(grant)))
   ==>
   var
@@ -342,10 +380,21 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
     head_read: boolean;
     shifted: vc_or_none_t;
     position: count_t;
+    filler: boolean;
+    read_end: boolean;
+    short: boolean;
+    cut_drained: boolean;
+    cut_stored: boolean;
   begin
-    -- read the head slot of the granted VC
-    read := reading();
+    -- read a filler, or the head slot of the granted VC
+    filler := reading() & filling[grant_vc];
+    read := reading() & !filler;
     head_read := read & head_unread();
+    read_end := false;
+    if filler then
+      assert !head_unread() "filler read as a head";
+      cover "filler read" true;
+    endif;
     if read then
       read_vc := grant_vc;
       read_slot := vc_head[read_vc];
@@ -357,6 +406,8 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
           & word[read_slot].length = grant_route.length "granted route differs from head flit";
       endif;
       read_tag[read_vc] := step_tag(read_tag[read_vc]);
+      read_end := short_end[read_slot];
+      assert !(read_end & grant_left = 1) "packet that ended early has no filler";
     endif;
 
     -- pick the slot to push
@@ -372,21 +423,49 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
       endif;
     endif;
 
+    -- end the open packet of a head mark where a body flit is due
+    -- Its last stored flit is marked, unless it is read in this cycle or already gone, and
+    -- then the granted packet fills from the next cycle.
+    room := free_count + as_count(pushing) - owed;
+    cut_drained := false;
+    cut_stored := false;
+    if arrival != NUM_VCS & (mark = MISSING_TAIL | mark = MISSING_AND_EARLY_TAIL) then
+      if !dropping[arrival] then
+        if !BROKEN_NO_RELEASE then
+          owed := owed - due[arrival];
+        endif;
+        cut_drained := vc_count[arrival] = 0
+          | (!BROKEN_CUT_MARKS_READ_SLOT & vc_count[arrival] = 1 & read & read_vc = arrival);
+        cut_stored := !cut_drained;
+        cover "packet cut after its last stored flit was read" cut_drained;
+        cover "packet cut with its last flit stored" cut_stored;
+      endif;
+      due[arrival] := 0;
+      dropping[arrival] := false;
+    endif;
+
     -- frame and admit the arriving flit
+    -- The admission counts the slots still owed to a packet cut in this cycle.
     storing := false;
     is_head := false;
+    short := false;
     if arrival != NUM_VCS then
       if due[arrival] = 0 then
         is_head := true;
-        room := free_count + as_count(pushing) - owed;
         storing := length <= room;
         dropping[arrival] := !storing;
         due[arrival] := length - 1;
+        short := storing & (mark = EARLY_TAIL | mark = MISSING_AND_EARLY_TAIL);
+        cover "packet cut by a head that ends early itself" short & mark = MISSING_AND_EARLY_TAIL;
         cover "packet dropped" !storing;
       else
         due[arrival] := due[arrival] - 1;
         storing := !dropping[arrival];
+        short := storing & mark = EARLY_TAIL;
       endif;
+    endif;
+    if cut_stored then
+      short_end[vc_tail[arrival]] := true;
     endif;
 
     -- pop a free slot
@@ -463,6 +542,7 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
         word[write_slot].dest := dest;
         word[write_slot].length := length;
       endif;
+      short_end[write_slot] := short;
       write_tag[arrival] := step_tag(write_tag[arrival]);
     endif;
 
@@ -472,10 +552,22 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
         vc_head[read_vc] := new_head;
       endif;
       vc_count[read_vc] := vc_count[read_vc] - 1;
+    endif;
+    if read | filler then
       grant_left := grant_left - 1;
       if grant_left = 0 then
+        filling[grant_vc] := false;
         granted := false;
       endif;
+    endif;
+
+    -- fill after the read of a marked slot, or at once after a cut of a packet already read
+    if read & read_end then
+      filling[read_vc] := true;
+      cover "read of the last stored flit of a short packet" true;
+    endif;
+    if cut_drained then
+      filling[arrival] := true;
     endif;
 
     -- hold the read slot for one cycle
@@ -488,7 +580,7 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
       endif;
     endif;
 
-    -- count owed slots
+    -- count owed slots, and give back those of a packet that ends at this flit
     if storing then
       if is_head then
         route[write_slot].dest := dest;
@@ -496,6 +588,15 @@ ruleset arrival: vc_or_none_t; dest: dest_t; length: length_t; grant: vc_or_none
         owed := owed + length - 1;
       else
         owed := owed - 1;
+      endif;
+      if short then
+        -- A body flit can end its packet early only in packets of 3 flits or more.
+        cover "early tail on a head" is_head;
+        cover "early tail on a body flit" !is_head | LONGEST < 3;
+        if !BROKEN_NO_RELEASE then
+          owed := owed - due[arrival];
+        endif;
+        due[arrival] := 0;
       endif;
     endif;
 
@@ -612,7 +713,7 @@ var
 begin
   left := 0;
   head_due := true;
-  if granted & grant_vc = v then
+  if granted & grant_vc = v & !filling[v] then
     left := grant_left;
     head_due := grant_left = grant_route.length;
   endif;
@@ -644,6 +745,12 @@ begin
       endif;
       head_due := false;
       left := left - 1;
+      if short_end[slot] then
+        if left = 0 then
+          return false;
+        endif;
+        left := 0;
+      endif;
       tag := step_tag(tag);
       if i < vc_count[v] then
         slot := next[slot];
@@ -735,6 +842,11 @@ invariant "look-ahead holds the next two packets of each VC"
 
 invariant "owed slots match the open packets"
   owed_ok();
+
+invariant "only the granted packet fills, and never at its head"
+  forall v: vc_t do
+    filling[v] -> (granted & grant_vc = v & !head_unread())
+  endforall;
 
 liveness "every stored flit can be read"
   !granted & forall v: vc_t do vc_count[v] = 0 endforall;

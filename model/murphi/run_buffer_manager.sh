@@ -21,19 +21,24 @@ if [ ! -f "$model" ]; then
   exit 2
 fi
 
-# Configurations: name, broken switch (or -), expected result
+# Configurations: name, broken switch (or -), changed sizes (or -), expected result
+# Packets of 3 flits are needed for an early tail on a body flit. They take one destination
+# only, because two destinations with 3-flit packets do not finish within the time limit.
 configs=(
-  "base - pass"
-  "early_free BROKEN_EARLY_FREE slot read and written in one cycle"
-  "no_pop_bypass BROKEN_NO_POP_BYPASS accepted flit found no free slot"
-  "no_free_next_bypass BROKEN_NO_FREE_NEXT_BYPASS undefined"
-  "no_append_bypass BROKEN_NO_APPEND_BYPASS undefined"
-  "no_lookahead_bypass BROKEN_NO_LOOKAHEAD_BYPASS undefined"
+  "base - - pass"
+  "long_packets - LONGEST=3,DESTS=1 pass"
+  "early_free BROKEN_EARLY_FREE - slot read and written in one cycle"
+  "no_pop_bypass BROKEN_NO_POP_BYPASS - accepted flit found no free slot"
+  "no_free_next_bypass BROKEN_NO_FREE_NEXT_BYPASS - undefined"
+  "no_append_bypass BROKEN_NO_APPEND_BYPASS - undefined"
+  "no_lookahead_bypass BROKEN_NO_LOOKAHEAD_BYPASS - undefined"
+  "cut_marks_read_slot BROKEN_CUT_MARKS_READ_SLOT - framing"
+  "no_release BROKEN_NO_RELEASE - owed slots"
 )
 
 failures=0
 for line in "${configs[@]}"; do
-  read -r name switch expected <<<"$line"
+  read -r name switch sizes expected <<<"$line"
   dir="$out/$name"
   rm -rf "$dir"
   mkdir -p "$dir"
@@ -45,6 +50,13 @@ for line in "${configs[@]}"; do
   else
     sed "s/^\(\s*$switch:\s*\)false;/\1true;/" "$model" > "$dir/model.m"
     threads=1
+  fi
+
+  # Change the sizes, if asked
+  if [ "$sizes" != "-" ]; then
+    for size in ${sizes//,/ }; do
+      sed -i "s/^\(\s*${size%%=*}:\s*\)[0-9]*;/\1${size#*=};/" "$dir/model.m"
+    done
   fi
 
   # Generate, compile and run

@@ -23,7 +23,9 @@ module tb_allocator;
   logic [NUM_PORTS-1:0] read_valid;
   logic [NUM_PORTS-1:0] read_head;
   logic [NUM_PORTS-1:0][1:0] read_vc;
+  logic [NUM_PORTS-1:0] read_tail;
   logic [NUM_PORTS-1:0][1:0][2:0] room_length;
+  logic [NUM_PORTS-1:0] output_ready;
   logic [NUM_PORTS-1:0] assign_valid;
   logic [NUM_PORTS-1:0] assign_class;
   logic [NUM_PORTS-1:0][2:0] assign_length;
@@ -36,6 +38,7 @@ module tb_allocator;
   credit_limit_t [NUM_PORTS-1:0] limit;
   logic [NUM_PORTS-1:0] tx_credit;
   logic [NUM_PORTS-1:0][1:0] tx_credit_vc;
+  logic [NUM_PORTS-1:0] tx_ready;
   logic [NUM_PORTS-1:0][FLIT_BITS-1:0] read_data;
   logic [NUM_PORTS-1:0] tx_valid;
   logic [NUM_PORTS-1:0] tx_head;
@@ -55,7 +58,9 @@ module tb_allocator;
     .read_valid(read_valid),
     .read_head(read_head),
     .read_vc(read_vc),
+    .read_tail(read_tail),
     .room_length(room_length),
+    .output_ready(output_ready),
     .assign_valid(assign_valid),
     .assign_class(assign_class),
     .assign_length(assign_length),
@@ -76,6 +81,8 @@ module tb_allocator;
       .limit(limit[o]),
       .tx_credit(tx_credit[o]),
       .tx_credit_vc(tx_credit_vc[o]),
+      .tx_ready(tx_ready[o]),
+      .link_ready(output_ready[o]),
       .room_length(room_length[o]),
       .assign_valid(assign_valid[o]),
       .assign_class(assign_class[o]),
@@ -161,6 +168,14 @@ module tb_allocator;
   int worst_grant_wait;
   int worst_read_to_pin;
 
+  // Room holds: cycles each held packet has had room without a grant
+  int room_wait [NUM_PORTS][2];
+  int worst_room_wait;
+  int longest_room_wait;
+  int holds_seen;
+  int held_grants;
+  bit check_room_bound;
+
   task automatic fail(string what);
     errors++;
     if (errors <= 10) begin
@@ -226,6 +241,9 @@ module tb_allocator;
         if (read_head[p] != (f.index == 0)) begin
           fail($sformatf("input %0d read_head %0d on flit %0d of packet %0d", p, read_head[p], f.index, f.id));
         end
+        if (read_tail[p] != (f.index == f.length - 1)) begin
+          fail($sformatf("input %0d read_tail %0d on flit %0d of packet %0d", p, read_tail[p], f.index, f.id));
+        end
         if (f.index == 0) begin
           if (ungranted_count[p][v] == 0 || ungranted[p][v][ungranted_first[p][v]].id != f.id) begin
             fail($sformatf("input %0d grants packet %0d out of order", p, f.id));
@@ -267,6 +285,9 @@ module tb_allocator;
       return (p + permutation_shift) % NUM_PORTS;
     end
     if (mode == "hotspot") begin
+      return 0;
+    end
+    if (mode == "warm" && $urandom % 2 == 0) begin
       return 0;
     end
     return int'($urandom % NUM_PORTS);
@@ -412,6 +433,68 @@ module tb_allocator;
     end
   endtask
 
+  // Check the room holds of this cycle
+  // While a hold stands, its output and class grant only the held packet. Once that packet has room,
+  // its output is ready and no packet with gaps is in flight, it must be granted within the bound.
+  task automatic check_holds();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (assign_valid[o] && !output_ready[o]) begin
+        fail($sformatf("output %0d granted while its link is down", o));
+      end
+      for (int c = 0; c < 2; c++) begin
+        int p;
+        int v;
+        bit active;
+        active = dut.hold_active[o][c];
+        p = -1;
+        v = -1;
+        for (int q = 0; q < NUM_PORTS; q++) begin
+          if (dut.hold_port[o][c][q]) begin
+            p = q;
+          end
+        end
+        for (int u = 0; u < NUM_VCS; u++) begin
+          if (dut.hold_vc[o][c][u]) begin
+            v = u;
+          end
+        end
+        if (dut.hold_set[o][c]) begin
+          holds_seen++;
+        end
+        if (!active) begin
+          room_wait[o][c] = 0;
+          continue;
+        end
+        if (p < 0 || v < 0 || !request_valid[p][v] || int'(request_record[p][v].output_port) != o
+            || int'(request_record[p][v].output_class) != c) begin
+          fail($sformatf("output %0d class %0d holds for input %0d VC %0d, which does not wait for it", o, c, p, v));
+          continue;
+        end
+        if (assign_valid[o] && int'(assign_class[o]) == c) begin
+          if (!dut.output_grant[o][p] || !dut.vc_pick[p][v]) begin
+            fail($sformatf("output %0d class %0d grants another packet while it holds for input %0d VC %0d", o, c, p, v));
+          end
+          held_grants++;
+          if (room_wait[o][c] > worst_room_wait) begin
+            worst_room_wait = room_wait[o][c];
+          end
+          if (room_wait[o][c] > longest_room_wait) begin
+            longest_room_wait = room_wait[o][c];
+          end
+          room_wait[o][c] = 0;
+        end else if (output_ready[o] && room_length[o][c] >= request_record[p][v].length && check_room_bound) begin
+          room_wait[o][c]++;
+          if (room_wait[o][c] > 9 * NUM_VCS) begin
+            fail($sformatf("output %0d class %0d: held packet of input %0d VC %0d not granted %0d cycles after its room",
+                           o, c, p, v, room_wait[o][c]));
+          end
+        end else begin
+          room_wait[o][c] = 0;
+        end
+      end
+    end
+  endtask
+
   task automatic step();
     @(negedge clk);
     cycle++;
@@ -420,6 +503,8 @@ module tb_allocator;
     drive_requests();
     drive_arrivals();
     receive();
+    #1;
+    check_holds();
   endtask
 
   task automatic reset_all();
@@ -444,6 +529,9 @@ module tb_allocator;
       credit_count[p] = 0;
       delivered_flits[p] = 0;
       limit[p] = LIMIT_DEFAULT;
+      tx_ready[p] = 1'b1;
+      room_wait[p][0] = 0;
+      room_wait[p][1] = 0;
     end
     request_valid = '0;
     request_record = '0;
@@ -512,6 +600,7 @@ module tb_allocator;
     slow_output = -1;
     slow_spacing = 0;
     sources_on = 1'b1;
+    check_room_bound = gaps == 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       source_enable[p] = 1'b1;
     end
@@ -598,6 +687,18 @@ module tb_allocator;
     measure("gaps and slow credits", 200, 3000, lowest, mean);
     drain("gaps");
 
+    // Half the packets to one output with slow credits, so that holds meet busy inputs and outputs
+    $display("phase holds under load");
+    reset_all();
+    set_traffic("warm", -1, 0, -1, 0);
+    slow_output = 0;
+    slow_spacing = 2;
+    worst_room_wait = 0;
+    measure("warm output", 200, 5000, lowest, mean);
+    drain("holds under load");
+    $display("  held packets granted at most %0d cycles after their room", worst_room_wait);
+    worst_room_wait = 0;
+
     // A long packet behind a stream of short ones at an output with slow credits
     $display("phase long packet against short ones");
     reset_all();
@@ -626,7 +727,42 @@ module tb_allocator;
     if (wait_cycles > 200) begin
       fail("long packet starved behind short packets");
     end
+    $display("  held packet granted at most %0d cycles after its room", worst_room_wait);
+    if (worst_room_wait > 9) begin
+      fail("a lone held packet waited more than 9 cycles after its room");
+    end
     drain("long packet");
+
+    // A packet waits while its output's link is down and leaves 4 cycles after the partner's ready rises
+    $display("phase link ready");
+    reset_all();
+    set_traffic("single", -1, 0, -1, 0);
+    sources_on = 1'b0;
+    tx_ready[0] = 1'b0;
+    repeat (10) step();
+    id = next_id;
+    sending[1] = '{id: id, index: 0, length: 3, target: 0, packet_class: 0, source: 1, vc: 0, arrived: 0};
+    sending_left[1] = 3;
+    input_occupancy[1][0] += 3;
+    next_id++;
+    offered++;
+    repeat (30) step();
+    if (head_sent.exists(id)) begin
+      fail("a packet left on an output whose link is down");
+    end
+    tx_ready[0] = 1'b1;
+    wait_cycles = cycle;
+    drain("link ready");
+    $display("  head left %0d cycles after the partner's ready rose", head_sent[id] - wait_cycles);
+    if (head_sent[id] - wait_cycles != 4) begin
+      fail("head did not leave 4 cycles after the partner's ready rose");
+    end
+
+    $display("room holds set %0d, held packets granted %0d, longest wait after room %0d cycles", holds_seen, held_grants,
+             longest_room_wait);
+    if (holds_seen == 0 || held_grants == 0) begin
+      fail("no room hold exercised");
+    end
 
     if (errors == 0) begin
       $display("PASS allocator, NUM_VCS = %0d", NUM_VCS);

@@ -23,7 +23,7 @@ module apb_regs_tb
   credit_limit_t [NUM_PORTS-1:0] limit;
   logic core_ready;
   logic [NUM_PORTS-1:0] error_discard = '0;
-  logic [NUM_PORTS-1:0] error_marks = '0;
+  logic [NUM_PORTS-1:0][1:0] error_marks = '0;
   logic [NUM_PORTS-1:0] error_overflow = '0;
   logic [NUM_PORTS-1:0] error_credit = '0;
 
@@ -114,6 +114,10 @@ module apb_regs_tb
     check($sformatf("read %h data", address), read_data, 0);
   endtask
 
+  task automatic commit();
+    write_ok(12'h030, 32'h0000_0001);
+  endtask
+
   task automatic wait_copied();
     int polls = 0;
     do begin
@@ -185,7 +189,7 @@ module apb_regs_tb
       end
     end
 
-    $display("apb_regs: writes reach the core");
+    $display("apb_regs: writes reach the core only with COMMIT");
     write_ok(12'h000, 32'hfff3_f2f1);
     write_ok(12'h004, 32'h0004_0a03);
     write_ok(12'h008, 32'h0003_0902);
@@ -194,8 +198,30 @@ module apb_regs_tb
     read_expect(12'h004, 32'h0004_0a03);
     read_expect(12'h008, 32'h0003_0902);
     read_expect(12'h01c, 32'h0000_0c30);
+    read_expect(12'h00c, 32'h1);
+    repeat (20) @(posedge pclk);
+    check_shadow(32'h0, 32'h00100808, 32'h000f0707, 3, 32'h0540);
+    write_ok(12'h030, 32'hffff_fffe);
+    read_expect(12'h030, 32'h0);
+    read_expect(12'h00c, 32'h1);
+    repeat (20) @(posedge pclk);
+    check_shadow(32'h0, 32'h00100808, 32'h000f0707, 3, 32'h0540);
+    commit();
+    read_expect(12'h00c, 32'h3);
     wait_copied();
     check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
+
+    $display("apb_regs: COMMIT during a copy sends one more copy");
+    write_ok(12'h000, 32'h0000_0001);
+    commit();
+    write_ok(12'h000, 32'h0000_0002);
+    commit();
+    read_expect(12'h00c, 32'h3);
+    wait_copied();
+    check("node after two commits", packed_node(node_config), 32'h2);
+    write_ok(12'h000, 32'h0003_0201);
+    commit();
+    wait_copied();
 
     $display("apb_regs: refused accesses");
     write_refused(12'h004, 32'h0004_0a00);
@@ -207,7 +233,10 @@ module apb_regs_tb
     write_refused(12'h00c, 32'h0000_0003);
     write_refused(12'h100, 32'h0000_0001);
     write_refused(12'h02c, 32'h0000_0001);
+    write_refused(12'h034, 32'h0000_0001);
+    write_refused(12'h031, 32'h0000_0001);
     read_refused(12'h02c);
+    read_refused(12'h034);
     read_refused(12'h001);
     read_refused(12'h170);
     read_refused(12'h17c);
@@ -233,10 +262,20 @@ module apb_regs_tb
     read_expect(counter_address(2, 1), 32'd0);
     @(posedge clk);
     #0.1;
-    error_marks[5] = 1'b1;
-    repeat (70000) @(posedge clk);
+    error_marks[4] = 2'd2;
+    repeat (3) @(posedge clk);
     #0.1;
-    error_marks[5] = 1'b0;
+    error_marks[4] = 2'd1;
+    @(posedge clk);
+    #0.1;
+    error_marks[4] = 2'd0;
+    read_expect(counter_address(4, 1), 32'd7);
+    @(posedge clk);
+    #0.1;
+    error_marks[5] = 2'd2;
+    repeat (40000) @(posedge clk);
+    #0.1;
+    error_marks[5] = 2'd0;
     read_expect(counter_address(5, 1), 32'd65535);
 
     $display("apb_regs: counter read while the core is in reset");
@@ -281,9 +320,12 @@ module apb_regs_tb
     end
 
     $display("apb_regs: core reset during each phase of a copy");
-    for (int delay = 0; delay < 70; delay++) begin
+    for (int delay = 0; delay < 100; delay++) begin
       fork
-        write_ok(12'h000, 32'(delay % 16));
+        begin
+          write_ok(12'h000, 32'(delay % 16));
+          commit();
+        end
         begin
           @(posedge pclk);
           repeat (delay) @(posedge clk);
@@ -301,10 +343,14 @@ module apb_regs_tb
 
     $display("apb_regs: APB reset during each phase of a copy");
     write_ok(12'h000, 32'h0000_0005);
+    commit();
     wait_copied();
-    for (int delay = 0; delay < 70; delay++) begin
+    for (int delay = 0; delay < 100; delay++) begin
       fork
-        write_ok(12'h000, 32'h0000_0009);
+        begin
+          write_ok(12'h000, 32'h0000_0009);
+          commit();
+        end
       join_none
       @(posedge pclk);
       repeat (delay) @(posedge clk);
@@ -324,12 +370,14 @@ module apb_regs_tb
       repeat (10) @(posedge pclk);
       check("core ready after APB reset", 32'(core_ready), 1);
       write_ok(12'h000, 32'h0000_0005);
+      commit();
       wait_copied();
       check("node after APB reset", packed_node(node_config), 32'h5);
     end
 
     $display("apb_regs: APB reset alone keeps the shadow");
     write_ok(12'h000, 32'h0000_0007);
+    commit();
     wait_copied();
     @(posedge pclk);
     #1;
@@ -342,6 +390,13 @@ module apb_regs_tb
     check("STATUS after APB reset", data, 32'h1);
     repeat (40) @(posedge pclk);
     check("node kept after APB reset", packed_node(node_config), 32'h7);
+    write_ok(12'h000, 32'h0000_0003);
+    write_ok(12'h004, 32'h0004_0a03);
+    repeat (40) @(posedge pclk);
+    check("node kept until COMMIT", packed_node(node_config), 32'h7);
+    commit();
+    wait_copied();
+    check_shadow(32'h3, 32'h0004_0a03, 32'h000f0707, 0, 32'h0540);
 
     $display("apb_regs: access in the first cycle after the APB reset");
     @(posedge pclk);

@@ -2,7 +2,7 @@
 # Build and run the APB register unit testbench
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rtl_c/apb_regs
+out=${BUILD:-$root/build/rtl_c/apb_regs}
 mkdir -p "$out"
 for vcs in 4 2 3; do
   echo "apb_regs: building with NUM_VCS=$vcs"

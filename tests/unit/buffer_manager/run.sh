@@ -2,7 +2,7 @@
 # Build and run the buffer manager unit test at each VC count
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/rtl_a/buffer_manager
+build=${BUILD:-$root/build/rtl_a/buffer_manager}
 status=0
 for vcs in 2 3 4; do
   echo "== NUM_VCS $vcs"

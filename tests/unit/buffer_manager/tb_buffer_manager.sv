@@ -13,12 +13,16 @@ module tb_buffer_manager;
   logic          append_valid = 1'b0;
   logic [1:0]    append_vc = '0;
   logic          append_head = 1'b0;
+  logic          append_short = 1'b0;
   route_record_t append_record = '0;
+  logic          close_valid = 1'b0;
   logic [5:0]    write_slot;
   logic          read_valid = 1'b0;
   logic [1:0]    read_vc = '0;
   logic          read_head = 1'b0;
+  logic          read_tail = 1'b0;
   logic [5:0]    read_slot;
+  logic          read_filler;
   logic [NUM_VCS-1:0]          request_valid;
   route_record_t [NUM_VCS-1:0] request_record;
   logic [NUM_VCS-1:0]          flit_waiting;
@@ -30,12 +34,16 @@ module tb_buffer_manager;
     .append_valid   (append_valid),
     .append_vc      (append_vc),
     .append_head    (append_head),
+    .append_short   (append_short),
     .append_record  (append_record),
+    .close_valid    (close_valid),
     .write_slot     (write_slot),
     .read_valid     (read_valid),
     .read_vc        (read_vc),
     .read_head      (read_head),
+    .read_tail      (read_tail),
     .read_slot      (read_slot),
+    .read_filler    (read_filler),
     .request_valid  (request_valid),
     .request_record (request_record),
     .flit_waiting   (flit_waiting)
@@ -45,6 +53,8 @@ module tb_buffer_manager;
 
   // reference state
   // Size the queues for four VCs, because Verilator 5.046 loses pushes to an array of three queues.
+  // A queue entry is a flit tag, or SHORT_END after the last stored flit of a packet cut short.
+  localparam int SHORT_END = -1;
   int            stored_flits [4][$];
   route_record_t waiting_packets [4][$];
   int            slot_tag [64];
@@ -69,6 +79,13 @@ module tb_buffer_manager;
   int grant_percent;
   int vc_limit;
   int max_length;
+  int short_percent;
+
+  // short packet coverage
+  int early_tails;
+  int closes_stored;
+  int closes_drained;
+  int filler_reads;
 
   // bypass coverage
   bit freed_last_cycle;
@@ -100,35 +117,60 @@ module tb_buffer_manager;
   endfunction
 
   // Choose the append of this cycle
+  // A packet can end early at a flit of its own, or be cut by a head mark, which may bring a new head.
   task automatic drive_append();
     int v;
     int length;
     int available;
+    bit cut;
     append_valid = 1'b0;
     append_head = 1'b0;
+    append_short = 1'b0;
     append_vc = '0;
     append_record = '0;
+    close_valid = 1'b0;
     if ($urandom_range(99) >= append_percent)
       return;
     v = $urandom_range(NUM_VCS - 1);
     if (v >= vc_limit && send_remaining[v] == 0)
       v = $urandom_range(vc_limit - 1);
     available = 64 - used_slots - owed_slots;
+    cut = 1'b0;
     if (send_remaining[v] > 0) begin
-      append_valid = 1'b1;
       append_vc = 2'(v);
-      return;
+      if ($urandom_range(99) < short_percent / 2) begin
+        close_valid = 1'b1;
+        cut = 1'b1;
+      end else begin
+        append_valid = 1'b1;
+        append_short = send_remaining[v] > 1 && $urandom_range(99) < short_percent / 2;
+        return;
+      end
     end
     length = $urandom_range(max_length, 1);
-    if (length > available)
+    if (length > available || (cut && $urandom_range(1) == 0))
       return;
     append_valid = 1'b1;
     append_vc = 2'(v);
     append_head = 1'b1;
+    append_short = length > 1 && $urandom_range(99) < short_percent / 2;
     append_record.output_port = 3'($urandom_range(6));
     append_record.output_class = 1'($urandom_range(1));
     append_record.length = 3'(length);
   endtask
+
+  // Count the stored flits of a VC, leaving out the ends of short packets
+  function automatic int tag_count(int v);
+    int count;
+    count = 0;
+    foreach (stored_flits[v][k])
+      count += int'(stored_flits[v][k] != SHORT_END);
+    return count;
+  endfunction
+
+  function automatic bit front_short(int v);
+    return stored_flits[v].size() > 0 && stored_flits[v][0] == SHORT_END;
+  endfunction
 
   // Check the outputs against the reference state
   task automatic check_outputs();
@@ -142,17 +184,22 @@ module tb_buffer_manager;
         fail($sformatf("request_valid[%0d] %b, %0d packets waiting", v, request_valid[v], waiting_packets[v].size()));
       else if (request_valid[v] && request_record[v] !== waiting_packets[v][index])
         fail($sformatf("request_record[%0d] %h, expected %h", v, request_record[v], waiting_packets[v][index]));
-      expected_count = stored_flits[v].size() + int'(append_valid && append_vc == 2'(v)) - int'(read_valid && read_vc == 2'(v));
-      if (flit_waiting[v] !== (expected_count > 0))
-        fail($sformatf("flit_waiting[%0d] %b, expected count %0d", v, flit_waiting[v], expected_count));
+      expected_count = tag_count(v) + int'(append_valid && append_vc == 2'(v))
+                     - int'(read_valid && read_vc == 2'(v) && !front_short(v));
+      if (flit_waiting[v] !== (expected_count > 0 || front_short(v)))
+        fail($sformatf("flit_waiting[%0d] %b, expected count %0d, filling %0d", v, flit_waiting[v], expected_count, front_short(v)));
     end
     if (append_valid && slot_used[write_slot])
       fail($sformatf("write to slot %0d, which is in use", write_slot));
-    if (append_valid && read_valid && write_slot == read_slot)
+    if (append_valid && read_valid && !read_filler && write_slot == read_slot)
       fail($sformatf("read and write of slot %0d in one cycle", write_slot));
     if (read_valid) begin
-      if (!slot_used[read_slot] || slot_tag[read_slot] != stored_flits[int'(read_vc)][0])
+      if (read_filler !== front_short(int'(read_vc)))
+        fail($sformatf("read of VC %0d is %0s a filler", read_vc, read_filler ? "wrongly" : "not"));
+      else if (!read_filler && (!slot_used[read_slot] || slot_tag[read_slot] != stored_flits[int'(read_vc)][0]))
         fail($sformatf("read of VC %0d from slot %0d gave tag %0d, expected %0d", read_vc, read_slot, slot_tag[read_slot], stored_flits[int'(read_vc)][0]));
+      if (read_filler && read_head)
+        fail("a head read is a filler");
     end
   endtask
 
@@ -160,7 +207,7 @@ module tb_buffer_manager;
   task automatic count_bypasses();
     int free_count;
     free_count = 64 - used_slots - int'(freed_last_cycle);
-    if (append_valid && freed_last_cycle && free_count == 0)
+    if (append_valid && freed_last_cycle && free_count == 0 && !read_filler)
       hits_empty_pop++;
     if (append_valid && freed_last_cycle && free_count == 1)
       hits_single_pop++;
@@ -168,12 +215,17 @@ module tb_buffer_manager;
       hits_single_read++;
     if (read_valid && read_head && waiting_packets[int'(read_vc)].size() >= 3)
       hits_link++;
-    freed_last_cycle = read_valid;
+    freed_last_cycle = read_valid && !read_filler;
   endtask
 
   // Apply this cycle to the reference state
   task automatic update_model();
-    if (read_valid) begin
+    int v;
+    if (read_valid && front_short(int'(read_vc))) begin
+      if (read_tail)
+        void'(stored_flits[int'(read_vc)].pop_front());
+      filler_reads++;
+    end else if (read_valid) begin
       slot_used[read_slot] = 1'b0;
       void'(stored_flits[int'(read_vc)].pop_front());
       if (read_head)
@@ -181,20 +233,36 @@ module tb_buffer_manager;
       used_slots--;
       reads++;
     end
+    v = int'(append_vc);
+    if (close_valid) begin
+      if (tag_count(v) == 0)
+        closes_drained++;
+      else
+        closes_stored++;
+      stored_flits[v].push_back(SHORT_END);
+      owed_slots -= send_remaining[v];
+      send_remaining[v] = 0;
+    end
     if (append_valid) begin
       slot_used[write_slot] = 1'b1;
       slot_tag[write_slot] = next_tag;
-      stored_flits[int'(append_vc)].push_back(next_tag);
+      stored_flits[v].push_back(next_tag);
       next_tag++;
       used_slots++;
       appends++;
       if (append_head) begin
-        waiting_packets[int'(append_vc)].push_back(append_record);
-        send_remaining[int'(append_vc)] = int'(append_record.length) - 1;
-        owed_slots += send_remaining[int'(append_vc)];
+        waiting_packets[v].push_back(append_record);
+        send_remaining[v] = int'(append_record.length) - 1;
+        owed_slots += send_remaining[v];
       end else begin
-        send_remaining[int'(append_vc)]--;
+        send_remaining[v]--;
         owed_slots--;
+      end
+      if (append_short) begin
+        stored_flits[v].push_back(SHORT_END);
+        owed_slots -= send_remaining[v];
+        send_remaining[v] = 0;
+        early_tails++;
       end
     end
     if (used_slots == 64)
@@ -211,13 +279,18 @@ module tb_buffer_manager;
     end
     read_valid = 1'b0;
     read_head = 1'b0;
+    read_tail = 1'b0;
     if (busy) begin
       if (seen_waiting[busy_vc]) begin
         read_valid = 1'b1;
         read_vc = 2'(busy_vc);
+        read_tail = busy_remaining == 1;
       end
       return;
     end
+    for (int v = 0; v < NUM_VCS; v++)
+      if (front_short(v))
+        fail($sformatf("VC %0d fills outside a granted packet", v));
     candidates = seen_request;
     if (forced_grant >= 0) begin
       if (!candidates[forced_grant])
@@ -239,6 +312,7 @@ module tb_buffer_manager;
         busy = 1'b1;
         busy_vc = v;
         busy_remaining = int'(seen_record[v].length);
+        read_tail = busy_remaining == 1;
         return;
       end
     end
@@ -247,15 +321,18 @@ module tb_buffer_manager;
   // Set the traffic shape of a phase
   task automatic set_phase(int phase);
     stream_phase = 1'b0;
-    case (phase % 5)
+    short_percent = 0;
+    case (phase % 7)
       0: begin append_percent = 60; grant_percent = 90; vc_limit = NUM_VCS; max_length = 5; end
       1: begin append_percent = 95; grant_percent = 20; vc_limit = NUM_VCS; max_length = 5; end
       2: begin append_percent = 100; grant_percent = 100; vc_limit = 1; max_length = 1; stream_phase = 1'b1; end
       3: begin append_percent = 90; grant_percent = 50; vc_limit = NUM_VCS; max_length = 2; end
+      4: begin append_percent = 80; grant_percent = 90; vc_limit = NUM_VCS; max_length = 5; short_percent = 20; end
+      5: begin append_percent = 95; grant_percent = 30; vc_limit = 2; max_length = 5; short_percent = 30; end
       default: begin append_percent = 30; grant_percent = 100; vc_limit = NUM_VCS; max_length = 5; end
     endcase
-    $display("phase %0d: append %0d%%, grant %0d%%, %0d VCs, length up to %0d, %0d flits read so far",
-             phase, append_percent, grant_percent, vc_limit, max_length, reads);
+    $display("phase %0d: append %0d%%, grant %0d%%, %0d VCs, length up to %0d, short %0d%%, %0d flits read so far",
+             phase, append_percent, grant_percent, vc_limit, max_length, short_percent, reads);
   endtask
 
   // Read a case file of lines "cycle vc H|B length grant"
@@ -293,6 +370,8 @@ module tb_buffer_manager;
     append_valid = valid;
     append_vc = 2'(vc);
     append_head = head;
+    append_short = 1'b0;
+    close_valid = 1'b0;
     append_record = '0;
     append_record.output_port = 3'(vc);
     append_record.length = 3'(length);
@@ -381,6 +460,10 @@ module tb_buffer_manager;
     $display("one-VC one-flit stream: %0d reads in %0d cycles", stream_reads, stream_cycles);
     $display("bypasses: pop from empty %0d, pop of single %0d, read of single %0d, look-ahead from link array %0d",
              hits_empty_pop, hits_single_pop, hits_single_read, hits_link);
+    $display("short packets: %0d early tails, %0d cut with flits stored, %0d cut after their last read, %0d filler reads",
+             early_tails, closes_stored, closes_drained, filler_reads);
+    if (early_tails == 0 || closes_stored == 0 || closes_drained == 0 || filler_reads == 0)
+      fail("a short packet case was never exercised");
     if (full_hits == 0)
       fail("the buffer never filled");
     if (hits_empty_pop == 0 || hits_single_pop == 0 || hits_single_read == 0 || hits_link == 0)

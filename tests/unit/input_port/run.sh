@@ -2,7 +2,7 @@
 # Build and run the input port unit test for a torus and the injection port at each VC count
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/rtl_a/input_port
+build=${BUILD:-$root/build/rtl_a/input_port}
 status=0
 for setting in "1 4" "0 2" "6 3" "4 4"; do
   set -- $setting

@@ -23,15 +23,17 @@ module tb_input_port;
   logic [127:0] rx_data;
   logic         rx_credit;
   logic [1:0]   rx_credit_vc;
+  logic         rx_ready;
   logic [NUM_VCS-1:0]          request_valid;
   route_record_t [NUM_VCS-1:0] request_record;
   logic [NUM_VCS-1:0]          flit_waiting;
   logic         read_valid;
   logic [1:0]   read_vc;
   logic         read_head;
+  logic         read_tail;
   logic [127:0] read_data;
   logic         error_discard;
-  logic         error_marks;
+  logic [1:0]   error_marks;
   logic         error_overflow;
 
   rtr_input_port #(.PORT(PORT), .NUM_VCS(NUM_VCS)) dut (
@@ -47,12 +49,14 @@ module tb_input_port;
     .rx_data        (rx_data),
     .rx_credit      (rx_credit),
     .rx_credit_vc   (rx_credit_vc),
+    .rx_ready       (rx_ready),
     .request_valid  (request_valid),
     .request_record (request_record),
     .flit_waiting   (flit_waiting),
     .read_valid     (read_valid),
     .read_vc        (read_vc),
     .read_head      (read_head),
+    .read_tail      (read_tail),
     .read_data      (read_data),
     .error_discard  (error_discard),
     .error_marks    (error_marks),
@@ -63,14 +67,21 @@ module tb_input_port;
   always #5 clk = ~clk;
 
   // Size per-VC state for the four VC codes of the pins, because Verilator 5.046 loses pushes to an array of three queues.
-  logic [127:0]  stored_flits [4][$];
+  // A stored entry is a flit, or SHORT_END after the last stored flit of a packet that ended early.
+  localparam logic [128:0] SHORT_END = {1'b1, 128'b0};
+  logic [128:0]  stored_flits [4][$];
   route_record_t waiting_packets [4][$];
+  bit            filling [4];
 
   // upstream sender
   int            occupancy [4];
   int            send_remaining [4];
   int            send_length [4];
   bit            send_bad [4];
+  int            cut_owed [4];
+
+  // flits driven in place of random traffic, one per cycle
+  logic [132:0]  forced_flits [$];
 
   // reference framing, one cycle behind the pins
   int            frame_remaining [4];
@@ -84,10 +95,10 @@ module tb_input_port;
 
   // expected pulses, one cycle after framing, and credit totals
   bit            expect_discard;
-  bit            expect_marks;
+  int            expect_marks;
   bit            expect_overflow;
   bit            framed_discard;
-  bit            framed_marks;
+  int            framed_marks;
   bit            framed_overflow;
   bit            framed_head;
   route_record_t framed_record;
@@ -102,6 +113,7 @@ module tb_input_port;
   int            busy_remaining;
   bit            read_last;
   logic [127:0]  read_expected;
+  bit            expect_ready;
   logic [NUM_VCS-1:0]          seen_request;
   route_record_t [NUM_VCS-1:0] seen_record;
   logic [NUM_VCS-1:0]          seen_waiting;
@@ -110,6 +122,7 @@ module tb_input_port;
   int  send_percent;
   int  grant_percent;
   int  error_percent;
+  int  short_percent;
   bit  ignore_room;
   bit  send_vc_unknown;
   bit  finishing;
@@ -119,6 +132,9 @@ module tb_input_port;
   int  count_marks;
   int  count_overflow;
   int  count_read;
+  int  count_filler;
+  int  count_early;
+  int  count_cut;
 
   function automatic void fail(string message);
     errors++;
@@ -185,6 +201,10 @@ module tb_input_port;
     rx_tail = 1'b0;
     rx_vc = '0;
     rx_data = '0;
+    if (forced_flits.size() > 0) begin
+      {rx_valid, rx_head, rx_tail, rx_vc, rx_data} = forced_flits.pop_front();
+      return;
+    end
     if ($urandom_range(99) >= send_percent)
       return;
     data = {$urandom, $urandom, $urandom, $urandom};
@@ -198,6 +218,21 @@ module tb_input_port;
     v = $urandom_range(NUM_VCS - 1);
     if (finishing && send_remaining[v] == 0)
       return;
+    // End the packet early, either at this flit or by the next head
+    if (send_remaining[v] > 0 && !finishing && $urandom_range(99) < short_percent) begin
+      if ($urandom_range(1) == 0 || send_remaining[v] == 1) begin
+        cut_owed[v] = send_remaining[v];
+        send_remaining[v] = 0;
+      end else begin
+        rx_valid = 1'b1;
+        rx_vc = 2'(v);
+        rx_tail = 1'b1;
+        rx_data = data;
+        occupancy[v] -= send_remaining[v] - 1;
+        send_remaining[v] = 0;
+        return;
+      end
+    end
     if (send_remaining[v] > 0) begin
       rx_valid = 1'b1;
       rx_vc = 2'(v);
@@ -230,7 +265,8 @@ module tb_input_port;
     end
     if (!ignore_room && !has_room(v, length))
       return;
-    occupancy[v] += length;
+    occupancy[v] += length - cut_owed[v];
+    cut_owed[v] = 0;
     send_remaining[v] = length - 1;
     send_length[v] = length;
     rx_valid = 1'b1;
@@ -241,13 +277,16 @@ module tb_input_port;
   endtask
 
   // Frame the flit held in the input register and predict its outcome
+  // The head admission sees the free slots before the slots given back in the same cycle.
   task automatic frame_last();
     int v;
     int length;
     bit head_due;
     bit good_head;
+    bit fits;
+    int released;
     framed_discard = 1'b0;
-    framed_marks = 1'b0;
+    framed_marks = 0;
     framed_overflow = 1'b0;
     framed_head = 1'b0;
     if (!last_valid)
@@ -264,21 +303,42 @@ module tb_input_port;
              && int'(last_data[3:0]) < int'(node_config.size_x)
              && int'(last_data[7:4]) < int'(node_config.size_y)
              && int'(last_data[11:8]) < int'(node_config.size_z);
+    fits = length <= available;
+    released = 0;
+
+    // A head mark where a body flit is due ends the open packet
+    if (!head_due && last_head) begin
+      framed_marks++;
+      count_cut++;
+      if (!frame_dropping[v]) begin
+        released = frame_remaining[v];
+        stored_flits[v].push_back(SHORT_END);
+      end
+      frame_remaining[v] = 0;
+      head_due = 1'b1;
+    end
+
     if (head_due && !good_head) begin
       framed_discard = 1'b1;
       credits_owed[v]++;
     end else if (head_due) begin
       frame_remaining[v] = length - 1;
-      frame_dropping[v] = length > available;
+      frame_dropping[v] = !fits;
       if (frame_dropping[v]) begin
         framed_overflow = 1'b1;
         credits_owed[v]++;
       end else begin
-        available -= length;
-        framed_marks = last_tail != (length == 1);
-        stored_flits[v].push_back(last_data);
+        framed_marks += int'(last_tail != (length == 1));
+        stored_flits[v].push_back({1'b0, last_data});
         framed_head = 1'b1;
         framed_record = expected_route(last_data, last_vc);
+        if (last_tail && length > 1) begin
+          released += length - 1;
+          frame_remaining[v] = 0;
+          stored_flits[v].push_back(SHORT_END);
+          count_early++;
+        end
+        available -= length;
       end
     end else begin
       frame_remaining[v]--;
@@ -286,11 +346,27 @@ module tb_input_port;
         framed_overflow = 1'b1;
         credits_owed[v]++;
       end else begin
-        framed_marks = last_head || last_tail != (frame_remaining[v] == 0);
-        stored_flits[v].push_back(last_data);
+        framed_marks = int'(last_tail != (frame_remaining[v] == 0));
+        stored_flits[v].push_back({1'b0, last_data});
+        if (last_tail && frame_remaining[v] > 0) begin
+          released = frame_remaining[v];
+          frame_remaining[v] = 0;
+          stored_flits[v].push_back(SHORT_END);
+          count_early++;
+        end
       end
     end
+    available += released;
   endtask
+
+  // Count the stored flits of a VC, leaving out the ends of short packets
+  function automatic int flit_count(int v);
+    int count;
+    count = 0;
+    foreach (stored_flits[v][k])
+      count += int'(!stored_flits[v][k][128]);
+    return count;
+  endfunction
 
   // Check the outputs of this cycle
   task automatic check_outputs();
@@ -304,15 +380,17 @@ module tb_input_port;
         fail($sformatf("request_valid[%0d] %b with %0d packets waiting", v, request_valid[v], waiting_packets[v].size()));
       else if (request_valid[v] && request_record[v] !== waiting_packets[v][index])
         fail($sformatf("request_record[%0d] %h, expected %h", v, request_record[v], waiting_packets[v][index]));
-      count = stored_flits[v].size() - (read_valid && int'(read_vc) == v ? 1 : 0);
-      if (flit_waiting[v] !== (count > 0))
-        fail($sformatf("flit_waiting[%0d] %b with %0d flits after this cycle", v, flit_waiting[v], count));
+      count = flit_count(v) - (read_valid && int'(read_vc) == v && !filling[v] ? 1 : 0);
+      if (flit_waiting[v] !== (count > 0 || filling[v]))
+        fail($sformatf("flit_waiting[%0d] %b with %0d flits after this cycle, filling %0d", v, flit_waiting[v], count, filling[v]));
     end
     if (read_last && read_data !== read_expected)
       fail($sformatf("read data %h, expected %h", read_data, read_expected));
-    if (error_discard !== expect_discard || error_marks !== expect_marks || error_overflow !== expect_overflow)
-      fail($sformatf("pulses discard %b marks %b overflow %b, expected %b %b %b", error_discard, error_marks, error_overflow,
+    if (error_discard !== expect_discard || int'(error_marks) != expect_marks || error_overflow !== expect_overflow)
+      fail($sformatf("pulses discard %b marks %0d overflow %b, expected %b %0d %b", error_discard, error_marks, error_overflow,
                      expect_discard, expect_marks, expect_overflow));
+    if (rx_ready !== expect_ready)
+      fail($sformatf("rx_ready %b, expected %b", rx_ready, expect_ready));
   endtask
 
   // Decide the allocator's read of this cycle from the outputs of the last
@@ -324,10 +402,12 @@ module tb_input_port;
     end
     read_valid = 1'b0;
     read_head = 1'b0;
+    read_tail = 1'b0;
     if (busy) begin
       if (seen_waiting[busy_vc]) begin
         read_valid = 1'b1;
         read_vc = 2'(busy_vc);
+        read_tail = busy_remaining == 1;
       end
       return;
     end
@@ -344,6 +424,7 @@ module tb_input_port;
         busy = 1'b1;
         busy_vc = v;
         busy_remaining = int'(seen_record[v].length);
+        read_tail = busy_remaining == 1;
         return;
       end
     end
@@ -354,16 +435,18 @@ module tb_input_port;
     send_percent = 70;
     grant_percent = 90;
     error_percent = 0;
+    short_percent = 0;
     ignore_room = 1'b0;
     send_vc_unknown = 1'b0;
-    case (phase % 4)
+    case (phase % 5)
       1: begin send_percent = 95; grant_percent = 30; end
-      2: begin error_percent = 10; send_vc_unknown = 1'b1; end
+      2: begin error_percent = 10; short_percent = 5; send_vc_unknown = 1'b1; end
       3: begin send_percent = 90; grant_percent = 10; ignore_room = 1'b1; end
+      4: begin send_percent = 85; grant_percent = 60; short_percent = 15; end
       default: ;
     endcase
-    $display("phase %0d: send %0d%%, grant %0d%%, errors %0d%%, room %s; %0d read, %0d discard, %0d marks, %0d overflow so far",
-             phase, send_percent, grant_percent, error_percent, ignore_room ? "ignored" : "kept",
+    $display("phase %0d: send %0d%%, grant %0d%%, errors %0d%%, short %0d%%, room %s; %0d read, %0d discard, %0d marks, %0d overflow so far",
+             phase, send_percent, grant_percent, error_percent, short_percent, ignore_room ? "ignored" : "kept",
              count_read, count_discard, count_marks, count_overflow);
   endtask
 
@@ -378,18 +461,22 @@ module tb_input_port;
 
   // Run one cycle of traffic and checks
   task automatic run_cycle(bit sending);
+    bit filler;
     decide_read();
-    if (sending)
+    if (sending || forced_flits.size() > 0)
       drive_pins();
     else
       rx_valid = 1'b0;
+    for (int v = 0; v < 4; v++)
+      filling[v] = stored_flits[v].size() > 0 && stored_flits[v][0][128];
     frame_last();
     #1;
     check_outputs();
+    filler = read_valid && filling[int'(read_vc)];
     if (quick_credit_vc >= 0 && !(rx_credit && int'(rx_credit_vc) == quick_credit_vc))
       fail($sformatf("freed slot of VC %0d not credited in the next cycle", quick_credit_vc));
     quick_credit_vc = -1;
-    if (read_valid && !framed_discard && !framed_overflow && credits_outstanding() == 0)
+    if (read_valid && !filler && !framed_discard && !framed_overflow && credits_outstanding() == 0)
       quick_credit_vc = int'(read_vc);
     if (framed_head)
       waiting_packets[int'(last_vc)].push_back(framed_record);
@@ -407,7 +494,14 @@ module tb_input_port;
     count_marks += int'(error_marks);
     count_overflow += int'(error_overflow);
     read_last = read_valid;
-    if (read_valid) begin
+    if (filler) begin
+      read_expected = '0;
+      if (read_head)
+        fail("a head read is a filler");
+      if (read_tail)
+        void'(stored_flits[int'(read_vc)].pop_front());
+      count_filler++;
+    end else if (read_valid) begin
       read_expected = stored_flits[int'(read_vc)].pop_front();
       if (read_head)
         void'(waiting_packets[int'(read_vc)].pop_front());
@@ -415,7 +509,8 @@ module tb_input_port;
       available++;
       count_read++;
     end
-    last_valid = rx_valid && core_ready;
+    last_valid = rx_valid && rx_ready;
+    expect_ready = core_ready;
     last_head = rx_head;
     last_tail = rx_tail;
     last_vc = rx_vc;
@@ -456,11 +551,12 @@ module tb_input_port;
       run_cycle(1'b1);
     end
 
-    // Finish open packets, then drain
+    // Finish open packets, close any packet a stray head mark opened, then drain
     $display("draining");
     send_percent = 100;
     grant_percent = 100;
     error_percent = 0;
+    short_percent = 0;
     ignore_room = 1'b1;
     send_vc_unknown = 1'b0;
     finishing = 1'b1;
@@ -471,12 +567,47 @@ module tb_input_port;
         open |= send_remaining[v] > 0;
       run_cycle(open);
     end
+    for (int v = 0; v < NUM_VCS; v++)
+      forced_flits.push_back(flit(2'(v), 1'b1, 1'b1, head_data(1, 1'b1)));
     for (int cycle = 0; cycle < 400; cycle++)
       run_cycle(1'b0);
+    check_drained("random traffic");
+    if (count_discard == 0 || count_marks == 0 || count_overflow == 0 || count_filler == 0 || count_early == 0 || count_cut == 0)
+      fail("an error case was never exercised");
 
-    $display("%0d flits read, %0d discard, %0d marks, %0d overflow pulses", count_read, count_discard, count_marks, count_overflow);
+    interleaved_vcs();
+    credits_in_one_cycle(40);
+    credits_in_one_cycle(SLOTS - 5);
+
+    if (errors == 0)
+      $display("PASS");
+    else
+      $display("FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Pack a flit for the forced queue
+  function automatic logic [132:0] flit(logic [1:0] vc, logic head, logic tail, logic [127:0] data);
+    return {1'b1, head, tail, vc, data};
+  endfunction
+
+  // Make head data of the given length, with a destination inside or outside the torus
+  function automatic logic [127:0] head_data(int length, bit in_torus);
+    logic [127:0] data;
+    data = {$urandom, $urandom, $urandom, $urandom};
+    data[3:0] = in_torus ? 4'($urandom_range(int'(node_config.size_x) - 1)) : 4'(node_config.size_x);
+    data[7:4] = 4'($urandom_range(int'(node_config.size_y) - 1));
+    data[11:8] = 4'($urandom_range(int'(node_config.size_z) - 1));
+    data[14:12] = 3'(length);
+    return data;
+  endfunction
+
+  // Check that every flit has left and every credit has come back
+  task automatic check_drained(string name);
+    $display("%s: %0d flits read, %0d fillers, %0d discard, %0d marks, %0d overflow pulses, %0d early tails, %0d cut packets",
+             name, count_read, count_filler, count_discard, count_marks, count_overflow, count_early, count_cut);
     for (int v = 0; v < 4; v++) begin
-      $display("VC %0d: %0d credits returned, %0d owed", v, credits_seen[v], credits_owed[v]);
+      $display("  VC %0d: %0d credits returned, %0d owed", v, credits_seen[v], credits_owed[v]);
       if (credits_seen[v] != credits_owed[v])
         fail($sformatf("VC %0d returned %0d credits, %0d owed", v, credits_seen[v], credits_owed[v]));
       if (stored_flits[v].size() != 0)
@@ -484,13 +615,69 @@ module tb_input_port;
     end
     if (available != SLOTS)
       fail($sformatf("%0d slots available after draining", available));
-    if (count_discard == 0 || count_marks == 0 || count_overflow == 0)
-      fail("an error case was never exercised");
-    if (errors == 0)
-      $display("PASS");
-    else
-      $display("FAIL: %0d errors", errors);
-    $finish;
-  end
+  endtask
+
+  // Interleave a one-flit packet on VC 1 between the head and tail of a two-flit packet on VC 0
+  task automatic interleaved_vcs();
+    int errors_before;
+    int pulses_before;
+    int read_before;
+    errors_before = errors;
+    pulses_before = count_discard + count_marks + count_overflow;
+    read_before = count_read;
+    $display("interleaved VCs: head of A on VC 0, B on VC 1, tail of A");
+    grant_percent = 100;
+    forced_flits.push_back(flit(2'd0, 1'b1, 1'b0, head_data(2, 1'b1)));
+    forced_flits.push_back(flit(2'd1, 1'b1, 1'b1, head_data(1, 1'b1)));
+    forced_flits.push_back(flit(2'd0, 1'b0, 1'b1, {$urandom, $urandom, $urandom, $urandom}));
+    for (int cycle = 0; cycle < 40; cycle++)
+      run_cycle(1'b0);
+    check_drained("interleaved VCs");
+    if (count_read - read_before != 3)
+      fail($sformatf("interleaved VCs: %0d flits read, expected 3", count_read - read_before));
+    if (count_discard + count_marks + count_overflow != pulses_before)
+      fail("interleaved VCs: an error was counted");
+    if (errors == errors_before)
+      $display("  both packets intact, no error counted");
+  endtask
+
+  // Read stored flits one per cycle while a packet with a destination outside the torus is discarded
+  task automatic credits_in_one_cycle(int stored);
+    int seen_before;
+    int cycles;
+    int credit_cycles;
+    $display("credits: %0d stored flits read one per cycle while five flits are discarded", stored);
+    seen_before = credits_seen.sum();
+    grant_percent = 0;
+    for (int k = 0; k < stored; k += 5) begin
+      int length;
+      length = stored - k < 5 ? stored - k : 5;
+      forced_flits.push_back(flit(2'd0, 1'b1, length == 1, head_data(length, 1'b1)));
+      for (int index = 1; index < length; index++)
+        forced_flits.push_back(flit(2'd0, 1'b0, index == length - 1, {$urandom, $urandom, $urandom, $urandom}));
+    end
+    for (int cycle = 0; cycle < stored + 4; cycle++)
+      run_cycle(1'b0);
+    if (available != SLOTS - stored)
+      fail($sformatf("credits: %0d slots available with %0d stored", available, stored));
+    grant_percent = 100;
+    forced_flits.push_back(flit(2'd1, 1'b1, 1'b0, head_data(5, 1'b0)));
+    for (int index = 1; index < 5; index++)
+      forced_flits.push_back(flit(2'd1, 1'b0, index == 4, {$urandom, $urandom, $urandom, $urandom}));
+    cycles = 0;
+    credit_cycles = 0;
+    while (credits_seen.sum() - seen_before < stored + 5 && cycles < 200) begin
+      run_cycle(1'b0);
+      cycles++;
+    end
+    for (int cycle = 0; cycle < 20; cycle++)
+      run_cycle(1'b0);
+    $display("  %0d credits returned in %0d cycles", credits_seen.sum() - seen_before, cycles);
+    if (credits_seen.sum() - seen_before != stored + 5)
+      fail($sformatf("credits: %0d returned, %0d expected", credits_seen.sum() - seen_before, stored + 5));
+    if (cycles > stored + 5 + 4)
+      fail("credits: the credits did not leave one per cycle");
+    check_drained("credits");
+  endtask
 
 endmodule

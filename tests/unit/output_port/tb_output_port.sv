@@ -15,6 +15,8 @@ module tb_output_port;
   credit_limit_t limit = LIMIT_DEFAULT;
   logic tx_credit = 1'b0;
   logic [1:0] tx_credit_vc = '0;
+  logic tx_ready = 1'b1;
+  logic link_ready;
   logic [1:0][2:0] room_length;
   logic assign_valid = 1'b0;
   logic assign_class = 1'b0;
@@ -41,6 +43,8 @@ module tb_output_port;
     .limit(limit),
     .tx_credit(tx_credit),
     .tx_credit_vc(tx_credit_vc),
+    .tx_ready(tx_ready),
+    .link_ready(link_ready),
     .room_length(room_length),
     .assign_valid(assign_valid),
     .assign_class(assign_class),
@@ -77,6 +81,23 @@ module tb_output_port;
 
   // Downstream buffer, filled from the pins
   int buffer [NUM_VCS];
+
+  // Link state: the partner's ready as registered, and the hold after a packet still leaving
+  bit partner_registered;
+  bit ready_seen;
+  bit in_flight;
+  int quiet;
+  bit link_now;
+
+  // Partner after its reset: a VC discards flits until a head and credits them three cycles later
+  bit partner_fresh [4];
+  int discard_due [$];
+  int discard_vc [$];
+  int ready_low_left;
+  int ready_high_left;
+  int ready_drop_percent;
+  int stale_discards;
+  int ready_drops;
 
   // Flits in the output pipeline
   typedef struct {
@@ -118,6 +139,9 @@ module tb_output_port;
   int ties;
   int cautious;
   int back_to_back;
+  int cycle;
+  int honest_cycles;
+  int credit_register_vc_last;
 
   function automatic int class_of(int v);
     return (v >= CLASS_ONE_FIRST) ? 1 : 0;
@@ -220,7 +244,18 @@ module tb_output_port;
     if (tx_valid != expected.valid) begin
       fail($sformatf("tx_valid = %0d, expected %0d", tx_valid, expected.valid));
     end
-    if (expected.valid) begin
+    link_now = partner_registered && (ready_seen || (!in_flight && !staged.valid && !expected.valid && quiet == 0));
+    if (link_ready != link_now) begin
+      fail($sformatf("link_ready = %0d, expected %0d (partner %0d/%0d seen %0d/%0d flight %0d/%0d quiet %0d/%0d)", link_ready, link_now,
+        dut.partner_ready, partner_registered, dut.ready_seen, ready_seen, dut.packet_open, in_flight, dut.quiet, quiet));
+    end
+    if (expected.valid && !tx_ready) begin
+      // The partner is not ready and drops the flit
+    end else if (expected.valid && expected.vc < NUM_VCS && partner_fresh[expected.vc] && !expected.head) begin
+      discard_due.push_back(cycle + 3);
+      discard_vc.push_back(expected.vc);
+      stale_discards++;
+    end else if (expected.valid) begin
       if (tx_head != expected.head || tx_tail != expected.tail) begin
         fail($sformatf("marks %0d%0d, expected %0d%0d", tx_head, tx_tail, expected.head, expected.tail));
       end
@@ -232,11 +267,17 @@ module tb_output_port;
       end
       if (tx_vc < NUM_VCS) begin
         buffer[tx_vc]++;
+        partner_fresh[tx_vc] = 1'b0;
       end
     end
     if (error_credit != error_expected) begin
       fail($sformatf("error_credit = %0d, expected %0d", error_credit, error_expected));
     end
+    if (error_credit && honest_cycles > 3) begin
+      fail($sformatf("a credit for a flit that the partner holds or discarded is refused (cycle %0d, vc %0d, occupancy %p, link %0d, ready %0d)",
+        cycle, credit_register_vc_last, occupancy, link_now, tx_ready));
+    end
+    honest_cycles = bogus_percent == 0 ? honest_cycles + 1 : 0;
   endtask
 
   // Drive one cycle of stimulus and step the reference over the next edge
@@ -256,17 +297,17 @@ module tb_output_port;
       limit_requested = 1'b0;
     end
 
-    // Take new limits and judge the registered credit
+    // Take new limits and judge the registered credit, ignoring it while the link is down
     credit_taken = 1'b0;
     error_expected = 1'b0;
-    if (occupancy.sum() == 0 && !pending_valid) begin
+    if (!link_now || (occupancy.sum() == 0 && !pending_valid)) begin
       if (total_now != int'(limit.total) || reserved_now != int'(limit.reserved)) begin
         limit_takes++;
       end
       total_now = int'(limit.total);
       reserved_now = int'(limit.reserved);
     end
-    if (credit_register_valid) begin
+    if (credit_register_valid && link_now) begin
       if (credit_register_vc < NUM_VCS && occupancy[credit_register_vc] > 0) begin
         credit_taken = 1'b1;
       end else begin
@@ -309,6 +350,11 @@ module tb_output_port;
     if (pending_valid) begin
       occupancy[grant_vc] += pending_length;
     end
+    if (!link_now) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        occupancy[v] = 0;
+      end
+    end
 
     // Send the next flit of the packet in flight
     next_sent = '{default: 0};
@@ -344,7 +390,7 @@ module tb_output_port;
         assign_length = room_length[assign_class];
       end
     end
-    if ((packet_sent == packet_length || tail_now) && (int'($urandom % 100) < assign_percent || forced_length > 0)
+    if (link_now && (packet_sent == packet_length || tail_now) && (int'($urandom % 100) < assign_percent || forced_length > 0)
         && assign_length != 3'd0 && assign_length <= room_length[assign_class]) begin
       assign_now = 1'b1;
       assign_valid = 1'b1;
@@ -355,9 +401,27 @@ module tb_output_port;
       cautious++;
     end
 
+    // Step the link state over the edge
+    if (send_valid) begin
+      in_flight = !send_tail;
+    end
+    if (expected.valid && !link_now) begin
+      quiet = 7;
+    end else if (quiet > 0) begin
+      quiet--;
+    end
+    ready_seen = link_now;
+    partner_registered = tx_ready;
+
     // Return credits for flits in the downstream buffer, now and then one that is not owed
+    // A credit for a flit the partner discarded comes first.
     tx_credit = 1'b0;
     tx_credit_vc = 2'($urandom % NUM_VCS);
+    if (discard_due.size() > 0 && discard_due[0] <= cycle) begin
+      void'(discard_due.pop_front());
+      tx_credit_vc = 2'(discard_vc.pop_front());
+      tx_credit = 1'b1;
+    end else begin
     if (int'($urandom % 1000) < bogus_percent * 10) begin
       tx_credit_vc = 2'($urandom);
     end
@@ -370,8 +434,9 @@ module tb_output_port;
       if (tx_credit) begin
         buffer[tx_credit_vc]--;
       end
-    end else if (occupancy[tx_credit_vc % NUM_VCS] == 0 || tx_credit_vc >= NUM_VCS) begin
+    end else if (occupancy[tx_credit_vc % NUM_VCS] == 0 || tx_credit_vc >= NUM_VCS || !tx_ready) begin
       tx_credit = int'($urandom % 1000) < bogus_percent * 10;
+    end
     end
 
     // Feed every input with fresh data
@@ -386,16 +451,44 @@ module tb_output_port;
     pending_length = int'(assign_length);
     granted_before = granted_last;
     granted_last = assign_now;
+    credit_register_vc_last = credit_register_vc;
     credit_register_valid = tx_credit;
     credit_register_vc = int'(tx_credit_vc);
     expected = staged;
     staged = next_sent;
   endtask
 
+  // Step the partner's ready for this cycle, which resets the partner's buffer when it falls
+  task automatic step_ready();
+    if (ready_low_left > 0) begin
+      ready_low_left--;
+    end else if (ready_high_left > 0) begin
+      ready_high_left--;
+    end else if (int'($urandom % 100) < ready_drop_percent) begin
+      ready_low_left = 4 + int'($urandom % 12);
+      ready_high_left = 8 + int'($urandom % 40);
+      ready_drops++;
+    end
+    if (ready_low_left > 0 && tx_ready) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        buffer[v] = 0;
+      end
+      for (int v = 0; v < 4; v++) begin
+        partner_fresh[v] = 1'b1;
+      end
+      discard_due.delete();
+      discard_vc.delete();
+    end
+
+    tx_ready = ready_low_left == 0;
+  endtask
+
   task automatic run_phase(string name, int cycles);
     $display("phase %s, %0d cycles", name, cycles);
     repeat (cycles) begin
       @(negedge clk);
+      cycle++;
+      step_ready();
       check_outputs();
       drive_cycle();
     end
@@ -424,6 +517,14 @@ module tb_output_port;
     head_due = 1'b0;
     packet_length = 0;
     packet_sent = 0;
+    partner_registered = 1'b1;
+    ready_seen = 1'b0;
+    in_flight = 1'b0;
+    quiet = 0;
+    ready_drop_percent = 0;
+    for (int v = 0; v < 4; v++) begin
+      partner_fresh[v] = 1'b0;
+    end
     repeat (3) @(negedge clk);
     rst = 1'b0;
 
@@ -444,6 +545,18 @@ module tb_output_port;
     credit_percent = 90;
     run_phase("bogus credits", CYCLES / 10);
     bogus_percent = 0;
+
+    // Let the partner drop ready now and then, mostly while packets leave slowly
+    ready_drop_percent = 5;
+    send_percent = 30;
+    assign_percent = 90;
+    run_phase("partner drops ready, packets with gaps", CYCLES / 10);
+    send_percent = 100;
+    bogus_percent = 10;
+    run_phase("partner drops ready, bogus credits", CYCLES / 20);
+    bogus_percent = 0;
+    ready_drop_percent = 0;
+    run_phase("partner ready again", 100);
 
     for (int round = 0; round < 40; round++) begin
       random_limit();
@@ -476,6 +589,10 @@ module tb_output_port;
     $display("packets %0d, flits %0d, limit changes taken %0d, refused credits %0d, short room cycles %0d, ties %0d",
       packets, flits, limit_takes, credit_errors, short_room, ties);
     $display("back-to-back grants %0d, grants held back by the cautious room %0d", back_to_back, cautious);
+    $display("partner ready drops %0d, flits the partner discarded after its reset %0d", ready_drops, stale_discards);
+    if (ready_drops < 20 || stale_discards < 5) begin
+      fail("partner ready drops too little exercised");
+    end
     if (packets < CYCLES / 20 || limit_takes < 20 || credit_errors < 10 || short_room < 100 || (NUM_VCS == 4 && ties < 20)
         || back_to_back < 100 || cautious < 10) begin
       fail("too little exercised");

@@ -2,7 +2,7 @@
 # Build and run the reset synchroniser unit testbench
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rtl_c/reset_sync
+out=${BUILD:-$root/build/rtl_c/reset_sync}
 mkdir -p "$out"
 echo "reset_sync: building"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

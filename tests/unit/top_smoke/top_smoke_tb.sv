@@ -21,6 +21,8 @@ module top_smoke_tb;
   logic [6:0][127:0] tx_data;
   logic [6:0] tx_credit = '0;
   logic [6:0][1:0] tx_credit_vc = '0;
+  logic [6:0] rx_ready;
+  logic [6:0] tx_ready = '1;
 
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
@@ -48,6 +50,7 @@ module top_smoke_tb;
     .xp_rx_data(rx_data[0]),
     .xp_rx_credit(rx_credit[0]),
     .xp_rx_credit_vc(rx_credit_vc[0]),
+    .xp_rx_ready(rx_ready[0]),
     .xp_tx_valid(tx_valid[0]),
     .xp_tx_head(tx_head[0]),
     .xp_tx_tail(tx_tail[0]),
@@ -55,6 +58,7 @@ module top_smoke_tb;
     .xp_tx_data(tx_data[0]),
     .xp_tx_credit(tx_credit[0]),
     .xp_tx_credit_vc(tx_credit_vc[0]),
+    .xp_tx_ready(tx_ready[0]),
     .xm_rx_valid(rx_valid[1]),
     .xm_rx_head(rx_head[1]),
     .xm_rx_tail(rx_tail[1]),
@@ -62,6 +66,7 @@ module top_smoke_tb;
     .xm_rx_data(rx_data[1]),
     .xm_rx_credit(rx_credit[1]),
     .xm_rx_credit_vc(rx_credit_vc[1]),
+    .xm_rx_ready(rx_ready[1]),
     .xm_tx_valid(tx_valid[1]),
     .xm_tx_head(tx_head[1]),
     .xm_tx_tail(tx_tail[1]),
@@ -69,6 +74,7 @@ module top_smoke_tb;
     .xm_tx_data(tx_data[1]),
     .xm_tx_credit(tx_credit[1]),
     .xm_tx_credit_vc(tx_credit_vc[1]),
+    .xm_tx_ready(tx_ready[1]),
     .yp_rx_valid(rx_valid[2]),
     .yp_rx_head(rx_head[2]),
     .yp_rx_tail(rx_tail[2]),
@@ -76,6 +82,7 @@ module top_smoke_tb;
     .yp_rx_data(rx_data[2]),
     .yp_rx_credit(rx_credit[2]),
     .yp_rx_credit_vc(rx_credit_vc[2]),
+    .yp_rx_ready(rx_ready[2]),
     .yp_tx_valid(tx_valid[2]),
     .yp_tx_head(tx_head[2]),
     .yp_tx_tail(tx_tail[2]),
@@ -83,6 +90,7 @@ module top_smoke_tb;
     .yp_tx_data(tx_data[2]),
     .yp_tx_credit(tx_credit[2]),
     .yp_tx_credit_vc(tx_credit_vc[2]),
+    .yp_tx_ready(tx_ready[2]),
     .ym_rx_valid(rx_valid[3]),
     .ym_rx_head(rx_head[3]),
     .ym_rx_tail(rx_tail[3]),
@@ -90,6 +98,7 @@ module top_smoke_tb;
     .ym_rx_data(rx_data[3]),
     .ym_rx_credit(rx_credit[3]),
     .ym_rx_credit_vc(rx_credit_vc[3]),
+    .ym_rx_ready(rx_ready[3]),
     .ym_tx_valid(tx_valid[3]),
     .ym_tx_head(tx_head[3]),
     .ym_tx_tail(tx_tail[3]),
@@ -97,6 +106,7 @@ module top_smoke_tb;
     .ym_tx_data(tx_data[3]),
     .ym_tx_credit(tx_credit[3]),
     .ym_tx_credit_vc(tx_credit_vc[3]),
+    .ym_tx_ready(tx_ready[3]),
     .zp_rx_valid(rx_valid[4]),
     .zp_rx_head(rx_head[4]),
     .zp_rx_tail(rx_tail[4]),
@@ -104,6 +114,7 @@ module top_smoke_tb;
     .zp_rx_data(rx_data[4]),
     .zp_rx_credit(rx_credit[4]),
     .zp_rx_credit_vc(rx_credit_vc[4]),
+    .zp_rx_ready(rx_ready[4]),
     .zp_tx_valid(tx_valid[4]),
     .zp_tx_head(tx_head[4]),
     .zp_tx_tail(tx_tail[4]),
@@ -111,6 +122,7 @@ module top_smoke_tb;
     .zp_tx_data(tx_data[4]),
     .zp_tx_credit(tx_credit[4]),
     .zp_tx_credit_vc(tx_credit_vc[4]),
+    .zp_tx_ready(tx_ready[4]),
     .zm_rx_valid(rx_valid[5]),
     .zm_rx_head(rx_head[5]),
     .zm_rx_tail(rx_tail[5]),
@@ -118,6 +130,7 @@ module top_smoke_tb;
     .zm_rx_data(rx_data[5]),
     .zm_rx_credit(rx_credit[5]),
     .zm_rx_credit_vc(rx_credit_vc[5]),
+    .zm_rx_ready(rx_ready[5]),
     .zm_tx_valid(tx_valid[5]),
     .zm_tx_head(tx_head[5]),
     .zm_tx_tail(tx_tail[5]),
@@ -125,6 +138,7 @@ module top_smoke_tb;
     .zm_tx_data(tx_data[5]),
     .zm_tx_credit(tx_credit[5]),
     .zm_tx_credit_vc(tx_credit_vc[5]),
+    .zm_tx_ready(tx_ready[5]),
     .inj_valid(rx_valid[6]),
     .inj_head(rx_head[6]),
     .inj_tail(rx_tail[6]),
@@ -132,6 +146,7 @@ module top_smoke_tb;
     .inj_data(rx_data[6]),
     .inj_credit(rx_credit[6]),
     .inj_credit_vc(rx_credit_vc[6]),
+    .inj_ready(rx_ready[6]),
     .ej_valid(tx_valid[6]),
     .ej_head(tx_head[6]),
     .ej_tail(tx_tail[6]),
@@ -139,6 +154,7 @@ module top_smoke_tb;
     .ej_data(tx_data[6]),
     .ej_credit(tx_credit[6]),
     .ej_credit_vc(tx_credit_vc[6]),
+    .ej_ready(tx_ready[6]),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -204,6 +220,80 @@ module top_smoke_tb;
     apb_penable = 1'b0;
   endtask
 
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    do begin
+      @(negedge pclk);
+    end while (!apb_pready);
+    check("write error", 128'(apb_pslverr), 128'd0);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  // Drive one flit on an input for one cycle
+  task automatic drive_flit(input int in_port, input logic [1:0] vc, input logic head, input logic tail,
+                            input logic [127:0] data);
+    rx_valid[in_port] = 1'b1;
+    rx_head[in_port] = head;
+    rx_tail[in_port] = tail;
+    rx_vc[in_port] = vc;
+    rx_data[in_port] = data;
+    @(posedge clk);
+    #0.1;
+    rx_valid[in_port] = 1'b0;
+  endtask
+
+  // Collect what leaves the ejection port for a while
+  logic [127:0] ejected_data [$];
+  logic [1:0] ejected_marks [$];
+  logic [1:0] ejected_vc [$];
+  int ejected_cycle [$];
+
+  always @(negedge clk) begin
+    if (tx_valid[6]) begin
+      ejected_data.push_back(tx_data[6]);
+      ejected_marks.push_back({tx_head[6], tx_tail[6]});
+      ejected_vc.push_back(tx_vc[6]);
+      ejected_cycle.push_back(cycle);
+    end
+  end
+
+  // Check the ejected flits against the expected data and lengths
+  task automatic check_ejected(input string name, input logic [127:0] expected [$], input int lengths [$]);
+    int index;
+    int packet_start;
+    repeat (30) @(posedge clk);
+    check({name, " flits"}, 128'(ejected_data.size()), 128'(expected.size()));
+    index = 0;
+    foreach (lengths[k]) begin
+      packet_start = index;
+      for (int position = 0; position < lengths[k]; position++) begin
+        if (index < ejected_data.size() && index < expected.size()) begin
+          check({name, " data"}, ejected_data[index], expected[index]);
+          check({name, " marks"}, 128'(ejected_marks[index]), 128'({position == 0, position == lengths[k] - 1}));
+          check({name, " VC"}, 128'(ejected_vc[index]), 128'(ejected_vc[packet_start]));
+        end
+        index++;
+      end
+    end
+    ejected_data.delete();
+    ejected_marks.delete();
+    ejected_vc.delete();
+    ejected_cycle.delete();
+  endtask
+
   function automatic logic [127:0] head_flit(input int x, input int y, input int z, input int length);
     return {64'hc0de_0000_1111_2222, 49'h0, 3'(length), 4'(z), 4'(y), 4'(x)};
   endfunction
@@ -263,6 +353,7 @@ module top_smoke_tb;
 
     $display("top_smoke: reset");
     repeat (3) @(posedge pclk);
+    check("rx_ready in reset", 128'(rx_ready), 128'd0);
     rst_n = 1'b1;
     presetn = 1'b1;
     status = '0;
@@ -271,12 +362,80 @@ module top_smoke_tb;
     end
     repeat (4) @(posedge clk);
     $display("top_smoke: core ready, STATUS %h", status);
+    check("rx_ready after start-up", 128'(rx_ready), 128'h7f);
 
     $display("top_smoke: injection to ejection, 2 flits");
     send_packet(6, 6, 2'd1, head_flit(0, 0, 0, 2), 2, 1'b0);
 
     $display("top_smoke: X+ in to X- out across the dateline, 3 flits");
     send_packet(0, 1, 2'd0, head_flit(7, 0, 0, 3), 3, 1'b1);
+
+    begin
+      logic [127:0] expected [$];
+      int lengths [$];
+      logic [127:0] tail_data;
+      logic [127:0] body_data;
+      logic [31:0] marks;
+      int rise;
+
+      $display("top_smoke: interleaved VCs on the injection port");
+      tail_data = 128'h0a0a_0000_0000_0000_0000_0000_0000_0002;
+      ejected_data.delete();
+      ejected_marks.delete();
+      ejected_vc.delete();
+      ejected_cycle.delete();
+      @(posedge clk);
+      #0.1;
+      drive_flit(6, 2'd0, 1'b1, 1'b0, head_flit(0, 0, 0, 2));
+      drive_flit(6, 2'd1, 1'b1, 1'b1, head_flit(0, 0, 0, 1));
+      drive_flit(6, 2'd0, 1'b0, 1'b1, tail_data);
+      expected = '{head_flit(0, 0, 0, 2), tail_data, head_flit(0, 0, 0, 1)};
+      lengths = '{2, 1};
+      check_ejected("interleaved", expected, lengths);
+      apb_read(12'h164, marks);
+      check("MARKS after interleaving", 128'(marks), 128'd0);
+
+      $display("top_smoke: early tail, missing tail, then a good packet on the same VC");
+      body_data = 128'h0b0b_0000_0000_0000_0000_0000_0000_0001;
+      drive_flit(6, 2'd1, 1'b1, 1'b0, head_flit(0, 0, 0, 4));
+      drive_flit(6, 2'd1, 1'b0, 1'b1, body_data);
+      drive_flit(6, 2'd1, 1'b1, 1'b0, head_flit(0, 0, 0, 3));
+      drive_flit(6, 2'd1, 1'b1, 1'b1, head_flit(0, 0, 0, 1));
+      expected = '{head_flit(0, 0, 0, 4), body_data, 128'h0, 128'h0, head_flit(0, 0, 0, 3), 128'h0, 128'h0,
+                   head_flit(0, 0, 0, 1)};
+      lengths = '{4, 3, 1};
+      check_ejected("short packets", expected, lengths);
+      apb_read(12'h164, marks);
+      check("MARKS after two short packets", 128'(marks), 128'd2);
+
+      $display("top_smoke: a packet waits for ej_ready");
+      tx_ready[6] = 1'b0;
+      drive_flit(6, 2'd0, 1'b1, 1'b1, head_flit(0, 0, 0, 1));
+      repeat (20) @(posedge clk);
+      check("flits out while ej_ready is low", 128'(ejected_data.size()), 128'd0);
+      #0.1;
+      tx_ready[6] = 1'b1;
+      rise = cycle;
+      expected = '{head_flit(0, 0, 0, 1)};
+      lengths = '{1};
+      repeat (10) @(posedge clk);
+      if (ejected_cycle.size() > 0) begin
+        $display("  head left %0d cycles after ej_ready rose", ejected_cycle[0] - rise);
+        check("ready to head", 128'(ejected_cycle[0] - rise), 128'd4);
+      end
+      check_ejected("after ej_ready", expected, lengths);
+
+      $display("top_smoke: NODE reaches the core only with COMMIT");
+      apb_write(12'h000, 32'h0000_0001);
+      repeat (30) @(posedge pclk);
+      send_packet(6, 0, 2'd0, head_flit(1, 0, 0, 1), 1, 1'b0);
+      apb_write(12'h030, 32'h0000_0001);
+      status = 32'h2;
+      while (status[1] != 1'b0) begin
+        apb_read(12'h00c, status);
+      end
+      send_packet(6, 6, 2'd0, head_flit(1, 0, 0, 1), 1, 1'b0);
+    end
 
     if (failures == 0) begin
       $display("top_smoke: PASS");
