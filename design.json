@@ -65,7 +65,8 @@
       "+test=apb_reset",
       "+test=errors",
       "+test=limits",
-      "+test=routing"
+      "+test=routing",
+      "+test=link_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,7 @@ package rtr_model_pkg;
   localparam logic [11:0] REG_MARKS = 12'h104;
   localparam logic [11:0] REG_OVERFLOW = 12'h108;
   localparam logic [11:0] REG_CREDIT = 12'h10C;
+  localparam logic [11:0] REG_COMMIT = 12'h030;
 
   // node configuration, indexed by dimension (0 = X, 1 = Y, 2 = Z)
   typedef struct packed {
@@ -219,24 +220,42 @@ package rtr_model_pkg;
       overflow_count = 0;
     endfunction
 
-    // Classify one arriving flit, with overflow set when a good head finds too few free slots
-    function flit_action_e accept(int vc, bit head_mark, bit tail_mark, logic [127:0] data, node_config_t configuration, bit overflow);
+    // Classify one arriving flit, with overflow set when a good head finds too few free slots.
+    // A head mark where a body flit is due ends the open packet of the VC, which is owed
+    // fillers_before filler flits, and the flit is then judged as a head. A tail mark before the
+    // length ends the flit's own packet, which is owed fillers_after filler flits. Each of these
+    // counts once in MARKS.
+    function flit_action_e accept(int vc, bit head_mark, bit tail_mark, logic [127:0] data, node_config_t configuration,
+                                  bit overflow, output int fillers_before, output int fillers_after);
       int length;
+      fillers_before = 0;
+      fillers_after = 0;
       if (vc >= num_vcs) begin
         count_discard();
         return FLIT_DISCARD;
       end
 
       // body flit due
-      if (body_due[vc] > 0) begin
+      if (body_due[vc] > 0 && !head_mark) begin
         body_due[vc]--;
         if (overflowing[vc]) begin
           count_overflow();
           return FLIT_OVERFLOW;
         end
-        if (head_mark || tail_mark != (body_due[vc] == 0))
+        if (tail_mark && body_due[vc] > 0) begin
+          fillers_after = body_due[vc];
+          body_due[vc] = 0;
+          count_marks();
+        end else if (!tail_mark && body_due[vc] == 0)
           count_marks();
         return FLIT_BODY;
+      end
+
+      // end the open packet at a missing tail, with fillers only for a packet that is stored
+      if (body_due[vc] > 0) begin
+        fillers_before = overflowing[vc] ? 0 : body_due[vc];
+        body_due[vc] = 0;
+        count_marks();
       end
 
       // head due
@@ -251,7 +270,11 @@ package rtr_model_pkg;
         count_overflow();
         return FLIT_OVERFLOW;
       end
-      if (tail_mark != (length == 1))
+      if (tail_mark && length > 1) begin
+        fillers_after = length - 1;
+        body_due[vc] = 0;
+        count_marks();
+      end else if (!tail_mark && length == 1)
         count_marks();
       return FLIT_HEAD;
     endfunction
@@ -307,6 +330,153 @@ package rtr_model_pkg;
     // Forget the packets that were offered before this position (dropped by a core reset)
     function void forget_before(int input_port, int vc, int position);
       departed[input_port * MAX_VCS + vc] = position;
+    endfunction
+  endclass
+
+  // Register file and the core's shadow of it
+  // Writes change only the registers. A copy carries every register, and is sent by a COMMIT write
+  // and when the core leaves reset. An APB reset returns the registers to their reset values and
+  // leaves the shadow alone.
+  class config_copy;
+    node_config_t registers;
+    limit_t register_limit[NUM_PORTS];
+    node_config_t sent;
+    limit_t sent_limit[NUM_PORTS];
+    node_config_t shadow;
+    limit_t shadow_limit[NUM_PORTS];
+    bit copy_owed;
+
+    function new();
+      registers = CONFIG_DEFAULT;
+      sent = CONFIG_DEFAULT;
+      shadow = CONFIG_DEFAULT;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        register_limit[p] = LIMIT_DEFAULT;
+        sent_limit[p] = LIMIT_DEFAULT;
+        shadow_limit[p] = LIMIT_DEFAULT;
+      end
+      copy_owed = 0;
+    endfunction
+
+    function void apb_reset();
+      registers = CONFIG_DEFAULT;
+      for (int p = 0; p < NUM_PORTS; p++)
+        register_limit[p] = LIMIT_DEFAULT;
+    endfunction
+
+    // Take a write that the register map accepts
+    function void write(logic [11:0] address, logic [31:0] value);
+      if (address == REG_NODE)
+        for (int d = 0; d < 3; d++)
+          registers.node[d] = {1'b0, value[8*d +: 4]};
+      if (address == REG_SIZE)
+        for (int d = 0; d < 3; d++)
+          registers.size[d] = value[8*d +: 5];
+      if (address == REG_DATELINE)
+        for (int d = 0; d < 3; d++)
+          registers.dateline[d] = {1'b0, value[8*d +: 4]};
+      if (address >= REG_LIMIT && address < REG_LIMIT + 12'(4 * NUM_PORTS) && address[1:0] == 2'b00)
+        register_limit[int'(address - REG_LIMIT) / 4] = limit_from_register(value);
+      if (address == REG_COMMIT && value[0])
+        send();
+    endfunction
+
+    // Start a copy of every register, as a COMMIT write or the core's start-up does
+    function void send();
+      sent = registers;
+      for (int p = 0; p < NUM_PORTS; p++)
+        sent_limit[p] = register_limit[p];
+      copy_owed = 1;
+    endfunction
+
+    function void landed();
+      if (!copy_owed)
+        return;
+      shadow = sent;
+      for (int p = 0; p < NUM_PORTS; p++)
+        shadow_limit[p] = sent_limit[p];
+      copy_owed = 0;
+    endfunction
+  endclass
+
+  // Ready of a link partner, as the output on that link must obey it
+  // The output registers the partner's ready and grants only while its link is up, and a head
+  // leaves the pins 3 cycles after its grant. The link goes down with the registered ready. It comes
+  // up with the registered ready once no packet is open, and no earlier than quiet cycles after the
+  // last flit that left while it was down, since a partner that is back discards such flits and
+  // returns their credits. A packet already granted is finished whatever the ready does.
+  class partner_ready;
+    int latency;
+    int quiet;
+    bit level;
+    int change_cycle[$];
+    bit change_level[$];
+    bit link_up;
+    int up_cycle;
+    int down_flit;
+    int link_cycle[$];
+    bit link_level[$];
+
+    function new(int cycles, int quiet_cycles);
+      latency = cycles;
+      quiet = quiet_cycles;
+      level = 1;
+      link_up = 1;
+      up_cycle = -1;
+      down_flit = -1000;
+    endfunction
+
+    function void drive(bit value, int cycle);
+      if (value == level)
+        return;
+      level = value;
+      change_cycle.push_back(cycle);
+      change_level.push_back(value);
+    endfunction
+
+    function bit level_at(int cycle);
+      bit value = 1;
+      foreach (change_cycle[k])
+        if (change_cycle[k] <= cycle)
+          value = change_level[k];
+      return value;
+    endfunction
+
+    // Follow the output once per cycle, with a flit on its pins and whether a packet is still open
+    function void observe(int cycle, bit valid, bit packet_open);
+      bit seen = level_at(cycle - 1);
+      if (link_up && !seen)
+        set_link(0, cycle);
+      if (!link_up && valid)
+        down_flit = cycle;
+      if (!link_up && seen && !valid && !packet_open && cycle >= down_flit + quiet) begin
+        set_link(1, cycle);
+        up_cycle = cycle;
+      end
+    endfunction
+
+    function void set_link(bit value, int cycle);
+      link_up = value;
+      link_cycle.push_back(cycle);
+      link_level.push_back(value);
+    endfunction
+
+    function bit link_at(int cycle);
+      bit value = 1;
+      foreach (link_cycle[k])
+        if (link_cycle[k] <= cycle)
+          value = link_level[k];
+      return value;
+    endfunction
+
+    // Whether a head may be on the pins in this cycle, from a grant made while the link was up
+    function bit head_allowed(int cycle);
+      return link_at(cycle - (latency - 1));
+    endfunction
+
+    // Cycle at which a waiting head must leave an idle output after the link came up
+    function int first_head();
+      return up_cycle + latency - 1;
     endfunction
   endclass
 

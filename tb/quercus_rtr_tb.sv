@@ -27,6 +27,7 @@ module quercus_rtr_tb;
   logic [6:0][127:0] rx_data;
   wire [6:0] rx_credit;
   wire [6:0][1:0] rx_credit_vc;
+  wire [6:0] rx_ready;
   wire [6:0] tx_valid;
   wire [6:0] tx_head;
   wire [6:0] tx_tail;
@@ -34,6 +35,7 @@ module quercus_rtr_tb;
   wire [6:0][127:0] tx_data;
   logic [6:0] tx_credit;
   logic [6:0][1:0] tx_credit_vc;
+  logic [6:0] tx_ready;
 
   // APB
   logic apb_psel;
@@ -63,6 +65,7 @@ module quercus_rtr_tb;
     .xp_rx_data(rx_data[0]),
     .xp_rx_credit(rx_credit[0]),
     .xp_rx_credit_vc(rx_credit_vc[0]),
+    .xp_rx_ready(rx_ready[0]),
     .xp_tx_valid(tx_valid[0]),
     .xp_tx_head(tx_head[0]),
     .xp_tx_tail(tx_tail[0]),
@@ -70,6 +73,7 @@ module quercus_rtr_tb;
     .xp_tx_data(tx_data[0]),
     .xp_tx_credit(tx_credit[0]),
     .xp_tx_credit_vc(tx_credit_vc[0]),
+    .xp_tx_ready(tx_ready[0]),
     .xm_rx_valid(rx_valid[1]),
     .xm_rx_head(rx_head[1]),
     .xm_rx_tail(rx_tail[1]),
@@ -77,6 +81,7 @@ module quercus_rtr_tb;
     .xm_rx_data(rx_data[1]),
     .xm_rx_credit(rx_credit[1]),
     .xm_rx_credit_vc(rx_credit_vc[1]),
+    .xm_rx_ready(rx_ready[1]),
     .xm_tx_valid(tx_valid[1]),
     .xm_tx_head(tx_head[1]),
     .xm_tx_tail(tx_tail[1]),
@@ -84,6 +89,7 @@ module quercus_rtr_tb;
     .xm_tx_data(tx_data[1]),
     .xm_tx_credit(tx_credit[1]),
     .xm_tx_credit_vc(tx_credit_vc[1]),
+    .xm_tx_ready(tx_ready[1]),
     .yp_rx_valid(rx_valid[2]),
     .yp_rx_head(rx_head[2]),
     .yp_rx_tail(rx_tail[2]),
@@ -91,6 +97,7 @@ module quercus_rtr_tb;
     .yp_rx_data(rx_data[2]),
     .yp_rx_credit(rx_credit[2]),
     .yp_rx_credit_vc(rx_credit_vc[2]),
+    .yp_rx_ready(rx_ready[2]),
     .yp_tx_valid(tx_valid[2]),
     .yp_tx_head(tx_head[2]),
     .yp_tx_tail(tx_tail[2]),
@@ -98,6 +105,7 @@ module quercus_rtr_tb;
     .yp_tx_data(tx_data[2]),
     .yp_tx_credit(tx_credit[2]),
     .yp_tx_credit_vc(tx_credit_vc[2]),
+    .yp_tx_ready(tx_ready[2]),
     .ym_rx_valid(rx_valid[3]),
     .ym_rx_head(rx_head[3]),
     .ym_rx_tail(rx_tail[3]),
@@ -105,6 +113,7 @@ module quercus_rtr_tb;
     .ym_rx_data(rx_data[3]),
     .ym_rx_credit(rx_credit[3]),
     .ym_rx_credit_vc(rx_credit_vc[3]),
+    .ym_rx_ready(rx_ready[3]),
     .ym_tx_valid(tx_valid[3]),
     .ym_tx_head(tx_head[3]),
     .ym_tx_tail(tx_tail[3]),
@@ -112,6 +121,7 @@ module quercus_rtr_tb;
     .ym_tx_data(tx_data[3]),
     .ym_tx_credit(tx_credit[3]),
     .ym_tx_credit_vc(tx_credit_vc[3]),
+    .ym_tx_ready(tx_ready[3]),
     .zp_rx_valid(rx_valid[4]),
     .zp_rx_head(rx_head[4]),
     .zp_rx_tail(rx_tail[4]),
@@ -119,6 +129,7 @@ module quercus_rtr_tb;
     .zp_rx_data(rx_data[4]),
     .zp_rx_credit(rx_credit[4]),
     .zp_rx_credit_vc(rx_credit_vc[4]),
+    .zp_rx_ready(rx_ready[4]),
     .zp_tx_valid(tx_valid[4]),
     .zp_tx_head(tx_head[4]),
     .zp_tx_tail(tx_tail[4]),
@@ -126,6 +137,7 @@ module quercus_rtr_tb;
     .zp_tx_data(tx_data[4]),
     .zp_tx_credit(tx_credit[4]),
     .zp_tx_credit_vc(tx_credit_vc[4]),
+    .zp_tx_ready(tx_ready[4]),
     .zm_rx_valid(rx_valid[5]),
     .zm_rx_head(rx_head[5]),
     .zm_rx_tail(rx_tail[5]),
@@ -133,6 +145,7 @@ module quercus_rtr_tb;
     .zm_rx_data(rx_data[5]),
     .zm_rx_credit(rx_credit[5]),
     .zm_rx_credit_vc(rx_credit_vc[5]),
+    .zm_rx_ready(rx_ready[5]),
     .zm_tx_valid(tx_valid[5]),
     .zm_tx_head(tx_head[5]),
     .zm_tx_tail(tx_tail[5]),
@@ -140,6 +153,7 @@ module quercus_rtr_tb;
     .zm_tx_data(tx_data[5]),
     .zm_tx_credit(tx_credit[5]),
     .zm_tx_credit_vc(tx_credit_vc[5]),
+    .zm_tx_ready(tx_ready[5]),
     .inj_valid(rx_valid[6]),
     .inj_head(rx_head[6]),
     .inj_tail(rx_tail[6]),
@@ -147,6 +161,7 @@ module quercus_rtr_tb;
     .inj_data(rx_data[6]),
     .inj_credit(rx_credit[6]),
     .inj_credit_vc(rx_credit_vc[6]),
+    .inj_ready(rx_ready[6]),
     .ej_valid(tx_valid[6]),
     .ej_head(tx_head[6]),
     .ej_tail(tx_tail[6]),
@@ -154,6 +169,7 @@ module quercus_rtr_tb;
     .ej_data(tx_data[6]),
     .ej_credit(tx_credit[6]),
     .ej_credit_vc(tx_credit_vc[6]),
+    .ej_ready(tx_ready[6]),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -180,9 +196,8 @@ module quercus_rtr_tb;
   int apb_max_waits;
   int apb_resets;
   int core_resets;
-  bit apb_just_written;
-  node_config_t apb_config;
-  limit_t apb_limit[NUM_PORTS];
+  bit apb_just_committed;
+  int reset_low_cycles;
 
   // Run clk from the period that the run asks for
   initial begin
@@ -212,11 +227,14 @@ module quercus_rtr_tb;
         receivers[p].step(tx_valid[p], tx_head[p], tx_tail[p], tx_vc[p], tx_data[p], credit, credit_vc);
         tx_credit[p] = credit;
         tx_credit_vc[p] = credit_vc;
+        tx_ready[p] = receivers[p].ready;
       end
+      check_ready();
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (board.checking && !board.credits_allowed && rx_credit[i] !== 1'b0)
           board.fail($sformatf("input %0d returned a credit while the core is in reset", i));
-        flit = senders[i].step(board.credits_allowed && rx_credit[i] === 1'b1, rx_credit_vc[i]);
+        flit = senders[i].step(board.credits_allowed && rx_credit[i] === 1'b1, rx_credit_vc[i],
+                               rst_n === 1'b1 && rx_ready[i] === 1'b1);
         rx_valid[i] = flit.valid;
         rx_head[i] = flit.head;
         rx_tail[i] = flit.tail;
@@ -225,6 +243,25 @@ module quercus_rtr_tb;
       end
     end
   end
+
+  // Check the input ready pins
+  function automatic void check_ready();
+    reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
+    if (!board.checking)
+      return;
+    if (rx_ready !== '0 && rx_ready !== '1)
+      board.fail($sformatf("input ready pins disagree (%b)", rx_ready));
+    if (reset_low_cycles >= 2 && rx_ready !== '0)
+      board.fail($sformatf("input ready pins read %b in the core reset", rx_ready));
+    if (rx_ready === '1 && !board.inputs_ready) begin
+      board.inputs_ready = 1;
+      board.ready_rise_cycle = cycle;
+    end else if (rx_ready === '0 && board.inputs_ready) begin
+      board.inputs_ready = 0;
+      if (rst_n && reset_low_cycles == 0 && board.ready_rise_cycle >= 0)
+        board.fail("input ready pins fell without a core reset");
+    end
+  endfunction
 
   // Hold apb_pready low through an APB reset
   always @(negedge pclk) begin
@@ -313,12 +350,12 @@ module quercus_rtr_tb;
     endfunction
 
     function automatic bit address_listed(logic [11:0] address);
-      return address inside {REG_NODE, REG_SIZE, REG_DATELINE, REG_STATUS} || limit_port(address) >= 0
+      return address inside {REG_NODE, REG_SIZE, REG_DATELINE, REG_STATUS, REG_COMMIT} || limit_port(address) >= 0
              || counter_address(address);
     endfunction
 
     function automatic bit write_refused(logic [11:0] address, logic [31:0] value);
-      if (address == REG_NODE || address == REG_DATELINE)
+      if (address == REG_NODE || address == REG_DATELINE || address == REG_COMMIT)
         return 0;
       if (address == REG_SIZE)
         return !size_legal(value);
@@ -329,13 +366,13 @@ module quercus_rtr_tb;
 
     function automatic logic [31:0] expected_register(logic [11:0] address);
       if (address == REG_NODE)
-        return node_register(apb_config);
+        return node_register(board.registers.registers);
       if (address == REG_SIZE)
-        return size_register(apb_config);
+        return size_register(board.registers.registers);
       if (address == REG_DATELINE)
-        return dateline_register(apb_config);
+        return dateline_register(board.registers.registers);
       if (limit_port(address) >= 0)
-        return limit_register(apb_limit[limit_port(address)]);
+        return limit_register(board.registers.register_limit[limit_port(address)]);
       return '0;
     endfunction
 
@@ -356,22 +393,12 @@ module quercus_rtr_tb;
       return $sformatf("%s of port %0d", kinds[address[3:2]], int'(address - REG_DISCARD) / 16);
     endfunction
 
-    // Take a register write into the expected register contents
+    // Model a register write
     function automatic void apply_write(logic [11:0] address, logic [31:0] value);
-      int port = limit_port(address);
-      if (address == REG_NODE)
-        for (int d = 0; d < 3; d++)
-          apb_config.node[d] = {1'b0, value[8*d +: 4]};
-      if (address == REG_SIZE)
-        for (int d = 0; d < 3; d++)
-          apb_config.size[d] = value[8*d +: 5];
-      if (address == REG_DATELINE)
-        for (int d = 0; d < 3; d++)
-          apb_config.dateline[d] = {1'b0, value[8*d +: 4]};
-      if (port >= 0) begin
-        apb_limit[port] = limit_from_register(value);
-        receivers[port].add_limit(apb_limit[port]);
-      end
+      board.registers.write(address, value);
+      if (address == REG_COMMIT && value[0])
+        for (int p = 0; p < NUM_PORTS; p++)
+          receivers[p].add_limit(board.registers.sent_limit[p]);
     endfunction
 
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
@@ -409,7 +436,7 @@ module quercus_rtr_tb;
       bit aborted;
       bit refused = write_refused(address, value);
       int resets = apb_resets;
-      apb_just_written = 0;
+      apb_just_committed = 0;
       apb_transfer(1'b1, address, value, read_data, error, waits, aborted);
       if (aborted)
         return;
@@ -419,14 +446,14 @@ module quercus_rtr_tb;
       // Drop a write that completed just before an APB reset, which has cleared it again
       if (!refused && resets == apb_resets)
         apply_write(address, value);
-      apb_just_written = !refused && address != REG_STATUS && !counter_address(address) && address_listed(address);
+      apb_just_committed = address == REG_COMMIT && value[0] && resets == apb_resets;
     endtask
 
     task automatic reg_read(input logic [11:0] address, output logic [31:0] value, output bit error, output bit aborted);
       int waits;
-      bit written = apb_just_written;
+      bit committed = apb_just_committed;
       int resets = core_resets;
-      apb_just_written = 0;
+      apb_just_committed = 0;
       apb_transfer(1'b0, address, '0, value, error, waits, aborted);
       if (aborted)
         return;
@@ -434,9 +461,9 @@ module quercus_rtr_tb;
       if (error && value != '0)
         board.fail($sformatf("refused read of %h returned %h", address, value));
 
-      // A copy takes several pclk cycles, so a STATUS read straight after a write still finds it pending
-      if (address == REG_STATUS && written && !aborted && !value[1])
-        board.fail("STATUS shows no copy pending straight after a configuration write");
+      // A copy takes several pclk cycles, so a STATUS read straight after a COMMIT still finds it pending
+      if (address == REG_STATUS && committed && !aborted && !value[1])
+        board.fail("STATUS shows no copy pending straight after a COMMIT write");
     endtask
 
     // Read a configuration register, or an unlisted offset, and compare
@@ -497,17 +524,23 @@ module quercus_rtr_tb;
       for (int poll = 0; poll < 50; poll++) begin
         read_status(ready, busy);
         if (ready && !busy) begin
-          board.configuration = apb_config;
+          board.registers.landed();
+          board.configuration = board.registers.shadow;
           return;
         end
       end
       board.fail("STATUS did not show a ready core with the configuration copied");
     endtask
 
+    task automatic commit();
+      reg_write(REG_COMMIT, 32'h0000_0001);
+    endtask
+
     task automatic set_config(node_config_t configuration);
       reg_write(REG_NODE, node_register(configuration));
       reg_write(REG_SIZE, size_register(configuration));
       reg_write(REG_DATELINE, dateline_register(configuration));
+      commit();
       wait_copy();
     endtask
 
@@ -628,6 +661,8 @@ module quercus_rtr_tb;
       board.credits_allowed = 1;
       $display("  cycle %0d: resets released", cycle);
       wait_ready();
+      if (!board.inputs_ready)
+        board.fail("STATUS shows a ready core while the input ready pins read 0");
     endtask
 
     // Drop every packet inside the router from the expectations
@@ -638,8 +673,10 @@ module quercus_rtr_tb;
         senders[p].link_reset();
         board.framing[p].restart();
         board.framing[p].clear_counts();
-        for (int v = 0; v < MAX_VCS; v++)
+        for (int v = 0; v < MAX_VCS; v++) begin
           board.last_tail_cycle[p][v] = -1;
+          board.open_packet[p][v] = null;
+        end
       end
       board.order.clear();
       foreach (board.packets[id])
@@ -654,7 +691,7 @@ module quercus_rtr_tb;
       @(negedge clk);
       rst_n = 1'b0;
       core_resets++;
-      apb_just_written = 0;
+      apb_just_committed = 0;
       board.checking = 0;
       board.credits_allowed = 0;
       core_reset_bookkeeping();
@@ -663,6 +700,7 @@ module quercus_rtr_tb;
       board.outputs_allowed = 0;
       wait_cycles(cycles - 2);
       rst_n = 1'b1;
+      board.registers.send();
       board.outputs_allowed = 1;
       board.credits_allowed = 1;
     endtask
@@ -671,14 +709,10 @@ module quercus_rtr_tb;
       @(negedge pclk);
       presetn = 1'b0;
       apb_resets++;
-      apb_just_written = 0;
+      apb_just_committed = 0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
-      apb_config.node = CONFIG_DEFAULT.node;
-      apb_config.size = CONFIG_DEFAULT.size;
-      apb_config.dateline = CONFIG_DEFAULT.dateline;
-      for (int p = 0; p < NUM_PORTS; p++)
-        apb_limit[p] = LIMIT_DEFAULT;
+      board.registers.apb_reset();
       repeat (3)
         @(negedge pclk);
       presetn = 1'b1;
@@ -792,6 +826,31 @@ module quercus_rtr_tb;
         wait_drain(300, "late body flits");
       end
       $display("  body flits arriving behind a head that has already left");
+
+      // interleave two packets on injection
+      for (int round = 0; round < 4; round++) begin
+        int discards = board.framing[PORT_LOCAL].discard_count;
+        int marks = board.framing[PORT_LOCAL].marks_count;
+        rtr_packet first = board.packet_to(PORT_LOCAL, round, 2, 0, 0);
+        rtr_packet second = board.packet_to(PORT_LOCAL, (round % 2 == 0) ? round : round + 2, 1, round < 2 ? 1 : 2,
+                                            round < 2 ? 0 : 1);
+        if (round % 2 == 0)
+          script_order(PORT_LOCAL, '{first, second, first});
+        else begin
+          senders[PORT_LOCAL].script_packet(first);
+          script_gap(PORT_LOCAL, 1);
+          senders[PORT_LOCAL].script_packet(second);
+          script_gap(PORT_LOCAL, 2);
+          senders[PORT_LOCAL].script_packet(first);
+        end
+        wait_drain(300, "interleaved injection");
+        check_delivered("interleaved injection", '{first, second});
+        if (board.framing[PORT_LOCAL].discard_count != discards || board.framing[PORT_LOCAL].marks_count != marks)
+          board.fail("model: interleaved injection counted an error");
+        check_counter(REG_DISCARD + 12'(16 * PORT_LOCAL));
+        check_counter(REG_MARKS + 12'(16 * PORT_LOCAL));
+      end
+      $display("  injection interleaved a 1-flit packet inside a 2-flit one, both intact, no error counted");
     endtask
 
     // A long packet behind a stream of one-flit packets at a congested output
@@ -884,7 +943,267 @@ module quercus_rtr_tb;
       end
       set_config(CONFIG_DEFAULT);
       $display("  every output served all seven inputs in turn under a hot spot");
+      held_packet_case();
+      hold_matrix();
+      congested_uniform();
     endtask
+
+    // Uniform traffic on slow credits
+    task automatic congested_uniform();
+      node_config_t configuration = CONFIG_DEFAULT;
+      int nodes[3] = '{3, 0, 15};
+      int worst = 0;
+      foreach (nodes[n]) begin
+        configuration.node = '{5'(nodes[n]), 5'(nodes[n] % 8), 5'(nodes[n] % 8)};
+        set_config(configuration);
+        for (int o = 0; o < NUM_PORTS; o++)
+          receivers[o].interval = 3 + o % 3;
+        for (int i = 0; i < NUM_PORTS; i++)
+          generate_traffic(i, -1, 0, -1, -1);
+        wait_cycles(800);
+        stop_traffic();
+        for (int o = 0; o < NUM_PORTS; o++)
+          receivers[o].interval = 1;
+        wait_drain(3000, "congested uniform traffic");
+      end
+      foreach (board.packets[id])
+        if (board.packets[id].delivered && board.packets[id].out_cycle[0] - board.packets[id].arrival[0] > worst)
+          worst = board.packets[id].out_cycle[0] - board.packets[id].arrival[0];
+      set_config(CONFIG_DEFAULT);
+      $display("  uniform traffic with slow credits on every output drained, largest head latency %0d cycles", worst);
+    endtask
+
+    // Hold one packet for room against rivals
+    task automatic hold_one(int holder, int vc, int output_port, int feeder, int rivals[$], inout int worst);
+      int interval = 6;
+      rtr_packet held = board.packet_to(holder, output_port, MAX_LENGTH, vc, vc_class(vc, NUM_VCS));
+      int output_class = int'(held.route.output_class);
+      int stream_vc;
+      int passed[NUM_PORTS];
+      occupancy_t base;
+      int release_cycle;
+      int room;
+      int waited = 0;
+      receivers[output_port].stalled = 1;
+      fill_output(output_port, feeder, output_class, 54);
+      wait_output_quiet(output_port, 20, 1000);
+      receivers[output_port].check_full(output_class, 1);
+      receivers[output_port].start_record(base);
+      foreach (rivals[k])
+        generate_traffic(rivals[k], output_port, 1, -1, output_class);
+      senders[holder].send(held);
+      for (int n = 0; n < 120; n++) begin
+        stream_vc = (vc + 1 + n % (NUM_VCS - 1)) % NUM_VCS;
+        senders[holder].send(board.packet_to(holder, (output_port + 1) % NUM_PORTS, 1, stream_vc,
+                                             vc_class(stream_vc, NUM_VCS)));
+      end
+      wait_cycles(30);
+
+      // return credits slowly
+      release_cycle = cycle;
+      receivers[output_port].interval = interval;
+      receivers[output_port].stalled = 0;
+      while (!held.delivered && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      receivers[output_port].record_heads = 0;
+      stop_traffic();
+
+      // check the stated grant bound
+      room = receivers[output_port].room_credit(base, release_cycle, output_class, MAX_LENGTH);
+      if (!held.delivered)
+        board.fail($sformatf("packet %0d held on input %0d VC %0d for output %0d class %0d did not leave", held.id,
+                             holder, vc, output_port, output_class));
+      else if (room < 0)
+        board.fail($sformatf("packet %0d held on input %0d VC %0d left output %0d without room", held.id, holder, vc,
+                             output_port));
+      else if (held.out_cycle[0] > room + 2 + HOLD_GRANT_CYCLES + READY_LATENCY - 1)
+        board.fail($sformatf("packet %0d held on input %0d VC %0d for output %0d class %0d left %0d cycles after the credit that made its room",
+                             held.id, holder, vc, output_port, output_class, held.out_cycle[0] - room));
+
+      // Its input carries only one-flit packets besides it, so it is free when the room shows and must grant it at once.
+      else if (held.out_cycle[0] != room + 2 + READY_LATENCY - 1)
+        board.fail($sformatf("packet %0d held on input %0d VC %0d for output %0d left %0d cycles after the credit that made its room, not %0d",
+                             held.id, holder, vc, output_port, held.out_cycle[0] - room, 2 + READY_LATENCY - 1));
+      else if (held.out_cycle[0] - room > worst)
+        worst = held.out_cycle[0] - room;
+      for (int p = 0; p < NUM_PORTS; p++)
+        passed[p] = 0;
+      foreach (receivers[output_port].head_cycles[k])
+        if (receivers[output_port].head_cycles[k] < held.out_cycle[0] && receivers[output_port].head_classes[k] == output_class)
+          passed[receivers[output_port].head_inputs[k]]++;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (passed[p] > 1)
+          board.fail($sformatf("input %0d passed packet %0d, held on input %0d VC %0d, %0d times at output %0d", p, held.id,
+                               holder, vc, passed[p], output_port));
+      receivers[output_port].interval = 1;
+      wait_drain(2000, "held packet");
+    endtask
+
+    // Hold a packet on every VC of every input, in both classes
+    // Class 0 is tested where the packet turns, and class 1 where it leaves over a dateline, at a node that sits on
+    // the dateline of X+, Y- and Z+ for half the cases and of X-, Y+ and Z- for the other half.
+    task automatic hold_matrix();
+      node_config_t configuration = CONFIG_DEFAULT;
+      int worst = 0;
+      int output_port;
+      int rivals[$];
+      int crossing[2][3] = '{'{PORT_XP, PORT_YM, PORT_ZP}, '{PORT_XM, PORT_YP, PORT_ZM}};
+      configuration.node = '{5'd3, 5'd3, 5'd3};
+      set_config(configuration);
+      for (int offset = 0; offset < 2; offset++)
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int v = 0; v < NUM_VCS; v++) begin
+            output_port = (p == PORT_LOCAL) ? (v + 2 * offset) % NUM_PORTS : (2 * (p / 2) + 2 + v + offset) % NUM_PORTS;
+            if (p < PORT_LOCAL && output_port / 2 == p / 2)
+              output_port = PORT_LOCAL;
+            rivals = '{(p + 2) % NUM_PORTS, (p + 3) % NUM_PORTS, (p + 4) % NUM_PORTS};
+            hold_one(p, v, output_port, (p + 1) % NUM_PORTS, rivals, worst);
+          end
+      for (int half = 0; half < 2; half++) begin
+        configuration.node = (half == 0) ? '{5'd15, 5'd0, 5'd7} : '{5'd0, 5'd7, 5'd0};
+        set_config(configuration);
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int v = 0; v < NUM_VCS; v++)
+            if ((p + v) % 2 == half) begin
+              output_port = crossing[half][(p + v / 2) % 3];
+              rivals = '{(p + 2) % NUM_PORTS, (p + 3) % NUM_PORTS, (p + 4) % NUM_PORTS};
+              hold_one(p, v, output_port, (p + 1) % NUM_PORTS, rivals, worst);
+            end
+      end
+      set_config(CONFIG_DEFAULT);
+      $display("  a packet held on every VC of every input, in both classes, left at most %0d cycles after the credit that made its room",
+               worst);
+    endtask
+
+    // Hold a 5-flit packet at X+
+    task automatic held_packet_case();
+      int interval = 8;
+      int bound = (NUM_PORTS - 1 + MAX_LENGTH) * interval + 2 * HEAD_LATENCY + MAX_LENGTH + 10;
+      int outputs[3] = '{PORT_YP, PORT_ZM, PORT_LOCAL};
+      rtr_packet held;
+      rtr_packet packet;
+      rtr_packet others[$];
+      rtr_packet class_one[$];
+      int passed[NUM_PORTS];
+      occupancy_t base;
+      int release_cycle;
+      int room;
+      int waited = 0;
+      int moved = 0;
+      int worst = 0;
+      $display("  a 5-flit packet held for room against one-flit packets of five inputs");
+      receivers[PORT_XP].stalled = 1;
+      for (int i = PORT_YP; i <= PORT_LOCAL; i++)
+        generate_traffic(i, PORT_XP, 1, -1, 0);
+      wait_quiet(40, 2000);
+      receivers[PORT_XP].check_full(0, 1);
+      receivers[PORT_XP].start_record(base);
+
+      // queue the held packet and a stream
+      held = board.packet_to(PORT_XM, PORT_XP, MAX_LENGTH, 0, 0);
+      senders[PORT_XM].send(held);
+      for (int n = 0; n < 24; n++) begin
+        packet = board.packet_to(PORT_XM, outputs[n % 3], board.random.between(1, MAX_LENGTH), 1 + n % 3,
+                                 vc_class(1 + n % 3, NUM_VCS));
+        others.push_back(packet);
+        senders[PORT_XM].send(packet);
+      end
+
+      // class 1 packets for X+ from the X+ input, which keep their class in X
+      for (int n = 0; n < 2; n++) begin
+        packet = board.packet_to(PORT_XP, PORT_XP, MAX_LENGTH, 2 + n, 1);
+        class_one.push_back(packet);
+        senders[PORT_XP].send(packet);
+      end
+      wait_cycles(60);
+      if (held.out_cycle[0] >= 0)
+        board.fail("the 5-flit packet left X+ with no credit returned");
+
+      // return credits slowly
+      release_cycle = cycle;
+      receivers[PORT_XP].interval = interval;
+      receivers[PORT_XP].stalled = 0;
+      while (!held.delivered && waited < bound + 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      receivers[PORT_XP].record_heads = 0;
+      stop_traffic();
+      if (!held.delivered || held.out_cycle[0] - release_cycle > bound)
+        board.fail($sformatf("held packet %0d left %0d cycles after the credits resumed, bound %0d", held.id,
+                             held.delivered ? held.out_cycle[0] - release_cycle : waited, bound));
+
+      // check the stated grant bound
+      room = receivers[PORT_XP].room_credit(base, release_cycle, 0, MAX_LENGTH);
+      if (held.delivered && (room < 0 || held.out_cycle[0] > room + 2 + HOLD_GRANT_CYCLES + READY_LATENCY - 1))
+        board.fail($sformatf("held packet %0d left %0d cycles after the credit that made its room", held.id,
+                             held.out_cycle[0] - room));
+
+      // count the passes
+      for (int p = 0; p < NUM_PORTS; p++)
+        passed[p] = 0;
+      foreach (receivers[PORT_XP].head_cycles[k])
+        if (receivers[PORT_XP].head_cycles[k] < held.out_cycle[0] && receivers[PORT_XP].head_classes[k] == 0)
+          passed[receivers[PORT_XP].head_inputs[k]]++;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (passed[p] > 1)
+          board.fail($sformatf("input %0d passed the held packet %0d times at X+", p, passed[p]));
+
+      // check the other VCs and class
+      foreach (others[k])
+        if (others[k].delivered && others[k].out_cycle[0] < held.out_cycle[0]) begin
+          moved++;
+          if (others[k].out_cycle[0] - others[k].arrival[0] > worst)
+            worst = others[k].out_cycle[0] - others[k].arrival[0];
+        end
+      if (moved == 0)
+        board.fail("the held packet's input sent nothing on its other VCs while the packet waited");
+      if (worst > HEAD_LATENCY + 3 * MAX_LENGTH)
+        board.fail($sformatf("a packet on another VC of the held packet's input waited %0d cycles", worst));
+      foreach (class_one[k])
+        if (!class_one[k].delivered || class_one[k].out_cycle[0] - class_one[k].arrival[0] > HEAD_LATENCY + MAX_LENGTH + 2)
+          board.fail($sformatf("class 1 packet %0d at X+ was held with the class 0 packet", class_one[k].id));
+      $display("  held packet %0d left %0d cycles after the credits resumed (bound %0d) and %0d after its room, passed once by %0d inputs",
+               held.id, held.out_cycle[0] - release_cycle, bound, held.out_cycle[0] - room,
+               (passed[PORT_YP] + passed[PORT_YM] + passed[PORT_ZP] + passed[PORT_ZM] + passed[PORT_LOCAL]));
+      $display("  meanwhile its input sent %0d packets on its other VCs (largest head latency %0d), class 1 not held",
+               moved, worst);
+      receivers[PORT_XP].interval = 1;
+      wait_drain(3000, "held packet");
+    endtask
+
+    // Time the ready after a core reset
+    task automatic ready_after_reset(output int cycles);
+      int release_cycle;
+      int waited = 0;
+      core_reset_pulse(80);
+      release_cycle = cycle;
+      while (!board.inputs_ready && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      cycles = board.inputs_ready ? board.ready_rise_cycle - release_cycle : -1;
+      wait_copy();
+    endtask
+
+    // Check the first ready cycle
+    function automatic void check_first_accepted(int ready_cycle);
+      bit found[NUM_PORTS];
+      for (int p = 0; p < NUM_PORTS; p++)
+        found[p] = 0;
+      foreach (board.packets[id])
+        if (board.packets[id].offer_cycle[0] == ready_cycle) begin
+          found[board.packets[id].input_port] = 1;
+          if (!board.packets[id].delivered)
+            board.fail($sformatf("packet %0d, offered on input %0d in the first ready cycle, was not delivered", id,
+                                 board.packets[id].input_port));
+        end
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (!found[p])
+          board.fail($sformatf("input %0d offered nothing in its first ready cycle", p));
+    endfunction
 
     // Core reset alone in mid-traffic
     task automatic test_core_reset();
@@ -897,6 +1216,8 @@ module quercus_rtr_tb;
       bit busy;
       int release_cycle;
       int waited;
+      int functional_ready;
+      int bypassed_ready;
       $display("core_reset: rst_n alone in mid-traffic");
       configuration.node = '{5'd4, 5'd1, 5'd3};
       set_config(configuration);
@@ -905,7 +1226,7 @@ module quercus_rtr_tb;
         generate_traffic(i, -1, 0, -1, -1);
       wait_cycles(300);
 
-      // assert the reset and start offering one-flit class 0 packets on every cycle
+      // reset with probes on every input
       $display("  cycle %0d: rst_n low with %0d packets in the router", cycle, board.undelivered());
       rst_n = 1'b0;
       board.checking = 0;
@@ -915,7 +1236,7 @@ module quercus_rtr_tb;
         receivers[p].stale_allowed = '0;
         receivers[p].stale_counted = 0;
         receivers[p].set_delay(1, 1);
-        senders[p].blind = 1;
+        senders[p].probe = 1;
         generate_traffic(p, (p + 1) % NUM_PORTS, 1, 0, 0);
       end
       wait_cycles(2);
@@ -943,6 +1264,7 @@ module quercus_rtr_tb;
       for (int p = 0; p < NUM_PORTS; p++)
         receivers[p].stale_allowed = '0;
       rst_n = 1'b1;
+      board.registers.send();
       release_cycle = cycle;
       board.outputs_allowed = 1;
       board.credits_allowed = 1;
@@ -953,28 +1275,21 @@ module quercus_rtr_tb;
         receivers[p].stale_allowed = 4'b1100;
       end
       waited = 0;
-      while (waited < 1000) begin
-        bit blind;
-        blind = 0;
-        for (int p = 0; p < NUM_PORTS; p++)
-          blind |= senders[p].blind;
-        if (!blind)
-          break;
+      while (!board.inputs_ready && waited < 1000) begin
         @(negedge clk);
         waited++;
       end
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (senders[p].blind)
-          board.fail($sformatf("input %0d delivered nothing after the core reset", p));
-        else if (board.first_accept_cycle[p] != board.first_accept_cycle[0])
-          board.fail($sformatf("input %0d first accepted a flit at cycle %0d, input 0 at cycle %0d", p,
-                               board.first_accept_cycle[p], board.first_accept_cycle[0]));
-      end
-      $display("  core accepted its first flits %0d cycles after the release", board.first_accept_cycle[0] - release_cycle);
+      if (!board.inputs_ready)
+        board.fail("the inputs did not become ready after the core reset");
+      $display("  cycle %0d: every input ready %0d cycles after the release, probe flits before it dropped", cycle,
+               board.ready_rise_cycle - release_cycle);
 
       wait_cycles(200);
       stop_traffic();
       wait_drain(2000, "after the core reset");
+      check_first_accepted(board.ready_rise_cycle);
+      for (int p = 0; p < NUM_PORTS; p++)
+        senders[p].probe = 0;
       read_status(ready, busy);
       if (!ready || busy)
         board.fail($sformatf("STATUS after the core reset: ready %0d busy %0d", ready, busy));
@@ -991,7 +1306,10 @@ module quercus_rtr_tb;
       for (int phase = 0; phase < 12; phase++) begin
         configuration.node = '{5'(phase % 5), 5'(phase % 3), 5'(phase % 8)};
         fork
-          reg_write(REG_NODE, node_register(configuration));
+          begin
+            reg_write(REG_NODE, node_register(configuration));
+            commit();
+          end
           begin
             repeat (phase)
               @(negedge pclk);
@@ -1012,7 +1330,7 @@ module quercus_rtr_tb;
       for (int phase = 0; phase < 10; phase++) begin
         int count_before;
         packet = board.packet_to(PORT_XM, PORT_LOCAL, 2, 1, 0);
-        packet.tail_mark[0] = 1;
+        packet.tail_mark[1] = 0;
         senders[PORT_XM].send(packet);
         wait_drain(200, "marks before a counter read");
         count_before = board.framing[PORT_XM].marks_count;
@@ -1032,6 +1350,105 @@ module quercus_rtr_tb;
         check_counter(REG_MARKS + 12'(16 * PORT_XM));
       end
       $display("  core reset at every phase of a counter read");
+
+      // start-up copy without COMMIT
+      configuration = board.registers.shadow;
+      configuration.node = '{5'd11, 5'd2, 5'd6};
+      reg_write(REG_NODE, node_register(configuration));
+      read_status(ready, busy);
+      if (busy)
+        board.fail("STATUS shows a copy pending after a write without COMMIT");
+      route_everywhere("NODE written without COMMIT");
+      core_reset_pulse(20);
+      wait_copy();
+      if (board.configuration.node != configuration.node)
+        board.fail("model: the start-up copy did not carry NODE");
+      route_everywhere("after the start-up copy");
+      $display("  NODE written without COMMIT stayed out of the core until its reset, then arrived with the start-up copy");
+
+      // core reset in scan mode
+      ready_after_reset(functional_ready);
+      scan_mode = 1'b1;
+      ready_after_reset(bypassed_ready);
+      scan_mode = 1'b0;
+      if (functional_ready < 0 || bypassed_ready < 0 || bypassed_ready >= functional_ready)
+        board.fail($sformatf("inputs ready %0d cycles after a core reset with scan_mode at 1, %0d with it at 0",
+                             bypassed_ready, functional_ready));
+      $display("  inputs ready %0d cycles after a core reset's release, %0d with the synchronisers bypassed in scan mode",
+               functional_ready, bypassed_ready);
+    endtask
+
+    // Fill the ejection to its limits
+    task automatic check_ejection_limit(string what);
+      int waited = 0;
+      receivers[PORT_LOCAL].stalled = 1;
+      fill_output(PORT_LOCAL, PORT_LOCAL, 0, 40);
+      wait_output_quiet(PORT_LOCAL, 30, 2000);
+      receivers[PORT_LOCAL].check_full(0, 1);
+      $display("  %s: ejection holds %0d flits, limits %0d/%0d in the shadow", what, receivers[PORT_LOCAL].held(),
+               board.registers.shadow_limit[PORT_LOCAL].total, board.registers.shadow_limit[PORT_LOCAL].reserved);
+      receivers[PORT_LOCAL].stalled = 0;
+      while ((senders[PORT_LOCAL].busy() || senders[PORT_LOCAL].outstanding() != 0 || receivers[PORT_LOCAL].held() != 0)
+             && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        board.fail($sformatf("%s: the ejection did not drain", what));
+    endtask
+
+    // APB reset in mid-traffic
+    task automatic apb_reset_shadow();
+      node_config_t configuration = board.registers.shadow;
+      bit ready;
+      bit busy;
+      stop_traffic();
+      wait_drain(3000, "before the ejection limit");
+      set_limit(PORT_LOCAL, 30, 5);
+      commit();
+      wait_copy();
+      receivers[PORT_LOCAL].commit_limit();
+
+      // pulse presetn while the ejection fills
+      for (int i = 0; i < PORT_LOCAL; i++)
+        generate_traffic(i, (i + 1) % PORT_LOCAL, 0, -1, -1);
+      wait_cycles(100);
+      receivers[PORT_LOCAL].stalled = 1;
+      fill_output(PORT_LOCAL, PORT_LOCAL, 0, 10);
+      wait_cycles(20);
+      apb_reset_pulse();
+      $display("  cycle %0d: presetn pulsed with node (%0d, %0d, %0d) and ejection limits 30/5 in the shadow", cycle,
+               configuration.node[0], configuration.node[1], configuration.node[2]);
+      check_register(REG_NODE);
+      check_register(REG_LIMIT + 12'(4 * PORT_LOCAL));
+      read_status(ready, busy);
+      if (!ready || busy)
+        board.fail($sformatf("STATUS after the APB reset: ready %0d busy %0d", ready, busy));
+      receivers[PORT_LOCAL].stalled = 0;
+      check_ejection_limit("registers at reset values");
+
+      // restore the registers
+      reg_write(REG_NODE, node_register(configuration));
+      reg_write(REG_SIZE, size_register(configuration));
+      reg_write(REG_DATELINE, dateline_register(configuration));
+      read_status(ready, busy);
+      if (busy)
+        board.fail("STATUS shows a copy pending after writes without COMMIT");
+      check_ejection_limit("NODE, SIZE and DATELINE restored");
+      for (int p = 0; p < PORT_LOCAL; p++)
+        set_limit(p, 64, 5);
+      set_limit(PORT_LOCAL, 30, 5);
+      check_ejection_limit("every LIMIT restored");
+      commit();
+      wait_copy();
+      check_ejection_limit("after COMMIT");
+      stop_traffic();
+      wait_drain(3000, "APB reset in mid-traffic");
+      set_limit(PORT_LOCAL, 64, 5);
+      commit();
+      wait_copy();
+      receivers[PORT_LOCAL].commit_limit();
+      $display("  the core kept its node and ejection limits from before the APB reset until the COMMIT");
     endtask
 
     // APB reset alone during the copy and the counter-read handshakes
@@ -1050,7 +1467,7 @@ module quercus_rtr_tb;
       // make a known count on input Y- and output Z+
       for (int n = 0; n < 3; n++) begin
         packet = board.packet_to(PORT_YM, n * 2, 3, n, 0);
-        packet.tail_mark[0] = 1;
+        packet.tail_mark[2] = 0;
         senders[PORT_YM].send(packet);
       end
       wait_drain(200, "marks");
@@ -1061,10 +1478,13 @@ module quercus_rtr_tb;
       for (int i = 0; i < NUM_PORTS; i++)
         generate_traffic(i, -1, 0, -1, -1);
 
-      // reset during a configuration write and its copy
-      for (int phase = 0; phase < 9; phase++) begin
+      // reset during a configuration write, its COMMIT and the copy
+      for (int phase = 0; phase < 11; phase++) begin
         fork
-          reg_write(REG_NODE, node_register(configuration));
+          begin
+            reg_write(REG_NODE, node_register(configuration));
+            commit();
+          end
           begin
             repeat (phase)
               @(negedge pclk);
@@ -1080,6 +1500,7 @@ module quercus_rtr_tb;
         if (!ready || busy)
           board.fail($sformatf("STATUS after an APB reset at phase %0d: ready %0d busy %0d", phase, ready, busy));
         reg_write(REG_NODE, node_register(configuration));
+        commit();
         wait_copy();
         $display("  copy phase %0d: registers at reset values, core still routing as node (%0d, %0d, %0d)", phase,
                  configuration.node[0], configuration.node[1], configuration.node[2]);
@@ -1103,9 +1524,19 @@ module quercus_rtr_tb;
         check_counter(REG_CREDIT + 12'(16 * PORT_ZP));
       end
       $display("  counter reads complete after an APB reset at every phase");
+
+      // APB reset in scan mode
+      reg_write(REG_DATELINE, 32'h0001_0203);
+      scan_mode = 1'b1;
+      apb_reset_pulse();
+      scan_mode = 1'b0;
+      check_register(REG_DATELINE);
+      check_register(REG_NODE);
+      $display("  an APB reset with scan_mode at 1 returned the registers to their reset values");
       reg_write(REG_NODE, node_register(configuration));
+      commit();
       wait_copy();
-      stop_traffic();
+      apb_reset_shadow();
     endtask
 
     // Build a malformed packet with the given length field and flit count
@@ -1130,6 +1561,210 @@ module quercus_rtr_tb;
       if (!good.delivered)
         board.fail($sformatf("%s: the good packet behind it was not delivered", what));
       $display("  %s on input %0d", what, port);
+    endtask
+
+    // Cut a packet with a second head
+    function automatic rtr_packet cut_packet(rtr_packet packet, int k, int output_port, int length);
+      rtr_packet second = board.packet_to(packet.input_port, output_port, length, packet.vc, 0);
+      for (int n = 0; n < length; n++) begin
+        packet.flit[k + n] = second.flit[n];
+        packet.head_mark[k + n] = second.head_mark[n];
+        packet.tail_mark[k + n] = second.tail_mark[n];
+      end
+      packet.flit_count = k + length;
+      return second;
+    endfunction
+
+    // Script a flit order
+    function automatic void script_order(int port, rtr_packet order[$]);
+      senders[port].script_packets(order);
+    endfunction
+
+    function automatic void script_gap(int port, int cycles);
+      senders[port].script_gap(cycles);
+    endfunction
+
+    // Check delivery
+    function automatic void check_delivered(string what, rtr_packet packets[$]);
+      foreach (packets[k])
+        if (!packets[k].delivered)
+          board.fail($sformatf("%s: packet %0d from input %0d was not delivered", what, packets[k].id,
+                               packets[k].input_port));
+    endfunction
+
+    // Check a MARKS step
+    task automatic check_marks(int port, int marks_before, int added, string what);
+      if (board.framing[port].marks_count != marks_before + added)
+        board.fail($sformatf("model: %s counted %0d in MARKS, expected %0d", what,
+                             board.framing[port].marks_count - marks_before, added));
+      check_counter(REG_MARKS + 12'(16 * port));
+    endtask
+
+    // Fill a whole input buffer
+    task automatic fill_input_buffer(int input_port, int output_port, string what);
+      int waited = 0;
+      receivers[output_port].ready = 0;
+      wait_cycles(READY_LATENCY + 2);
+      for (int v = 0; v < NUM_VCS; v++)
+        for (int n = 0; n < 4; n++)
+          senders[input_port].send(board.packet_to(input_port, output_port, (n < 3) ? MAX_LENGTH : 1, v,
+                                                   vc_class(v, NUM_VCS)));
+      while (senders[input_port].busy() && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+      check_counter(REG_OVERFLOW + 12'(16 * input_port));
+      receivers[output_port].ready = 1;
+      wait_drain(2000, what);
+      $display("  %s: input %0d stored all %0d slots behind a partner that was not ready", what, input_port,
+               BUFFER_SLOTS);
+    endtask
+
+    // Early and missing tails
+    task automatic short_packets();
+      rtr_packet bad;
+      rtr_packet good;
+      rtr_packet other;
+      rtr_packet second;
+      int marks_before;
+
+      // early tail among good packets
+      marks_before = board.framing[PORT_XP].marks_count;
+      bad = board.packet_to(PORT_XP, PORT_YP, MAX_LENGTH, 1, 0);
+      bad.flit_count = 3;
+      bad.tail_mark[2] = 1;
+      other = board.packet_to(PORT_XP, PORT_ZM, 4, 0, 0);
+      good = board.packet_to(PORT_XP, PORT_ZP, 3, 1, 0);
+      script_order(PORT_XP, '{bad, other, bad, other, bad, other, other});
+      script_gap(PORT_XP, 8);
+      script_order(PORT_XP, '{good, good, good});
+      wait_drain(300, "early tail");
+      check_delivered("early tail", '{bad, other, good});
+      check_marks(PORT_XP, marks_before, 1, "an early tail");
+      $display("  early tail on flit 3 of 5 left with 2 filler flits, MARKS counted once, the packets around it intact");
+
+      // early tail after the head left
+      marks_before = board.framing[PORT_XM].marks_count;
+      bad = board.packet_to(PORT_XM, PORT_LOCAL, MAX_LENGTH, 2, 1);
+      bad.flit_count = 3;
+      bad.tail_mark[2] = 1;
+      good = board.packet_to(PORT_XM, PORT_LOCAL, 2, 2, 1);
+      senders[PORT_XM].script_packet(bad);
+      script_gap(PORT_XM, 8);
+      senders[PORT_XM].script_packet(bad);
+      script_gap(PORT_XM, 8);
+      senders[PORT_XM].script_packet(bad);
+      script_gap(PORT_XM, 10);
+      script_order(PORT_XM, '{good, good});
+      wait_drain(300, "late early tail");
+      check_delivered("late early tail", '{bad, good});
+      check_marks(PORT_XM, marks_before, 1, "an early tail behind a head that has left");
+      $display("  early tail arriving after the head left: fillers followed at once, MARKS counted once");
+
+      // missing tail
+      marks_before = board.framing[PORT_YM].marks_count;
+      bad = board.packet_to(PORT_YM, PORT_XM, 4, 2, 0);
+      second = cut_packet(bad, 2, PORT_LOCAL, 2);
+      good = board.packet_to(PORT_YM, PORT_ZP, MAX_LENGTH, 2, 0);
+      script_order(PORT_YM, '{bad, bad, bad, bad});
+      script_gap(PORT_YM, 5);
+      script_order(PORT_YM, '{good, good, good, good, good});
+      wait_drain(300, "missing tail");
+      check_delivered("missing tail", '{bad, second, good});
+      check_marks(PORT_YM, marks_before, 1, "a missing tail");
+      $display("  missing tail: the packet left with 2 filler flits, the flit with the head mark started its own packet");
+
+      // early tails that would use up the buffer if their unused slots were not freed
+      for (int n = 0; n < 30; n++) begin
+        bad = board.packet_to(PORT_ZM, PORT_XP, MAX_LENGTH, n % NUM_VCS, 0);
+        bad.flit_count = 2;
+        bad.tail_mark[1] = 1;
+        senders[PORT_ZM].send(bad);
+      end
+      wait_drain(1000, "repeated early tails");
+      fill_input_buffer(PORT_ZM, PORT_XP, "after 30 early tails");
+    endtask
+
+    // Short packets on every VC
+    task automatic short_packets_everywhere();
+      rtr_packet packet;
+      for (int i = 0; i < NUM_PORTS; i++)
+        for (int v = 0; v < NUM_VCS; v++) begin
+          packet = board.packet_to(i, (i + v + 1) % NUM_PORTS, MAX_LENGTH, v, vc_class(v, NUM_VCS));
+          packet.flit_count = 3;
+          packet.tail_mark[2] = 1;
+          senders[i].send(packet);
+          packet = board.packet_to(i, (i + v + 2) % NUM_PORTS, 4, v, vc_class(v, NUM_VCS));
+          void'(cut_packet(packet, 2, (i + v + 3) % NUM_PORTS, 1));
+          senders[i].send(packet);
+          senders[i].send(board.packet_to(i, (i + v + 4) % NUM_PORTS, 2, v, vc_class(v, NUM_VCS)));
+        end
+      wait_drain(2000, "short packets on every VC");
+      check_counters();
+      $display("  an early and a missing tail on every VC of every input, each counted once in MARKS");
+    endtask
+
+    // Count OVERFLOW past 2048
+    task automatic overflow_count();
+      rtr_packet packet;
+      int waited = 0;
+      receivers[PORT_XP].ready = 0;
+      wait_cycles(READY_LATENCY + 2);
+      for (int v = 0; v < NUM_VCS; v++)
+        for (int n = 0; n < 4; n++)
+          senders[PORT_YM].send(board.packet_to(PORT_YM, PORT_XP, (n < 3) ? MAX_LENGTH : 1, v, vc_class(v, NUM_VCS)));
+      for (int n = 0; n < 420; n++) begin
+        packet = board.packet_to(PORT_YM, PORT_XP, MAX_LENGTH, n % NUM_VCS, 0);
+        packet.ignore_room = 1;
+        packet.overflow = 1;
+        senders[PORT_YM].send(packet);
+      end
+      while (senders[PORT_YM].busy() && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+      check_counter(REG_OVERFLOW + 12'(16 * PORT_YM));
+      receivers[PORT_XP].ready = 1;
+      wait_drain(2000, "overflow count");
+      $display("  OVERFLOW of input %0d read %0d after 420 packets found its buffer full", PORT_YM,
+               board.framing[PORT_YM].overflow_count);
+    endtask
+
+    // Credits that meet
+    task automatic credit_collision();
+      rtr_packet bad;
+      int received;
+      int waited = 0;
+      receivers[PORT_YM].ready = 0;
+      wait_cycles(READY_LATENCY + 2);
+      for (int n = 0; n < 8; n++)
+        senders[PORT_ZP].send(board.packet_to(PORT_ZP, PORT_YM, MAX_LENGTH, n % 2, 0));
+      while (senders[PORT_ZP].busy() && waited < 500) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+      received = senders[PORT_ZP].credits_received;
+      senders[PORT_ZP].credit_backlog = 0;
+
+      // discard during the reads
+      receivers[PORT_YM].ready = 1;
+      wait_cycles(READY_LATENCY + 2);
+      bad = raw_packet(PORT_ZP, 2, MAX_LENGTH, MAX_LENGTH, 12'h009);
+      repeat (MAX_LENGTH)
+        senders[PORT_ZP].script_packet(bad);
+      wait_drain(1000, "credits that meet");
+      if (senders[PORT_ZP].credits_received - received != 8 * MAX_LENGTH + MAX_LENGTH)
+        board.fail($sformatf("input %0d returned %0d credits for 40 read and 5 discarded flits", PORT_ZP,
+                             senders[PORT_ZP].credits_received - received));
+      if (senders[PORT_ZP].credit_backlog == 0)
+        board.fail("bench: no two credits of the Z+ input fell due in one cycle");
+      check_counter(REG_DISCARD + 12'(16 * PORT_ZP));
+      $display("  %0d credits returned for 40 read and 5 discarded flits, at most %0d waiting at once",
+               senders[PORT_ZP].credits_received - received, senders[PORT_ZP].credit_backlog);
+      fill_input_buffer(PORT_ZP, PORT_YM, "after the credits met");
     endtask
 
     task automatic test_errors();
@@ -1160,8 +1795,12 @@ module quercus_rtr_tb;
       packet.tail_mark[0] = 1;
       send_and_drain(PORT_XP, packet, "tail mark on a 3-flit head");
       packet = board.packet_to(PORT_XM, PORT_ZM, 3, 1, 0);
+      void'(cut_packet(packet, 1, PORT_LOCAL, 2));
+      send_and_drain(PORT_XM, packet, "head mark on a body flit, starting a 2-flit packet");
+      packet = board.packet_to(PORT_XM, PORT_ZM, 3, 1, 0);
       packet.head_mark[1] = 1;
-      send_and_drain(PORT_XM, packet, "head mark on a body flit");
+      packet.flit[1][14:12] = 3'd0;
+      send_and_drain(PORT_XM, packet, "head mark on a body flit that is no good head");
       packet = board.packet_to(PORT_YP, PORT_LOCAL, 2, 2, 0);
       packet.tail_mark[1] = 0;
       send_and_drain(PORT_YP, packet, "no tail mark on the last flit");
@@ -1169,16 +1808,21 @@ module quercus_rtr_tb;
       packet.tail_mark[1] = 1;
       send_and_drain(PORT_YM, packet, "tail mark on a middle flit");
       packet = board.packet_to(PORT_ZP, PORT_XM, 3, 0, 0);
-      packet.head_mark[1] = 1;
-      packet.tail_mark[1] = 1;
-      send_and_drain(PORT_ZP, packet, "head and tail marks on a middle flit");
+      void'(cut_packet(packet, 1, PORT_YM, 1));
+      send_and_drain(PORT_ZP, packet, "head and tail marks on a middle flit, starting a 1-flit packet");
       packet = board.packet_to(PORT_ZM, PORT_YM, 1, 1, 0);
       packet.tail_mark[0] = 0;
       send_and_drain(PORT_ZM, packet, "no tail mark on a 1-flit packet");
       packet = board.packet_to(PORT_LOCAL, PORT_ZP, 5, 3, 1);
-      packet.head_mark[4] = 1;
+      void'(cut_packet(packet, 4, PORT_XM, 1));
       packet.tail_mark[4] = 0;
-      send_and_drain(PORT_LOCAL, packet, "head mark and no tail mark on the last flit");
+      send_and_drain(PORT_LOCAL, packet, "head mark and no tail mark on the last flit, starting a 1-flit packet");
+
+      // short packets and credits
+      short_packets();
+      short_packets_everywhere();
+      credit_collision();
+      overflow_count();
 
       // a bad packet interleaved with a good one on another VC of the same input
       pair[0] = raw_packet(PORT_LOCAL, 0, 0, 3, 12'h002);
@@ -1263,10 +1907,22 @@ module quercus_rtr_tb;
       end
       wait_quiet(30, 2000);
 
-      // Work out which packets find too few free slots, since nothing leaves these inputs now
+      // Work out which packets find too few free slots, since nothing leaves these inputs now.
+      // Once 1 to 4 slots are free, a 5-flit packet that overflows carries a head mark on its third flit, where a
+      // one-flit packet starts that fits.
       for (int i = 0; i < NUM_PORTS; i++) begin
+        bit cut = 0;
         stored[i] = 60 - receivers[(i + 1) % NUM_PORTS].held();
         foreach (lengths[k]) begin
+          if (!cut && BUFFER_SLOTS - stored[i] inside {[1:4]}) begin
+            packet = board.packet_to(i, (i + 1) % NUM_PORTS, MAX_LENGTH, k % NUM_VCS, 0);
+            packet.ignore_room = 1;
+            packet.overflow = 1;
+            void'(cut_packet(packet, 2, (i + 2) % NUM_PORTS, 1));
+            stored[i] += 1;
+            senders[i].send(packet);
+            cut = 1;
+          end
           packet = board.packet_to(i, (i + 1) % NUM_PORTS, lengths[k], k % NUM_VCS, 0);
           packet.ignore_room = 1;
           packet.overflow = (BUFFER_SLOTS - stored[i] < lengths[k]);
@@ -1330,9 +1986,42 @@ module quercus_rtr_tb;
                                                  input_class));
     endtask
 
+    // Route from every input
+    task automatic route_everywhere(string what);
+      for (int i = 0; i < NUM_PORTS; i++)
+        for (int o = 0; o < NUM_PORTS; o++)
+          senders[i].send(board.packet_to(i, o, board.random.between(1, MAX_LENGTH), -1, board.random.below(2)));
+      wait_drain(1000, what);
+    endtask
+
+    // Offer two packets to a nearly full ejection
+    task automatic ejection_room_pairs();
+      rtr_packet single;
+      rtr_packet longer;
+      for (int room = 2; room <= MAX_LENGTH; room++) begin
+        receivers[PORT_LOCAL].stalled = 1;
+        fill_output(PORT_LOCAL, PORT_XP, 0, 54);
+        wait_output_quiet(PORT_LOCAL, 20, 1000);
+        receivers[PORT_LOCAL].release_budget = room;
+        wait_cycles(20);
+        single = board.packet_to(PORT_YP, PORT_LOCAL, 1, 0, 0);
+        longer = board.packet_to(PORT_ZP, PORT_LOCAL, room, 1, 0);
+        senders[PORT_YP].script_packet(single);
+        for (int k = 0; k < room; k++)
+          senders[PORT_ZP].script_packet(longer);
+        wait_output_quiet(PORT_LOCAL, 20, 1000);
+        if (single.delivered == longer.delivered)
+          board.fail($sformatf("ejection with room for %0d flits sent %0d of a one-flit and a %0d-flit packet", room,
+                               single.delivered + longer.delivered, room));
+        receivers[PORT_LOCAL].stalled = 0;
+        wait_drain(2000, "ejection room pairs");
+      end
+      $display("  ejection with room for 2 to 5 flits took exactly one of two packets offered together");
+    endtask
+
     task automatic test_limits();
-      logic [11:0] unlisted[$] = '{12'h001, 12'h002, 12'h00E, 12'h02C, 12'h030, 12'h0FC, 12'h102, 12'h170, 12'h17C, 12'h200,
-                                   12'hFFC};
+      logic [11:0] unlisted[$] = '{12'h001, 12'h002, 12'h00E, 12'h02C, 12'h032, 12'h034, 12'h0FC, 12'h102, 12'h170, 12'h17C,
+                                   12'h200, 12'hFFC};
       logic [31:0] value;
       bit error;
       bit aborted;
@@ -1380,6 +2069,27 @@ module quercus_rtr_tb;
       check_register(REG_SIZE);
       $display("  NODE, SIZE and DATELINE writes checked");
 
+      // COMMIT register
+      check_register(REG_COMMIT);
+      configuration = CONFIG_DEFAULT;
+      configuration.node = '{5'd9, 5'd6, 5'd2};
+      reg_write(REG_NODE, node_register(configuration));
+      reg_write(REG_COMMIT, 32'hFFFF_FFFE);
+      read_status(ready, busy);
+      if (busy)
+        board.fail("STATUS shows a copy after a COMMIT write with bit 0 clear");
+      route_everywhere("COMMIT with bit 0 clear");
+      commit();
+      configuration.node = '{5'd12, 5'd1, 5'd5};
+      reg_write(REG_NODE, node_register(configuration));
+      commit();
+      wait_copy();
+      if (board.configuration.node != configuration.node)
+        board.fail("model: the second COMMIT did not reach the shadow");
+      route_everywhere("COMMIT during a copy");
+      set_config(CONFIG_DEFAULT);
+      $display("  COMMIT reads 0, bit 0 clear sends no copy, a COMMIT during a copy sends one more");
+
       // legal and refused limits
       for (int p = 0; p < NUM_PORTS; p++) begin
         set_limit(p, 20, 5);
@@ -1395,6 +2105,7 @@ module quercus_rtr_tb;
         set_limit(p, 64, 5);
         check_register(REG_LIMIT + 12'(4 * p));
       end
+      commit();
       wait_copy();
       for (int p = 0; p < NUM_PORTS; p++)
         receivers[p].commit_limit();
@@ -1406,6 +2117,7 @@ module quercus_rtr_tb;
       set_config(configuration);
       room_staircase(0);
       room_staircase(1);
+      ejection_room_pairs();
       set_config(CONFIG_DEFAULT);
       $display("  every output granted each length exactly when its room allowed, in both classes");
 
@@ -1421,6 +2133,7 @@ module quercus_rtr_tb;
 
       // raise reserved while the counts are up, and hold a 3-flit class 1 packet back
       set_limit(PORT_XP, 64, 8);
+      commit();
       wait_copy();
       packet = board.packet_to(PORT_XM, PORT_XP, 3, -1, 1);
       senders[PORT_XM].send(packet);
@@ -1441,6 +2154,7 @@ module quercus_rtr_tb;
 
       // shrink to reserved slots only while full, then refill
       set_limit(PORT_XP, 24, 6);
+      commit();
       wait_copy();
       receivers[PORT_XP].stalled = 0;
       wait_drain(2000, "limits 24/6");
@@ -1461,10 +2175,12 @@ module quercus_rtr_tb;
       wait_cycles(200);
       for (int p = 0; p < NUM_PORTS; p++)
         set_limit(p, 40 + 3 * p, 5 + p / 2);
+      commit();
       wait_copy();
       wait_cycles(300);
       for (int p = 0; p < NUM_PORTS; p++)
         set_limit(p, 64, 5);
+      commit();
       wait_copy();
       wait_cycles(200);
       stop_traffic();
@@ -1537,7 +2253,34 @@ module quercus_rtr_tb;
       for (int p = 0; p < PORT_LOCAL; p++)
         if (seen[p][0] == 0 || seen[p][1] == 0)
           board.fail($sformatf("bench: output %0d was not reached in both classes", p));
+      route_matrix();
       set_config(CONFIG_DEFAULT);
+    endtask
+
+    // Route from every input VC
+    task automatic route_matrix();
+      node_config_t configuration = CONFIG_DEFAULT;
+      bit covered[NUM_PORTS][MAX_VCS][NUM_PORTS][2];
+      int count = 0;
+      rtr_packet packet;
+      int nodes[3] = '{3, 0, 15};
+      foreach (covered[p, v, o, c])
+        covered[p][v][o][c] = 0;
+      foreach (nodes[n]) begin
+        configuration.node = '{5'(nodes[n]), 5'(nodes[n] % 8), 5'(nodes[n] % 8)};
+        set_config(configuration);
+        for (int p = 0; p < NUM_PORTS; p++)
+          for (int v = 0; v < NUM_VCS; v++)
+            for (int o = 0; o < NUM_PORTS; o++) begin
+              packet = board.packet_to(p, o, 2, v, vc_class(v, NUM_VCS));
+              covered[p][v][o][packet.route.output_class] = 1;
+              senders[p].send(packet);
+            end
+        wait_drain(3000, "every input VC to every output");
+      end
+      foreach (covered[p, v, o, c])
+        count += covered[p][v][o][c];
+      $display("  every VC of every input reached every output, %0d input VC, output and class pairs in all", count);
     endtask
 
     task automatic route_case_free(int port, int input_class, logic [11:0] destination, inout int seen[NUM_PORTS][2]);
@@ -1546,12 +2289,190 @@ module quercus_rtr_tb;
       senders[port].send(packet);
     endtask
 
+    // Wait for a quiet output
+    task automatic wait_output_quiet(int output_port, int cycles, int timeout);
+      int last = receivers[output_port].flits_out;
+      int still = 0;
+      for (int waited = 0; waited < timeout && still < cycles; waited++) begin
+        @(negedge clk);
+        if (receivers[output_port].flits_out == last)
+          still++;
+        else begin
+          still = 0;
+          last = receivers[output_port].flits_out;
+        end
+      end
+      if (still < cycles)
+        board.fail($sformatf("output %0d did not settle", output_port));
+    endtask
+
+    // Raise a partner's ready
+    task automatic raise_ready(int output_port, string what);
+      int waited = 0;
+      receivers[output_port].ready = 1;
+      @(negedge clk);
+      while (receivers[output_port].first_head_cycle < 0 && waited < 80) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (receivers[output_port].first_head_cycle < 0)
+        board.fail($sformatf("%s: output %0d sent nothing after its partner became ready", what, output_port));
+      else if (receivers[output_port].first_head_cycle != receivers[output_port].rule.first_head())
+        board.fail($sformatf("%s: output %0d sent its first head %0d cycles after its partner became ready, expected %0d",
+                             what, output_port, receivers[output_port].first_head_cycle - receivers[output_port].rise_cycle,
+                             receivers[output_port].rule.first_head() - receivers[output_port].rise_cycle));
+    endtask
+
+    // Start with partners not ready
+    task automatic link_ready_start();
+      for (int o = 0; o < NUM_PORTS; o++)
+        receivers[o].ready = 0;
+      for (int i = 0; i < NUM_PORTS; i++)
+        for (int o = 0; o < NUM_PORTS; o++)
+          senders[i].send(board.packet_to(i, o, 2, -1, 0));
+      start_up();
+    endtask
+
+    // Reset a link partner alone
+    // A partner back early gets the rest of the packet, which it discards with credits that the output must ignore.
+    task automatic partner_reset_case(int output_port, int feeder, int splitter, int total, int reserved, bit back_early);
+      rtr_packet split;
+      rtr_packet sample = board.packet_to(feeder, output_port, 1, -1, 0);
+      int output_class = int'(sample.route.output_class);
+      int waited = 0;
+      board.packets.delete(sample.id);
+      receivers[output_port].stalled = 1;
+      fill_output(output_port, feeder, 0, 30);
+      wait_output_quiet(output_port, 30, 1000);
+      set_limit(output_port, total, reserved);
+      commit();
+      wait_copy();
+
+      // drop the ready inside a packet
+      split = board.packet_to(splitter, output_port, MAX_LENGTH, 1, 0);
+      senders[splitter].send_split(split, 20);
+      while (split.out_cycle[0] < 0 && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (split.out_cycle[0] < 0)
+        board.fail($sformatf("output %0d did not send the split packet %0d", output_port, split.id));
+      wait_cycles(2);
+      receivers[output_port].ready = 0;
+      fill_output(output_port, feeder, 0, 20);
+      for (int n = 0; n < 4; n++)
+        receivers[output_port].ignored_credit(n % 2);
+      if (back_early) begin
+        wait_cycles(6);
+        raise_ready(output_port, "partner back inside a packet");
+        $display("  cycle %0d: output %0d finished packet %0d to a partner back after 6 cycles, first head %0d cycles after its tail",
+                 cycle, output_port, split.id, receivers[output_port].first_head_cycle - split.out_cycle[MAX_LENGTH - 1]);
+      end else begin
+        wait_cycles(60);
+        $display("  cycle %0d: output %0d finished packet %0d after its partner's ready fell (%0d packets dropped by the partner)",
+                 cycle, output_port, split.id, receivers[output_port].dropped_packets);
+
+        // refill from empty counts
+        raise_ready(output_port, "partner ready again");
+      end
+      if (!split.delivered)
+        board.fail($sformatf("output %0d did not finish packet %0d after its partner's ready fell", output_port, split.id));
+      wait_output_quiet(output_port, 30, 1000);
+      receivers[output_port].check_full(output_class, 1);
+      $display("  cycle %0d: output %0d refilled its partner with %0d flits under limits %0d/%0d", cycle, output_port,
+               receivers[output_port].held(), total, reserved);
+      receivers[output_port].stalled = 0;
+      wait_drain(2000, "partner ready again");
+      set_limit(output_port, 64, 5);
+      commit();
+      wait_copy();
+      receivers[output_port].commit_limit();
+    endtask
+
+    // Ends of a link ready apart
+    task automatic test_link_ready();
+      int first_ready = board.ready_rise_cycle;
+      int release_cycle;
+      int waited;
+      $display("link_ready: the two ends of each link become ready at different times");
+      $display("  cycle %0d: inputs ready with every partner still not ready", first_ready);
+
+      // fill with no partner ready
+      wait_cycles(60);
+      for (int o = 0; o < NUM_PORTS; o++)
+        for (int n = 0; n < 3; n++)
+          receivers[o].ignored_credit(n);
+      wait_cycles(40);
+      $display("  cycle %0d: %0d packets stored, none sent, while no partner is ready", cycle, board.undelivered());
+
+      // make each partner ready in turn
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        raise_ready(o, "start-up");
+        wait_cycles(40);
+      end
+      wait_drain(2000, "partners ready in turn");
+      check_first_accepted(first_ready);
+      check_counters();
+      $display("  every output sent its first head %0d cycles after its partner became ready, no packet lost",
+               READY_LATENCY);
+
+      // partners reset alone
+      partner_reset_case(PORT_YP, PORT_XM, PORT_ZP, 24, 6, 0);
+      partner_reset_case(PORT_LOCAL, PORT_XP, PORT_YM, 30, 5, 0);
+      for (int o = 0; o < NUM_PORTS; o++)
+        partner_reset_case(o, (o + 1) % NUM_PORTS, (o + 2) % NUM_PORTS, (o % 2 == 0) ? 24 : 32, (o % 2 == 0) ? 6 : 8, 1);
+      check_counters();
+
+      // reset both ends, partners first
+      for (int i = 0; i < NUM_PORTS; i++)
+        generate_traffic(i, -1, 0, -1, -1);
+      wait_cycles(200);
+      for (int o = 0; o < NUM_PORTS; o++)
+        receivers[o].ready = 0;
+      wait_cycles(1);
+      rst_n = 1'b0;
+      core_resets++;
+      board.checking = 0;
+      board.credits_allowed = 0;
+      stop_traffic();
+      core_reset_bookkeeping();
+      wait_cycles(2);
+      board.checking = 1;
+      board.outputs_allowed = 0;
+      wait_cycles(20);
+      for (int o = 0; o < NUM_PORTS; o++)
+        receivers[o].ready = 1;
+      for (int i = 0; i < NUM_PORTS; i++)
+        for (int n = 0; n < 6; n++)
+          senders[i].send(board.packet_to(i, board.random.below(NUM_PORTS), board.random.between(1, MAX_LENGTH), -1,
+                                          board.random.below(2)));
+      wait_cycles(10);
+      rst_n = 1'b1;
+      board.registers.send();
+      release_cycle = cycle;
+      board.outputs_allowed = 1;
+      board.credits_allowed = 1;
+      waited = 0;
+      while (!board.inputs_ready && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!board.inputs_ready)
+        board.fail("the inputs did not become ready after the core reset");
+      wait_drain(2000, "both ends reset");
+      check_first_accepted(board.ready_rise_cycle);
+      check_counters();
+      $display("  both ends reset, partners ready first, inputs ready %0d cycles after the release, no packet lost",
+               board.ready_rise_cycle - release_cycle);
+    endtask
+
     // Run one test and judge it
     task automatic finish_run();
       stop_traffic();
       for (int p = 0; p < NUM_PORTS; p++) begin
         receivers[p].stalled = 0;
         receivers[p].interval = 1;
+        receivers[p].ready = 1;
       end
       wait_drain(5000, "end of the run");
       check_counters();
@@ -1566,8 +2487,12 @@ module quercus_rtr_tb;
 
 
     task automatic run();
-      start_up();
+      if (test_name == "link_ready")
+        link_ready_start();
+      else
+        start_up();
       case (test_name)
+        "link_ready": test_link_ready();
         "zero_load": test_zero_load();
         "permutation": test_permutation();
         "uniform": test_uniform();
@@ -1594,7 +2519,8 @@ module quercus_rtr_tb;
     apb_max_waits = 0;
     apb_resets = 0;
     core_resets = 0;
-    apb_just_written = 0;
+    apb_just_committed = 0;
+    reset_low_cycles = 0;
     rst_n = 1'b0;
     presetn = 1'b0;
     rx_valid = '0;
@@ -1604,6 +2530,7 @@ module quercus_rtr_tb;
     rx_data = '0;
     tx_credit = '0;
     tx_credit_vc = '0;
+    tx_ready = '1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -1622,9 +2549,7 @@ module quercus_rtr_tb;
       receivers[p] = new(board, p);
       board.senders[p] = senders[p];
       board.receivers[p] = receivers[p];
-      apb_limit[p] = LIMIT_DEFAULT;
     end
-    apb_config = CONFIG_DEFAULT;
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
     running = 1;
     bench = new();

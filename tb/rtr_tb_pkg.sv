@@ -17,6 +17,17 @@ package rtr_tb_pkg;
   localparam int SEEN_CREDIT_AGE = 8;
   localparam int UNSEEN_CREDIT_AGE = 2;
 
+  // Cycles from a partner's ready on the tx_ready pin to the first head that it lets onto the output pins, and the
+  // cycles that an output stays down after the last flit that it sent while its partner was not ready
+  localparam int READY_LATENCY = 4;
+  localparam int QUIET_CYCLES = 8;
+
+  // Cycles from the room test's first showing room for a held packet to its grant, at most
+  localparam int HOLD_GRANT_CYCLES = 9;
+
+  // Cycles from a flit on a partner's input pins to the credit of its discard
+  localparam int PARTNER_DISCARD_DELAY = 3;
+
   localparam int MAX_FLITS = 8;
 
   typedef struct packed {
@@ -83,10 +94,15 @@ package rtr_tb_pkg;
     bit expect_delivery;
     bit sent;
     bit delivered;
-    bit blind;
     int serial;
     int position;
     int output_vc;
+
+    // flits the output must send
+    int stored;
+    logic [127:0] expected[MAX_FLITS];
+    int arrival[MAX_FLITS];
+    bit filler[MAX_FLITS];
 
     function new();
       id = 0;
@@ -101,16 +117,19 @@ package rtr_tb_pkg;
       expect_delivery = 0;
       sent = 0;
       delivered = 0;
-      blind = 0;
       serial = 0;
       position = -1;
       output_vc = -1;
+      stored = 0;
       for (int k = 0; k < MAX_FLITS; k++) begin
         flit[k] = '0;
         head_mark[k] = 0;
         tail_mark[k] = 0;
         offer_cycle[k] = -1;
         out_cycle[k] = -1;
+        expected[k] = '0;
+        arrival[k] = -1;
+        filler[k] = 0;
       end
     endfunction
   endclass
@@ -125,6 +144,7 @@ package rtr_tb_pkg;
     int max_failures;
     rtr_random random;
     node_config_t configuration;
+    config_copy registers;
     rtr_packet packets[int];
     int next_id;
     packet_order order;
@@ -132,6 +152,7 @@ package rtr_tb_pkg;
     rtr_sender senders[NUM_PORTS];
     rtr_receiver receivers[NUM_PORTS];
     int last_tail_cycle[NUM_PORTS][MAX_VCS];
+    rtr_packet open_packet[NUM_PORTS][MAX_VCS];
 
     // checking state
     bit checking;
@@ -147,8 +168,9 @@ package rtr_tb_pkg;
     int window_start;
     int window_end;
 
-    // first packets accepted after a core reset
-    int first_accept_cycle[NUM_PORTS];
+    // input ready state
+    bit inputs_ready;
+    int ready_rise_cycle;
 
     function new(int vcs, int seed);
       cycle = 0;
@@ -157,14 +179,18 @@ package rtr_tb_pkg;
       max_failures = 20;
       random = new(seed);
       configuration = CONFIG_DEFAULT;
+      registers = new();
       next_id = 1;
       order = new();
       for (int p = 0; p < NUM_PORTS; p++) begin
         framing[p] = new(vcs);
-        first_accept_cycle[p] = -1;
-        for (int v = 0; v < MAX_VCS; v++)
+        for (int v = 0; v < MAX_VCS; v++) begin
           last_tail_cycle[p][v] = -1;
+          open_packet[p][v] = null;
+        end
       end
+      inputs_ready = 0;
+      ready_rise_cycle = -1;
       checking = 0;
       outputs_allowed = 0;
       credits_allowed = 0;
@@ -255,7 +281,9 @@ package rtr_tb_pkg;
 
     // Note a flit that left the router, for the credit check of its input
     extern function void flit_left(rtr_packet packet, int index);
-    extern function void first_delivery(rtr_packet packet);
+    extern function void head_stored(int port, int vc, logic [127:0] data);
+    extern function void body_stored(int port, int vc, logic [127:0] data);
+    extern function void close_packet(int port, int vc, int fillers);
     extern function int undelivered();
     extern function void check_blocked(int output_port);
   endclass
@@ -281,10 +309,9 @@ package rtr_tb_pkg;
     int generate_class;
     int serial;
 
-    // offering without the room rule after a core reset, until the first packet leaves
-    bit blind;
-    int blind_credits[MAX_VCS];
-    rtr_packet blind_sent[$];
+    // probe flits while the input is not ready
+    bit probe;
+    int probe_output;
 
     // credit checks
     int obligations[MAX_VCS];
@@ -293,6 +320,7 @@ package rtr_tb_pkg;
     int due[$];
     int credits_received;
     int credits_required;
+    int credit_backlog;
 
     function new(rtr_scoreboard scoreboard, int port_number);
       board = scoreboard;
@@ -307,7 +335,9 @@ package rtr_tb_pkg;
       generate_vc = -1;
       generate_class = -1;
       serial = 0;
-      blind = 0;
+      probe = 0;
+      probe_output = (port_number + 1) % NUM_PORTS;
+      credit_backlog = 0;
       link_reset();
     endfunction
 
@@ -315,13 +345,11 @@ package rtr_tb_pkg;
     function void link_reset();
       queue.delete();
       script.delete();
-      blind_sent.delete();
       due.delete();
       for (int v = 0; v < MAX_VCS; v++) begin
         active[v] = null;
         next_flit[v] = 0;
         occupancy[v] = 0;
-        blind_credits[v] = 0;
         obligations[v] = 0;
       end
       early_cycle.delete();
@@ -380,10 +408,6 @@ package rtr_tb_pkg;
         early_cycle.push_back(board.cycle);
         early_vc.push_back(v);
       end
-      if (blind) begin
-        blind_credits[v]++;
-        return;
-      end
       if (occupancy[v] <= 0)
         board.fail($sformatf("input %0d returned a credit for VC %0d with no flit outstanding", port, v));
       else
@@ -391,44 +415,28 @@ package rtr_tb_pkg;
     endfunction
 
     // Hold credits to the bounds, none before its flit leaves and none late
-    function void check_credits();
+    // One credit leaves per cycle, so credits that fall due together may wait while the input returns
+    // one in every cycle.
+    function void check_credits(bit credit);
       while (early_cycle.size() > 0 && early_cycle[0] < board.cycle - EARLY_CREDIT_WINDOW) begin
         board.fail($sformatf("input %0d returned a credit for VC %0d at cycle %0d that matches no freed or discarded flit",
                              port, early_vc[0], early_cycle[0]));
         void'(early_cycle.pop_front());
         void'(early_vc.pop_front());
       end
-      if (due.size() > 0 && due[0] <= board.cycle) begin
+      while (due.size() > 0 && due[0] <= board.cycle) begin
         void'(due.pop_front());
         credits_required++;
       end
       if (credits_received < credits_required) begin
-        board.fail($sformatf("input %0d is late with a credit (%0d returned, %0d due by now)", port, credits_received,
-                             credits_required));
-        credits_required = credits_received;
-      end
-    endfunction
-
-    // Rebuild the room count from the first packet that left after a core reset
-    function void end_blind(rtr_packet first);
-      int accepted[MAX_VCS];
-      for (int v = 0; v < MAX_VCS; v++)
-        accepted[v] = 0;
-      foreach (blind_sent[k])
-        if (blind_sent[k].serial >= first.serial)
-          accepted[blind_sent[k].vc] += blind_sent[k].flit_count;
-        else if (blind_sent[k].expect_delivery) begin
-          blind_sent[k].expect_delivery = 0;
-          board.expected_packets--;
+        if (credits_required - credits_received > credit_backlog)
+          credit_backlog = credits_required - credits_received;
+        if (!credit) begin
+          board.fail($sformatf("input %0d is late with a credit (%0d returned, %0d due by now)", port, credits_received,
+                               credits_required));
+          credits_required = credits_received;
         end
-      for (int v = 0; v < MAX_VCS; v++) begin
-        occupancy[v] = accepted[v] - blind_credits[v];
-        if (occupancy[v] < 0)
-          board.fail($sformatf("input %0d returned %0d credits for VC %0d after the reset for %0d accepted flits", port,
-                               blind_credits[v], v, accepted[v]));
       end
-      blind_sent.delete();
-      blind = 0;
     endfunction
 
     function rtr_packet next_generated();
@@ -461,9 +469,7 @@ package rtr_tb_pkg;
       if (queue.size() == 0)
         return -1;
       packet = queue[0];
-      if (blind)
-        v = packet.vc;
-      else if (packet.vc >= 0) begin
+      if (packet.vc >= 0) begin
         v = packet.vc;
         if (!packet.ignore_room && v < num_vcs && !has_room(occupancy, v, packet.flit_count, limit, num_vcs))
           return -1;
@@ -474,20 +480,19 @@ package rtr_tb_pkg;
       void'(queue.pop_front());
       packet.vc = v;
       packet.serial = serial++;
-      packet.blind = blind;
-      if (blind)
-        blind_sent.push_back(packet);
-      else
-        occupancy[v] += packet.flit_count;
+      occupancy[v] += packet.flit_count;
       active[v] = packet;
       next_flit[v] = 0;
       return v;
     endfunction
 
+    // Offer a flit and model what the input does with it
     function flit_t send_flit(int v);
       rtr_packet packet = active[v];
       int k = next_flit[v];
       flit_action_e action;
+      int fillers_before;
+      int fillers_after;
       flit_t flit;
       flit.valid = 1;
       flit.head = packet.head_mark[k];
@@ -496,22 +501,37 @@ package rtr_tb_pkg;
       flit.data = packet.flit[k];
       packet.offer_cycle[k] = board.cycle;
       packet.sent = 1;
-      action = board.framing[port].accept(v, flit.head, flit.tail, flit.data, board.configuration, packet.overflow);
-      if (k == 0) begin
-        packet.expect_delivery = (action == FLIT_HEAD);
-        if (packet.expect_delivery) begin
-          board.expected_packets++;
-          packet.position = board.order.arrive(port, v);
-          if (packet.flit_count != packet.length)
-            board.fail($sformatf("bench: packet %0d is stored with %0d flits for length %0d", packet.id,
-                                 packet.flit_count, packet.length));
-        end
-      end
-      if (!blind && (action == FLIT_DISCARD || action == FLIT_OVERFLOW))
+      action = board.framing[port].accept(v, flit.head, flit.tail, flit.data, board.configuration,
+                                          packet.overflow && k == 0, fillers_before, fillers_after);
+      if (fillers_before > 0)
+        board.close_packet(port, v, fillers_before);
+      if (action == FLIT_HEAD)
+        board.head_stored(port, v, flit.data);
+      else if (action == FLIT_BODY)
+        board.body_stored(port, v, flit.data);
+      if (fillers_after > 0)
+        board.close_packet(port, v, fillers_after);
+      if (action == FLIT_DISCARD || action == FLIT_OVERFLOW)
         release_flit(v, board.cycle + DISCARD_CREDIT_DELAY);
       next_flit[v] = k + 1;
       if (k + 1 == packet.flit_count)
         active[v] = null;
+      return flit;
+    endfunction
+
+    // Offer a one-flit packet that the input must drop, since it is not ready
+    function flit_t probe_flit();
+      rtr_packet packet;
+      flit_t flit;
+      packet = board.packet_to(port, probe_output, 1, 0, 0);
+      packet.vc = 0;
+      packet.sent = 1;
+      packet.offer_cycle[0] = board.cycle;
+      flit.valid = 1;
+      flit.head = 1;
+      flit.tail = 1;
+      flit.vc = 2'd0;
+      flit.data = packet.flit[0];
       return flit;
     endfunction
 
@@ -522,6 +542,22 @@ package rtr_tb_pkg;
         script.push_back(null);
       for (int k = 1; k < packet.flit_count; k++)
         script.push_back(packet);
+    endfunction
+
+    // Script the flits of packets in the given order, one entry for each flit
+    function void script_packets(rtr_packet order[$]);
+      foreach (order[k])
+        script.push_back(order[k]);
+    endfunction
+
+    function void script_packet(rtr_packet packet);
+      script.push_back(packet);
+    endfunction
+
+    // Script idle cycles
+    function void script_gap(int cycles);
+      for (int k = 0; k < cycles; k++)
+        script.push_back(null);
     endfunction
 
     // Send the next flit of the scripted order, one entry for each flit and null for an idle cycle
@@ -543,15 +579,17 @@ package rtr_tb_pkg;
       return send_flit(v);
     endfunction
 
-    // Choose the flit for this cycle
-    function flit_t step(bit credit, logic [1:0] credit_vc);
+    // Choose the flit for this cycle, sending only while the input is ready
+    function flit_t step(bit credit, logic [1:0] credit_vc, bit ready);
       flit_t idle;
       int choices[$];
       int v;
       idle = '0;
       if (credit)
         take_credit(credit_vc);
-      check_credits();
+      check_credits(credit);
+      if (!ready)
+        return probe ? probe_flit() : idle;
       if (script.size() > 0)
         return script_flit();
       if (gap_percent > 0 && board.random.chance(gap_percent))
@@ -596,7 +634,18 @@ package rtr_tb_pkg;
     logic [MAX_VCS-1:0] stale_allowed;
     bit stale_counted;
     int spurious_vc[$];
+    int ignored_vc[$];
+    int discard_due[$];
+    int discard_vc[$];
     int credit_errors;
+
+    // partner ready
+    bit ready;
+    partner_ready rule;
+    int rise_cycle;
+    int fall_cycle;
+    int first_head_cycle;
+    int dropped_packets;
 
     // this router's count of the downstream buffer, as far as the pins show it
     int granted[MAX_VCS];
@@ -611,9 +660,18 @@ package rtr_tb_pkg;
     // packet on the output
     rtr_packet current;
     int next_index;
+    bit filler_wait;
+    bit current_missed;
     int window_flits;
+    int flits_out;
     bit record_heads;
     int head_inputs[$];
+    int head_cycles[$];
+    int head_classes[$];
+    int head_vcs[$];
+    int head_lengths[$];
+    int credit_cycles[$];
+    int credit_vcs[$];
 
     function new(rtr_scoreboard scoreboard, int port_number);
       board = scoreboard;
@@ -629,7 +687,14 @@ package rtr_tb_pkg;
       stale_counted = 0;
       credit_errors = 0;
       window_flits = 0;
+      flits_out = 0;
       record_heads = 0;
+      ready = 1;
+      rule = new(READY_LATENCY, QUIET_CYCLES);
+      rise_cycle = -1;
+      fall_cycle = -1;
+      first_head_cycle = -1;
+      dropped_packets = 0;
       limits.delete();
       limits.push_back(LIMIT_DEFAULT);
       pending_limits.delete();
@@ -658,6 +723,45 @@ package rtr_tb_pkg;
       delay_max = high;
     endfunction
 
+    // Forget the partner's buffer and credits
+    // The output meanwhile clears its counts and takes its newest limits.
+    function void partner_reset();
+      held_release.delete();
+      held_vc.delete();
+      held_stale.delete();
+      discard_due.delete();
+      discard_vc.delete();
+      history_cycle.delete();
+      history_vc.delete();
+      for (int v = 0; v < MAX_VCS; v++) begin
+        granted[v] = 0;
+        applied[v] = 0;
+        credits_sent[v] = 0;
+        occupancy[v] = 0;
+      end
+      commit_limit();
+    endfunction
+
+    // Follow the ready pin
+    function void follow_ready();
+      if (ready == rule.level)
+        return;
+      rule.drive(ready, board.cycle);
+      if (ready) begin
+        rise_cycle = board.cycle;
+        first_head_cycle = -1;
+      end else begin
+        fall_cycle = board.cycle;
+        current_missed = current != null;
+        partner_reset();
+      end
+    endfunction
+
+    // Return a credit that the output must ignore
+    function void ignored_credit(int vc);
+      ignored_vc.push_back(vc);
+    endfunction
+
     // Hold new limits back until the counts may all be 0, since the output takes them only then
     function void add_limit(limit_t limit);
       pending_limits.push_back(limit);
@@ -678,8 +782,8 @@ package rtr_tb_pkg;
         void'(limits.pop_front());
     endfunction
 
-    // Fail when a waiting packet of this class and length would have room, with the credits stalled
-    function void check_full(int vc_class_number, int length);
+    // Tell whether a packet has room under all the limits the output may use
+    function bit sure_room(int vc_class_number, int length);
       occupancy_t counts;
       bit room = 1;
       for (int v = 0; v < MAX_VCS; v++)
@@ -687,13 +791,54 @@ package rtr_tb_pkg;
       foreach (limits[l])
         if (choose_vc(counts, vc_class_number, length, limits[l], num_vcs) < 0)
           room = 0;
-      if (room)
+      return room;
+    endfunction
+
+    // Fail when a waiting packet of this class and length would have room, with the credits stalled
+    function void check_full(int vc_class_number, int length);
+      occupancy_t counts;
+      for (int v = 0; v < MAX_VCS; v++)
+        counts[v] = granted[v] - credits_sent[v];
+      if (sure_room(vc_class_number, length))
         board.fail($sformatf("output %0d holds back a packet of class %0d and length %0d with room (counts %0d %0d %0d %0d)",
                              port, vc_class_number, length, counts[0], counts[1], counts[2], counts[3]));
     endfunction
 
     function int held();
-      return held_release.size();
+      return held_release.size() + discard_due.size();
+    endfunction
+
+    // Start a record of heads and credits, with the counts as they stand
+    function void start_record(output occupancy_t base);
+      for (int v = 0; v < MAX_VCS; v++)
+        base[v] = granted[v] - credits_sent[v];
+      head_inputs.delete();
+      head_cycles.delete();
+      head_classes.delete();
+      head_vcs.delete();
+      head_lengths.delete();
+      credit_cycles.delete();
+      credit_vcs.delete();
+      record_heads = 1;
+    endfunction
+
+    // Find the first credit after a cycle that gives a packet room, counting every head granted by then, or -1
+    function int room_credit(occupancy_t base, int from_cycle, int vc_class_number, int length);
+      occupancy_t counts;
+      foreach (credit_cycles[k]) begin
+        if (credit_cycles[k] < from_cycle)
+          continue;
+        counts = base;
+        foreach (head_cycles[n])
+          if (head_cycles[n] <= credit_cycles[k] + READY_LATENCY - 1)
+            counts[head_vcs[n]] += head_lengths[n];
+        for (int j = 0; j <= k; j++)
+          counts[credit_vcs[j]]--;
+        foreach (limits[l])
+          if (choose_vc(counts, vc_class_number, length, limits[l], num_vcs) >= 0)
+            return credit_cycles[k];
+      end
+      return -1;
     endfunction
 
     // Return a credit for a VC whose count is 0, which the router must count as an error
@@ -765,8 +910,11 @@ package rtr_tb_pkg;
         board.fail($sformatf("output %0d sent packet %0d again", port, id));
         return;
       end
-      if (packet.blind && board.senders[packet.input_port].blind)
-        board.first_delivery(packet);
+      if (!rule.head_allowed(board.cycle))
+        board.fail($sformatf("output %0d started packet %0d although its partner was not ready %0d cycles before", port,
+                             id, READY_LATENCY));
+      if (first_head_cycle < 0)
+        first_head_cycle = board.cycle;
       if (!packet.expect_delivery) begin
         board.fail($sformatf("output %0d sent packet %0d from input %0d, which the router had to discard", port, id,
                              packet.input_port));
@@ -775,14 +923,14 @@ package rtr_tb_pkg;
       if (int'(packet.route.output_port) != port)
         board.fail($sformatf("packet %0d from input %0d left on output %0d instead of %0d", id, packet.input_port, port,
                              packet.route.output_port));
-      if (data != packet.flit[0])
-        board.fail($sformatf("output %0d head of packet %0d: data %h, expected %h", port, id, data, packet.flit[0]));
+      if (data != packet.expected[0])
+        board.fail($sformatf("output %0d head of packet %0d: data %h, expected %h", port, id, data, packet.expected[0]));
       if (tail != (packet.length == 1))
         board.fail($sformatf("output %0d head of packet %0d (length %0d) has tail mark %0d", port, id, packet.length, tail));
       if (v >= num_vcs || vc_class(v, num_vcs) != int'(packet.route.output_class))
         board.fail($sformatf("output %0d sent packet %0d on VC %0d, expected class %0d", port, id, v,
                              packet.route.output_class));
-      else
+      else if (ready)
         check_choice(packet, v);
       if (!board.order.leave(packet.input_port, packet.vc, packet.position))
         board.fail($sformatf("packet %0d left before an older packet of input %0d VC %0d", id, packet.input_port,
@@ -792,7 +940,7 @@ package rtr_tb_pkg;
                              packet.input_port, packet.vc));
 
       // latency
-      latency = board.cycle - packet.offer_cycle[0];
+      latency = board.cycle - packet.arrival[0];
       if (latency > board.max_head_latency)
         board.max_head_latency = latency;
       if (latency < HEAD_LATENCY || (board.exact_latency && latency != HEAD_LATENCY))
@@ -800,12 +948,21 @@ package rtr_tb_pkg;
                              packet.input_port, port, latency, HEAD_LATENCY));
 
       packet.output_vc = v;
-      if (record_heads)
+      if (record_heads) begin
         head_inputs.push_back(packet.input_port);
-      occupancy[v] += packet.length;
-      check_buffer(v);
+        head_cycles.push_back(board.cycle);
+        head_classes.push_back(int'(packet.route.output_class));
+        head_vcs.push_back(v);
+        head_lengths.push_back(packet.length);
+      end
+      if (ready) begin
+        occupancy[v] += packet.length;
+        check_buffer(v);
+      end
       current = packet;
       next_index = 0;
+      filler_wait = 0;
+      current_missed = !ready;
       take_flit();
     endfunction
 
@@ -819,14 +976,14 @@ package rtr_tb_pkg;
       if (int'(vc) != packet.output_vc)
         board.fail($sformatf("output %0d packet %0d flit %0d on VC %0d, head on VC %0d", port, packet.id, next_index,
                              vc, packet.output_vc));
-      if (data != packet.flit[next_index])
-        board.fail($sformatf("output %0d packet %0d flit %0d: data %h, expected %h", port, packet.id, next_index, data,
-                             packet.flit[next_index]));
-      if (packet.offer_cycle[next_index] < 0)
-        board.fail($sformatf("output %0d packet %0d flit %0d left before it was offered", port, packet.id, next_index));
-      else if (board.exact_latency && board.cycle - packet.offer_cycle[next_index] != HEAD_LATENCY)
+      if (packet.arrival[next_index] < 0)
+        board.fail($sformatf("output %0d packet %0d flit %0d left before it was stored", port, packet.id, next_index));
+      else if (data != packet.expected[next_index])
+        board.fail($sformatf("output %0d packet %0d flit %0d%s: data %h, expected %h", port, packet.id, next_index,
+                             packet.filler[next_index] ? " (filler)" : "", data, packet.expected[next_index]));
+      else if (board.exact_latency && board.cycle - packet.arrival[next_index] != HEAD_LATENCY)
         board.fail($sformatf("output %0d packet %0d flit %0d latency %0d, expected %0d", port, packet.id, next_index,
-                             board.cycle - packet.offer_cycle[next_index], HEAD_LATENCY));
+                             board.cycle - packet.arrival[next_index], HEAD_LATENCY));
       take_flit();
     endfunction
 
@@ -834,12 +991,20 @@ package rtr_tb_pkg;
     function void take_flit();
       rtr_packet packet = current;
       packet.out_cycle[next_index] = board.cycle;
-      board.flit_left(packet, next_index);
-      held_release.push_back(board.cycle + board.random.between(delay_min, delay_max));
-      held_vc.push_back(packet.output_vc);
-      held_stale.push_back(0);
+      if (!packet.filler[next_index])
+        board.flit_left(packet, next_index);
+      if (ready && current_missed) begin
+        discard_due.push_back(board.cycle + PARTNER_DISCARD_DELAY);
+        discard_vc.push_back(packet.output_vc);
+      end else if (ready) begin
+        held_release.push_back(board.cycle + board.random.between(delay_min, delay_max));
+        held_vc.push_back(packet.output_vc);
+        held_stale.push_back(0);
+      end else if (next_index == 0 || packet.out_cycle[next_index - 1] < fall_cycle)
+        dropped_packets++;
       if (board.in_window())
         window_flits++;
+      flits_out++;
       next_index++;
       if (next_index == packet.length) begin
         packet.delivered = 1;
@@ -859,6 +1024,19 @@ package rtr_tb_pkg;
         credit = 1;
         credit_vc = 2'(spurious_vc.pop_front());
         credit_errors++;
+        return;
+      end
+      if (ignored_vc.size() > 0 && !ready && board.cycle >= fall_cycle + 2) begin
+        credit = 1;
+        credit_vc = 2'(ignored_vc.pop_front());
+        return;
+      end
+
+      // A partner that is back discards the rest of a packet whose head it missed, and returns its credits
+      if (discard_due.size() > 0 && discard_due[0] <= board.cycle) begin
+        void'(discard_due.pop_front());
+        credit = 1;
+        credit_vc = 2'(discard_vc.pop_front());
         return;
       end
       if ((stalled && release_budget == 0) || board.cycle - last_credit < interval)
@@ -881,6 +1059,10 @@ package rtr_tb_pkg;
         credits_sent[v]++;
         history_cycle.push_back(board.cycle);
         history_vc.push_back(v);
+        if (record_heads) begin
+          credit_cycles.push_back(board.cycle);
+          credit_vcs.push_back(v);
+        end
       end
       if (occupancy[v] > 0)
         occupancy[v]--;
@@ -889,9 +1071,14 @@ package rtr_tb_pkg;
       held_stale.delete(k);
     endfunction
 
-    // Allow an idle cycle inside a packet only while its next flit cannot have reached the output
+    // Allow an idle cycle inside a packet only while its next flit cannot have reached the output.
+    // The first filler flit may follow the last stored one after one idle cycle.
     function void check_idle();
-      int offered = current.offer_cycle[next_index];
+      int offered = current.arrival[next_index];
+      if (current.filler[next_index] && !current.filler[next_index - 1] && !filler_wait) begin
+        filler_wait = 1;
+        return;
+      end
       if (offered >= 0 && board.cycle >= offered + HEAD_LATENCY)
         board.fail($sformatf("output %0d idle inside packet %0d although flit %0d arrived at cycle %0d", port,
                              current.id, next_index, offered));
@@ -899,6 +1086,7 @@ package rtr_tb_pkg;
 
     function void step(logic valid, logic head, logic tail, logic [1:0] vc, logic [127:0] data, output bit credit,
                        output logic [1:0] credit_vc);
+      follow_ready();
       if (board.checking && valid) begin
         if (!board.outputs_allowed)
           board.fail($sformatf("output %0d sent a flit while the core is in reset or not ready", port));
@@ -908,6 +1096,7 @@ package rtr_tb_pkg;
           take_body(head, tail, vc, data);
       end else if (board.checking && current != null)
         check_idle();
+      rule.observe(board.cycle, valid, current != null);
       credit_step(credit, credit_vc);
       if (pending_limits.size() > 0 && counts_may_be_zero())
         while (pending_limits.size() > 0)
@@ -920,27 +1109,81 @@ package rtr_tb_pkg;
     senders[packet.input_port].release_flit(packet.vc, cycle + FREED_CREDIT_DELAY);
   endfunction
 
-  // Take the first packet that left after a core reset as the first one accepted
-  function void rtr_scoreboard::first_delivery(rtr_packet packet);
-    order.forget_before(packet.input_port, packet.vc, packet.position);
-    first_accept_cycle[packet.input_port] = packet.offer_cycle[0];
-    senders[packet.input_port].end_blind(packet);
-    $display("  cycle %0d: input %0d first accepted the packet offered at cycle %0d", cycle, packet.input_port,
-             packet.offer_cycle[0]);
+  // Open the packet whose head the input stored, found by the id in its data
+  // A head can be a flit that the bench sent inside another packet, so the data decides.
+  function void rtr_scoreboard::head_stored(int port, int vc, logic [127:0] data);
+    int id = int'(data[127:96]);
+    rtr_packet packet;
+    if (!packets.exists(id) || packets[id].expect_delivery || packets[id].delivered) begin
+      fail($sformatf("bench: head stored on input %0d VC %0d matches no fresh packet (data %h)", port, vc, data));
+      return;
+    end
+    packet = packets[id];
+    if (packet.input_port != port)
+      fail($sformatf("bench: packet %0d was built for input %0d and sent on %0d", id, packet.input_port, port));
+    packet.sent = 1;
+    packet.vc = vc;
+    packet.input_class = vc_class(vc, num_vcs);
+    packet.length = head_length(data);
+    packet.route = route(configuration, port, packet.input_class, data);
+    packet.expect_delivery = 1;
+    packet.position = order.arrive(port, vc);
+    expected_packets++;
+    packet.stored = 0;
+    open_packet[port][vc] = packet;
+    body_stored(port, vc, data);
   endfunction
 
-  // Fail when a packet at the front of its input VC still waits for this output although it has room, with credits stalled
+  function void rtr_scoreboard::body_stored(int port, int vc, logic [127:0] data);
+    rtr_packet packet = open_packet[port][vc];
+    if (packet == null) begin
+      fail($sformatf("bench: input %0d VC %0d stored a body flit with no open packet", port, vc));
+      return;
+    end
+    packet.expected[packet.stored] = data;
+    packet.arrival[packet.stored] = cycle;
+    packet.filler[packet.stored] = 0;
+    packet.stored++;
+    if (packet.stored >= packet.length)
+      open_packet[port][vc] = null;
+  endfunction
+
+  // End the open packet short, with filler flits of zero data up to its length
+  function void rtr_scoreboard::close_packet(int port, int vc, int fillers);
+    rtr_packet packet = open_packet[port][vc];
+    if (packet == null) begin
+      fail($sformatf("bench: input %0d VC %0d ended a packet that is not open", port, vc));
+      return;
+    end
+    repeat (fillers) begin
+      packet.expected[packet.stored] = '0;
+      packet.arrival[packet.stored] = cycle;
+      packet.filler[packet.stored] = 1;
+      packet.stored++;
+    end
+    if (packet.stored != packet.length)
+      fail($sformatf("bench: packet %0d closed with %0d flits for length %0d", packet.id, packet.stored, packet.length));
+    open_packet[port][vc] = null;
+  endfunction
+
+  // Fail when a packet at the front of its input VC still waits for this output although it has room, with credits stalled.
+  // A class in which some waiting packet lacks room may be held for it, so its other packets can wait with room.
   function void rtr_scoreboard::check_blocked(int output_port);
-    int waiting = 0;
+    rtr_packet waiting[$];
+    bit held[2] = '{0, 0};
     foreach (packets[id]) begin
       rtr_packet packet = packets[id];
       if (packet.sent && packet.expect_delivery && packet.output_vc < 0 && int'(packet.route.output_port) == output_port
           && order.departed[packet.input_port * MAX_VCS + packet.vc] == packet.position) begin
-        receivers[output_port].check_full(int'(packet.route.output_class), packet.length);
-        waiting++;
+        waiting.push_back(packet);
+        if (!receivers[output_port].sure_room(int'(packet.route.output_class), packet.length))
+          held[packet.route.output_class] = 1;
       end
     end
-    if (waiting == 0)
+    foreach (waiting[k])
+      if (!held[waiting[k].route.output_class])
+        receivers[output_port].check_full(int'(waiting[k].route.output_class), waiting[k].length);
+    if (waiting.size() == 0)
       fail($sformatf("bench: no packet waits for output %0d", output_port));
   endfunction
 
