@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are the findings of that review. Rows R11 to R16 were found later, while the specification, the pin contract and the integration notes were written. Rows R17 to R22 come from a second reading of the plan, after the RTL was written. Each row gives the failing case, its severity, the fix and the test or run that covers it.
 
-A fault is serious when the router loses or corrupts a packet, hangs, or misses a target of the specification. It is minor when only a figure or a setting of the plan was wrong. The unit tests named in rows R17 to R22 pass at this revision. None of the other covering tests or runs has been made yet.
+A fault is serious when the router loses or corrupts a packet, hangs, or misses a target of the specification. It is minor when only a figure or a setting of the plan was wrong. The testbench runs (``+test=...``), unit tests and Murphi models named below pass at this revision. The placement rows refer to run r03 of the run records. Rows R14 and R16 are still open.
 
 .. list-table::
    :header-rows: 1
@@ -58,12 +58,12 @@ A fault is serious when the router loses or corrupts a packet, hangs, or misses 
      - The 37 x 28 um input tile left a channel of 568 um2, while one port's 1,060 flip-flops and logic need about 800 um2 before the clock tree, repair and the SRAM hold buffers.
      - serious
      - The west and east ports stack their SRAMs in a column at the edge with a 26 um logic strip beside each pair. The north and south ports face their pair across a 30 um channel and put the rest of their logic towards the centre.
-     - first placement run, utilisation around each port and the layout picture
+     - placement run r03, utilisation around each port and the layout picture
    * - R10
      - The SRAM read row of the timing budget took half the die as the wire length. The worst path runs about 200 um, from a west tile to an east or north slice.
      - minor
      - The row gives 254 ps clock-to-output (10% typical-view derate and 6% aging), about 200 um and about 380 ps of slack (estimate).
-     - first placement run, placed timing of the SRAM to output register path
+     - placement run r03, placed timing of the SRAM to output register path
    * - R11
      - A body flit dropped for lack of a free slot leaves a stored packet short. The allocator waits for a flit that never comes, and its output hangs.
      - serious
@@ -78,7 +78,7 @@ A fault is serious when the router loses or corrupts a packet, hangs, or misses 
      - With the flow's default macro halo of 10 um, the 30 um channel between a facing SRAM pair keeps 10 um, and the two north tiles no longer fit between the west and east strips, which leave 5 um spare.
      - minor
      - The floorplan sets a halo of about 1 um.
-     - first placement run
+     - placement run r03
    * - R14
      - The monitor is placed in the keep-out, but the plan gives its wires no way out. M1 to M4 around the hole belong to the block, M5 to M7 over it carry the block's flit buses and clock trunks, and M8 and M9 carry the power mesh.
      - serious
@@ -88,42 +88,42 @@ A fault is serious when the router loses or corrupts a packet, hangs, or misses 
      - After an APB reset alone, the first write copies the whole register set, so the core takes the reset values of every register not yet rewritten. In a machine whose size or datelines differ from the reset values, heads are routed with the wrong ring size until the last write lands.
      - minor
      - None in the design, because the reset values are those of the 8 x 8 x 16 machine. The integration notes give the write order and ask for traffic to stop when other values are used.
-     - ``+test=apb_reset``, shadow kept until the next write
+     - ``+test=apb_reset``, shadow kept until ``COMMIT``
    * - R16
      - Each input's packet link stores a 6-bit slot beside every route record, 384 flip-flops (about 140 um2) beyond the estimate. A west or east port then needs about 1,570 um2 at 65% density, while its 26 x 56 um strip holds 1,456 um2.
      - minor
      - The strips widen to about 29 um, and the outline is set at RTL freeze from the measured area (about 175 x 135 um on this estimate), which keeps room for the north tiles between the strips.
-     - synthesis at RTL freeze, first placement run
+     - synthesis at RTL freeze (not yet reached), placement run r03
    * - R17
      - Router A gets its configuration before its neighbour B and sends B a packet while B is still in reset. B drops the flits without credits, so A's count for that VC never returns to 0, and A never takes new limits on that output.
      - serious
      - Every input drives a registered ready pin, and every output registers its partner's. While that is 0 the output grants nothing, holds its counts at 0 and ignores credits. A packet in progress is finished, and the link comes up again only after it has left and 8 more cycles have passed.
-     - unit tests ``output_port`` (partner drops ready), ``allocator`` (link ready) and ``top_smoke`` (``ej_ready``)
+     - ``+test=link_ready``, unit tests ``output_port`` (partner drops ready), ``allocator`` (link ready) and ``top_smoke`` (``ej_ready``)
    * - R18
      - A 5-flit packet from X- waits for room at Y+ class 0. The turn keeper was found again every cycle among the inputs, so a new request from an input nearer the turn, or a 1-flit packet on another VC of the same input, took each freed slot first, and the long packet's wait had no bound.
      - serious
      - A hold register per output and class keeps the turn for the packet itself until it is granted and masks every other request of that class. Once the packet has room, its input serves it alone. It is granted within 9 cycles of its room, 9 x ``NUM_VCS`` when its input holds a packet on every VC.
-     - unit test ``allocator`` (holds under load, long packet against short ones)
+     - ``+test=congestion`` (a held packet on every VC of every input, in both classes, against one-flit rivals), unit test ``allocator``
    * - R19
      - A 4-flit packet arrives with a tail mark on its second flit, and the next head follows on the same VC. The input framed by length alone, so it stored that head as a body flit and lost the next packet. A packet cut off by a new head left its output waiting for flits that never came.
      - serious
      - An early tail or a head mark where a body flit is due ends the packet, frees its unused reserved slots and counts once in ``MARKS``. The read side supplies zero filler flits up to the length, so the packet leaves whole.
-     - unit tests ``buffer_manager``, ``input_port`` and ``top_smoke``, ``model/murphi/buffer_manager.m``
+     - ``+test=errors`` (early and missing tails on every VC of every input), unit tests ``buffer_manager`` and ``input_port``, ``model/murphi/buffer_manager.m``
    * - R20
      - Forty flits of one input are read one per cycle while a 5-flit packet with a destination outside the torus is discarded, so a freed slot and a discarded flit fall due together for five cycles.
      - serious
      - None needed. The pending-credit count of each VC from row R12 returns every credit, one per cycle.
-     - unit test ``input_port`` (credits, with 40 and with 59 flits stored, 45 and 64 credits back)
+     - ``+test=errors`` (40 flits read while a 5-flit packet is discarded, 45 credits back), unit test ``input_port``
    * - R21
      - The node injects the head of A on VC 0, then B on VC 1, then A's tail. The plan did not say whether flits of two packets may interleave on one port.
      - minor
      - None in the design, which frames every VC on its own. The interface allows interleaving on every port, the injection port included.
-     - unit tests ``input_port`` (interleaved VCs) and ``top_smoke``
+     - ``+test=interleave`` (interleaved VCs on injection), unit test ``input_port``
    * - R22
      - Software writes ``NODE`` and then ``SIZE``. Each write was copied to the core at once, so heads were routed with the new node and the old size in between, and after an APB reset alone the first write copied every reset value (row R15).
      - serious
      - A write-only ``COMMIT`` register at 0x030 sends the copy. Writes to the other registers stay in the APB registers until then, and the core also takes a copy when it leaves reset.
-     - unit tests ``apb_regs`` and ``top_smoke``
+     - ``+test=apb_reset`` (registers restored, core keeps its shadow until ``COMMIT``), ``+test=limits``, unit test ``apb_regs``
 
 Two risks were noted without a fault:
 
