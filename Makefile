@@ -119,6 +119,7 @@ place-report: place
 
 # Placement checks
 ci-place: place
+	@echo "ci-place: checking the placed database of $(FLOW_VARIANT)"
 	$(ORFS) RUN_LOG_NAME_STEM=place_check RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_check.tcl run
 
 check-placed: place
@@ -144,6 +145,40 @@ FORCE:
 model:
 	model/murphi/run_model.sh
 	model/murphi/run_buffer_manager.sh
+
+# Own checks of the layout, the clocks and scan
+.PHONY: check-layout check-clocks clock-layers scan-sim xcheck own-check-cases own-checks
+
+check-layout:
+	CHECK_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit scripts/check/check_layout.tcl
+
+check-clocks: tech
+	CHECK_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit scripts/check/check_clocks.tcl
+
+clock-layers:
+	CHECK_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit scripts/check/clock_layers.tcl
+
+scan-sim:
+	CHECK_RESULTS=$(RESULTS) tests/scan/run.sh
+
+xcheck:
+	tests/xcheck/run.sh
+
+own-check-cases: tech
+	CHECK_RESULTS=$(RESULTS) tests/cases/own_check_cases.sh
+
+# Run every own check and its bad inputs, each into its own log
+own-checks: tech
+	@mkdir -p build/checks/logs; status=0; \
+	for target in check-layout check-clocks clock-layers scan-sim xcheck own-check-cases; do \
+	  if $(MAKE) --no-print-directory $$target > build/checks/logs/$$target.log 2>&1; then \
+	    echo "own-checks: $$target passed"; \
+	  else \
+	    echo "own-checks: $$target FAILED, see build/checks/logs/$$target.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # Sign-off
 # (signoff targets are added here)

@@ -4,9 +4,13 @@ include = "signoff/quercus_rtr.limits.toml"
 design = "design.json"
 patience = 4
 
+# Pick the database with -D, for example -D database=build/flow/results/asap7/quercus_rtr/base/3_place.odb
+[vars]
+database = "build/flow/results/asap7/quercus_rtr/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/quercus_rtr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/quercus_rtr/base/6_final.odb"
+odb = "$database"
 gds = "build/flow/results/asap7/quercus_rtr/base/6_final.gds"
 
 # functional mode first, so it is the main mode
@@ -32,3 +36,91 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after floorplan and global placement"
+
+# Levels from clk into pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_config_shadow.core_ready"]
+to = ["u_apb_regs.u_ready_sync.first_stage"]
+reason = "core_ready is a level that STATUS shows and that refuses counter reads, resolved by two pclk flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_config_shadow.copy_ack"]
+to = ["u_apb_regs.u_copy_ack_sync.first_stage"]
+reason = "acknowledge of the four-phase configuration copy, a level that changes only after the request has been seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_error_counters.counter_ack"]
+to = ["u_apb_regs.u_counter_ack_sync.first_stage"]
+reason = "acknowledge of the four-phase counter read, a level that changes only after the request has been seen"
+
+# Requests from pclk into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.copy_request"]
+to = ["u_apb_regs.u_config_shadow.u_request_sync.first_stage"]
+reason = "request of the four-phase configuration copy, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.counter_request"]
+to = ["u_apb_regs.u_error_counters.u_request_sync.first_stage"]
+reason = "request of the four-phase counter read, held until the acknowledge returns"
+
+# Held data behind the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_config", "u_apb_regs.hold_limit"]
+to = ["u_apb_regs.u_config_shadow.node_config", "u_apb_regs.u_config_shadow.limit"]
+reason = "the hold register loads only while no copy is requested and stays still while the request is up. The shadow's clock gate opens on the request out of u_config_shadow.u_request_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.counter_select"]
+to = ["u_apb_regs.u_error_counters.snapshot"]
+reason = "the select loads only when a counter read starts and stays still while the request is up. The snapshot's clock gate opens on the request out of u_error_counters.u_request_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_error_counters.snapshot", "u_apb_regs.u_error_counters.snapshot_error"]
+to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+reason = "the snapshot loads before the acknowledge rises and stays still while it is up. Read data and error take it only on the acknowledge out of u_counter_ack_sync."
+
+# Resets through their synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.u_first", "u_reset_sync_core.u_second"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through two DFFASRHQN flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_sync_apb.u_first", "u_reset_sync_apb.u_second"]
+modes = ["func"]
+reason = "the APB reset is asserted asynchronously and released through two DFFASRHQN flops on pclk"
+
+# Resets in shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronisers, so the reset pins drive every synchronous reset directly. The tester holds them high through shift."
+
+# Outputs held at 0
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]",
+         "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field above bit 20, and unused bits read 0"
+
+# Inputs that nothing reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[21]", "apb_pwdata[22]",
+         "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+         "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in these bits, and writes to them are ignored"

@@ -11,7 +11,7 @@
 # behavioural models from sim/models/.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/rtl_c/xcheck
+out=$root/build/checks/xcheck
 mkdir -p "$out"
 export TMPDIR=/tmp
 

@@ -18,6 +18,8 @@ module xcheck_tb;
   reg [13:0] tx_credit_vc;
   wire [6:0] rx_credit;
   wire [13:0] rx_credit_vc;
+  wire [6:0] rx_ready;
+  reg [6:0] tx_ready;
   wire [6:0] tx_valid;
   wire [6:0] tx_head;
   wire [6:0] tx_tail;
@@ -54,6 +56,7 @@ module xcheck_tb;
     .xp_rx_data(rx_data),
     .xp_rx_credit(rx_credit[0]),
     .xp_rx_credit_vc(rx_credit_vc[1:0]),
+    .xp_rx_ready(rx_ready[0]),
     .xp_tx_valid(tx_valid[0]),
     .xp_tx_head(tx_head[0]),
     .xp_tx_tail(tx_tail[0]),
@@ -61,6 +64,7 @@ module xcheck_tb;
     .xp_tx_data(tx_data[0]),
     .xp_tx_credit(tx_credit[0]),
     .xp_tx_credit_vc(tx_credit_vc[1:0]),
+    .xp_tx_ready(tx_ready[0]),
     .xm_rx_valid(rx_valid[1]),
     .xm_rx_head(rx_head[1]),
     .xm_rx_tail(rx_tail[1]),
@@ -68,6 +72,7 @@ module xcheck_tb;
     .xm_rx_data(rx_data),
     .xm_rx_credit(rx_credit[1]),
     .xm_rx_credit_vc(rx_credit_vc[3:2]),
+    .xm_rx_ready(rx_ready[1]),
     .xm_tx_valid(tx_valid[1]),
     .xm_tx_head(tx_head[1]),
     .xm_tx_tail(tx_tail[1]),
@@ -75,6 +80,7 @@ module xcheck_tb;
     .xm_tx_data(tx_data[1]),
     .xm_tx_credit(tx_credit[1]),
     .xm_tx_credit_vc(tx_credit_vc[3:2]),
+    .xm_tx_ready(tx_ready[1]),
     .yp_rx_valid(rx_valid[2]),
     .yp_rx_head(rx_head[2]),
     .yp_rx_tail(rx_tail[2]),
@@ -82,6 +88,7 @@ module xcheck_tb;
     .yp_rx_data(rx_data),
     .yp_rx_credit(rx_credit[2]),
     .yp_rx_credit_vc(rx_credit_vc[5:4]),
+    .yp_rx_ready(rx_ready[2]),
     .yp_tx_valid(tx_valid[2]),
     .yp_tx_head(tx_head[2]),
     .yp_tx_tail(tx_tail[2]),
@@ -89,6 +96,7 @@ module xcheck_tb;
     .yp_tx_data(tx_data[2]),
     .yp_tx_credit(tx_credit[2]),
     .yp_tx_credit_vc(tx_credit_vc[5:4]),
+    .yp_tx_ready(tx_ready[2]),
     .ym_rx_valid(rx_valid[3]),
     .ym_rx_head(rx_head[3]),
     .ym_rx_tail(rx_tail[3]),
@@ -96,6 +104,7 @@ module xcheck_tb;
     .ym_rx_data(rx_data),
     .ym_rx_credit(rx_credit[3]),
     .ym_rx_credit_vc(rx_credit_vc[7:6]),
+    .ym_rx_ready(rx_ready[3]),
     .ym_tx_valid(tx_valid[3]),
     .ym_tx_head(tx_head[3]),
     .ym_tx_tail(tx_tail[3]),
@@ -103,6 +112,7 @@ module xcheck_tb;
     .ym_tx_data(tx_data[3]),
     .ym_tx_credit(tx_credit[3]),
     .ym_tx_credit_vc(tx_credit_vc[7:6]),
+    .ym_tx_ready(tx_ready[3]),
     .zp_rx_valid(rx_valid[4]),
     .zp_rx_head(rx_head[4]),
     .zp_rx_tail(rx_tail[4]),
@@ -110,6 +120,7 @@ module xcheck_tb;
     .zp_rx_data(rx_data),
     .zp_rx_credit(rx_credit[4]),
     .zp_rx_credit_vc(rx_credit_vc[9:8]),
+    .zp_rx_ready(rx_ready[4]),
     .zp_tx_valid(tx_valid[4]),
     .zp_tx_head(tx_head[4]),
     .zp_tx_tail(tx_tail[4]),
@@ -117,6 +128,7 @@ module xcheck_tb;
     .zp_tx_data(tx_data[4]),
     .zp_tx_credit(tx_credit[4]),
     .zp_tx_credit_vc(tx_credit_vc[9:8]),
+    .zp_tx_ready(tx_ready[4]),
     .zm_rx_valid(rx_valid[5]),
     .zm_rx_head(rx_head[5]),
     .zm_rx_tail(rx_tail[5]),
@@ -124,6 +136,7 @@ module xcheck_tb;
     .zm_rx_data(rx_data),
     .zm_rx_credit(rx_credit[5]),
     .zm_rx_credit_vc(rx_credit_vc[11:10]),
+    .zm_rx_ready(rx_ready[5]),
     .zm_tx_valid(tx_valid[5]),
     .zm_tx_head(tx_head[5]),
     .zm_tx_tail(tx_tail[5]),
@@ -131,6 +144,7 @@ module xcheck_tb;
     .zm_tx_data(tx_data[5]),
     .zm_tx_credit(tx_credit[5]),
     .zm_tx_credit_vc(tx_credit_vc[11:10]),
+    .zm_tx_ready(tx_ready[5]),
     .inj_valid(rx_valid[6]),
     .inj_head(rx_head[6]),
     .inj_tail(rx_tail[6]),
@@ -138,6 +152,7 @@ module xcheck_tb;
     .inj_data(rx_data),
     .inj_credit(rx_credit[6]),
     .inj_credit_vc(rx_credit_vc[13:12]),
+    .inj_ready(rx_ready[6]),
     .ej_valid(tx_valid[6]),
     .ej_head(tx_head[6]),
     .ej_tail(tx_tail[6]),
@@ -145,6 +160,7 @@ module xcheck_tb;
     .ej_data(tx_data[6]),
     .ej_credit(tx_credit[6]),
     .ej_credit_vc(tx_credit_vc[13:12]),
+    .ej_ready(tx_ready[6]),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
@@ -173,11 +189,11 @@ module xcheck_tb;
 
   // Check the control outputs before every edge of each clock
   always @(negedge clk) begin
-    if (checking && (^{rx_credit, rx_credit_vc, tx_valid, tx_head, tx_tail, tx_vc} === 1'bx)) begin
+    if (checking && (^{rx_credit, rx_credit_vc, rx_ready, tx_valid, tx_head, tx_tail, tx_vc} === 1'bx)) begin
       unknown_cycles = unknown_cycles + 1;
       if (unknown_cycles <= 10)
-        $display("xcheck: unknown link control at %0t ns: credit %b vc %b valid %b head %b tail %b tx_vc %b",
-                 $time, rx_credit, rx_credit_vc, tx_valid, tx_head, tx_tail, tx_vc);
+        $display("xcheck: unknown link control at %0t ns: credit %b vc %b ready %b valid %b head %b tail %b tx_vc %b",
+                 $time, rx_credit, rx_credit_vc, rx_ready, tx_valid, tx_head, tx_tail, tx_vc);
     end
   end
 
@@ -316,6 +332,7 @@ module xcheck_tb;
     rx_tail = 7'b0;
     rx_vc = 14'b0;
     rx_data = 128'b0;
+    tx_ready = 7'h7f;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -339,6 +356,7 @@ module xcheck_tb;
 
     wait_ready;
     apb(1'b1, 12'h000, 32'h0000_0000);
+    apb(1'b1, 12'h030, 32'h0000_0001);
     apb(1'b0, 12'h004, 32'h0);
     apb(1'b0, 12'h100, 32'h0);
     $display("xcheck: sending traffic");
@@ -347,6 +365,7 @@ module xcheck_tb;
     apb(1'b0, 12'h110, 32'h0);
     apb(1'b0, 12'h16c, 32'h0);
     apb(1'b1, 12'h010, 32'h0000_0001);
+    apb(1'b1, 12'h030, 32'h0000_0001);
     apb(1'b0, 12'h02c, 32'h0);
 
     $display("xcheck: core reset alone");
