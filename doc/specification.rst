@@ -183,7 +183,7 @@ A body flit dropped for lack of a free slot would leave a stored packet short, a
 Look-ahead route records
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each VC holds the route records of its two oldest packets that are not yet granted, the first and the second, in registers. The allocator sees only these registers. When the first packet's head is read, the second record is shown in its place, so a following packet on the same VC can be granted in its predecessor's tail cycle. Without the second record a stream of one-flit packets on one VC runs at half rate.
+Each VC holds the route records of its two oldest packets that are not yet granted, the first and the second, in registers. The allocator sees only these registers. The buffer manager shows both records and its filler flags straight from flip-flops, and the allocator selects the second in the cycle in which the first packet's head is read, so a following packet on the same VC can be granted in its predecessor's tail cycle. The allocator works out room and eligibility for both records in parallel and selects just before its input arbiter, which keeps the select off the start of the allocation loop. Without the second record a stream of one-flit packets on one VC runs at half rate.
 
 The record behind the second is found through the packet link. A head that arrives while two older packets of its VC wait is written into the link entry of the newest head, and the VC counts it as a later packet. When the second record moves up, the new second is read from the link entry of the old second. The packet link and the route record share one entry, so no separate route array is kept.
 
@@ -411,7 +411,7 @@ The ``clk`` root enters on the south edge. A buffered trunk on M6 and M7 carries
    * - transition on clock nets
      - 50 ps at most
 
-The far gated branch is estimated at 320 ps, close to the insertion limit.
+The far gated branch was estimated at 320 ps, close to the insertion limit. The trees built so far come from the tree builder alone, without the trunk, and their latest register clock arrives later than that (run r04 of the run records). The flow builds them from SLVT buffers in clusters of up to 30 sinks and 60 um, and before it starts it swaps the RTL's RVT ``ICGx2`` gates for the SLVT ``ICGx4``, because every gate heads a branch of its own and its delay adds to every gated register. The SRAM clock pins are taken off the net while the tree is built. Each SRAM then gets a buffer of the leaf type beside its clock pins, fed from the net that feeds the nearest leaf buffer, so that it is clocked with the flops around it.
 
 Rails run on M1 and M2. Sparse straps on M5 to M7 stay off the trunk tracks, and a dense mesh on M8 and M9 carries the current to the supply pins on M9. Each SRAM gets M5 straps across its M4 supply pins. The rails stop at the keep-out, while the straps on M5 and above continue over it. The static drop must stay within 2.5% of the supply on each rail (17.5 mV at the typical 0.7 V), with every SRAM counted at 3 mW (42 mW in all, an estimate).
 

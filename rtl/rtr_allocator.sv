@@ -7,9 +7,12 @@ module rtr_allocator
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] request_valid,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] first_valid,
+  input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] second_valid,
+  input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] second_record,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting,
-  input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] request_record,
   output logic [NUM_PORTS-1:0] read_valid,
   output logic [NUM_PORTS-1:0] read_head,
   output logic [NUM_PORTS-1:0][1:0] read_vc,
@@ -38,37 +41,16 @@ module rtr_allocator
   logic [NUM_PORTS-1:0] serve_saved;
   logic [NUM_VCS-1:0] serve_vc [NUM_PORTS];
 
-  // Decode every request into a one-hot route and length
-  logic [NUM_PORTS-1:0] target [NUM_PORTS][NUM_VCS];
-  logic [1:0][NUM_PORTS-1:0] route [NUM_PORTS][NUM_VCS];
-  logic [MAX_LENGTH:1] length_hot [NUM_PORTS][NUM_VCS];
-
-  always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int v = 0; v < NUM_VCS; v++) begin
-        for (int length = 1; length <= MAX_LENGTH; length++) begin
-          length_hot[p][v][length] = request_record[p][v].length == 3'(length);
-        end
-        for (int o = 0; o < NUM_PORTS; o++) begin
-          target[p][v][o] = request_record[p][v].output_port == 3'(o);
-          for (int c = 0; c < 2; c++) begin
-            route[p][v][c][o] = request_valid[p][v] & target[p][v][o] & (request_record[p][v].output_class == 1'(c));
-          end
-        end
-      end
-    end
-  end
-
   // Decode the holds
   // A hold ends in the cycle after its packet is granted, which the registered grant shows, so
   // the class is free again for a back-to-back grant.
   logic [1:0] hold_active [NUM_PORTS];
   logic [NUM_VCS-1:0] held [NUM_PORTS];
-  logic [NUM_VCS-1:0] blocked [NUM_PORTS];
   logic [NUM_PORTS-1:0] serve_active;
   logic [NUM_PORTS-1:0] output_blocked;
-  logic [NUM_VCS-1:0] allowed [NUM_PORTS];
-  logic [1:0][NUM_PORTS-1:0] route_open [NUM_PORTS][NUM_VCS];
+  logic [NUM_VCS-1:0] vc_allowed [NUM_PORTS];
+  logic [1:0][NUM_PORTS-1:0] class_free [NUM_PORTS][NUM_VCS];
+  logic [1:0][NUM_PORTS-1:0] class_open [NUM_PORTS][NUM_VCS];
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
@@ -84,48 +66,97 @@ module rtr_allocator
       end
       for (int v = 0; v < NUM_VCS; v++) begin
         held[p][v] = 1'b0;
-        blocked[p][v] = 1'b0;
         for (int o = 0; o < NUM_PORTS; o++) begin
           for (int c = 0; c < 2; c++) begin
             held[p][v] = held[p][v] | (hold_active[o][c] & hold_port[o][c][p] & hold_vc[o][c][v]);
-            blocked[p][v] = blocked[p][v]
-              | (route[p][v][c][o] & hold_active[o][c] & ~(hold_port[o][c][p] & hold_vc[o][c][v]));
+            class_free[p][v][c][o] = ~hold_active[o][c] | (hold_port[o][c][p] & hold_vc[o][c][v]);
+            class_open[p][v][c][o] = class_free[p][v][c][o] & ~output_blocked[o];
           end
         end
-        allowed[p][v] = ~input_busy[p] & ~|(target[p][v] & output_blocked) & ~blocked[p][v]
-          & (~serve_active[p] | serve_vc[p][v]);
-        for (int c = 0; c < 2; c++) begin
-          route_open[p][v][c] = route[p][v][c] & {NUM_PORTS{~blocked[p][v]}};
+        vc_allowed[p][v] = ~input_busy[p] & (~serve_active[p] | serve_vc[p][v]);
+      end
+    end
+  end
+
+  // Test both waiting packets of every VC
+  // The first packet is offered until its head is read, and the second one from that cycle on.
+  // Both are tested from flip-flops in parallel, and the read state only selects between the
+  // results ahead of the input arbiter, so it stays off the room lookup. Each test reads the room
+  // and the hold of the packet's own output and class. Port 7 names no output, and its zero
+  // entries keep such a record from being eligible.
+  logic [2:0] room_table [8][2];
+  logic [1:0] open_table [NUM_PORTS][NUM_VCS][8];
+  logic [1:0] candidate_valid [NUM_PORTS][NUM_VCS];
+  route_record_t candidate_record [NUM_PORTS][NUM_VCS][2];
+  logic [1:0] candidate_fits [NUM_PORTS][NUM_VCS];
+  logic [1:0] candidate_eligible [NUM_PORTS][NUM_VCS];
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int c = 0; c < 2; c++) begin
+        room_table[o][c] = o < NUM_PORTS ? room_length[o % NUM_PORTS][c] : '0;
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        for (int o = 0; o < 8; o++) begin
+          for (int c = 0; c < 2; c++) begin
+            open_table[p][v][o][c] = o < NUM_PORTS ? class_open[p][v][c][o % NUM_PORTS] : 1'b0;
+          end
+        end
+        candidate_valid[p][v] = {second_valid[p][v], first_valid[p][v]};
+        candidate_record[p][v][0] = first_record[p][v];
+        candidate_record[p][v][1] = second_record[p][v];
+        for (int k = 0; k < 2; k++) begin
+          candidate_fits[p][v][k] = candidate_valid[p][v][k]
+            & (candidate_record[p][v][k].length != '0)
+            & (candidate_record[p][v][k].length <= 3'(MAX_LENGTH))
+            & (room_table[candidate_record[p][v][k].output_port][candidate_record[p][v][k].output_class]
+               >= candidate_record[p][v][k].length);
+          candidate_eligible[p][v][k] = candidate_fits[p][v][k] & vc_allowed[p][v]
+            & open_table[p][v][candidate_record[p][v][k].output_port][candidate_record[p][v][k].output_class];
         end
       end
     end
   end
 
-  // Look up the room of every request
-  // The room figures come straight from flip-flops in the output ports, and each request reads its
-  // own output and class through the one-hot route, so no binary decode lies between the room and
-  // the arbiters.
-  logic [MAX_LENGTH:1] room_at_least [NUM_PORTS][2];
+  // Select the packet each VC offers in this cycle
+  // The select repeats the buffer manager's own grant decode from the registered read state. The
+  // routes are decoded after the select to save area, because their paths to the output arbiters
+  // are shorter than the path of eligible through the input arbiter.
+  logic [NUM_VCS-1:0] take_second [NUM_PORTS];
+  logic [NUM_VCS-1:0] request_valid [NUM_PORTS];
+  route_record_t request_record [NUM_PORTS][NUM_VCS];
   logic [NUM_VCS-1:0] fits [NUM_PORTS];
   logic [NUM_VCS-1:0] eligible [NUM_PORTS];
+  logic [1:0][NUM_PORTS-1:0] route [NUM_PORTS][NUM_VCS];
+  logic [1:0][NUM_PORTS-1:0] route_open [NUM_PORTS][NUM_VCS];
+  logic [1:0][NUM_PORTS-1:0] route_lacking [NUM_PORTS][NUM_VCS];
 
   always_comb begin
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int length = 1; length <= MAX_LENGTH; length++) begin
-          room_at_least[o][c][length] = room_length[o][c] >= 3'(length);
-        end
-      end
-    end
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        fits[p][v] = 1'b0;
+        take_second[p][v] = read_valid[p] & read_head[p] & (read_vc[p] == 2'(v)) & ~filling[p][v];
+        if (take_second[p][v]) begin
+          request_valid[p][v] = second_valid[p][v];
+          request_record[p][v] = second_record[p][v];
+          fits[p][v] = candidate_fits[p][v][1];
+          eligible[p][v] = candidate_eligible[p][v][1];
+        end else begin
+          request_valid[p][v] = first_valid[p][v];
+          request_record[p][v] = first_record[p][v];
+          fits[p][v] = candidate_fits[p][v][0];
+          eligible[p][v] = candidate_eligible[p][v][0];
+        end
         for (int o = 0; o < NUM_PORTS; o++) begin
           for (int c = 0; c < 2; c++) begin
-            fits[p][v] = fits[p][v] | (route[p][v][c][o] & |(length_hot[p][v] & room_at_least[o][c]));
+            route[p][v][c][o] = request_valid[p][v]
+              & (request_record[p][v].output_port == 3'(o))
+              & (request_record[p][v].output_class == 1'(c));
+            route_open[p][v][c][o] = route[p][v][c][o] & class_free[p][v][c][o];
+            route_lacking[p][v][c][o] = route_open[p][v][c][o] & ~fits[p][v];
           end
         end
-        eligible[p][v] = fits[p][v] & allowed[p][v];
       end
     end
   end
@@ -183,7 +214,7 @@ module rtr_allocator
           lacking[o][c][p] = 1'b0;
           for (int v = 0; v < NUM_VCS; v++) begin
             waiting[o][c][p] = waiting[o][c][p] | route_open[p][v][c][o];
-            lacking[o][c][p] = lacking[o][c][p] | (route_open[p][v][c][o] & ~fits[p][v]);
+            lacking[o][c][p] = lacking[o][c][p] | route_lacking[p][v][c][o];
           end
         end
       end
@@ -382,7 +413,7 @@ module rtr_allocator
         for (int p = 0; p < NUM_PORTS; p++) begin
           holder_favoured[o][c] = holder_favoured[o][c] | ({NUM_VCS{turn_holder[o][c][p]}} & vc_favoured[p]);
           for (int v = 0; v < NUM_VCS; v++) begin
-            lacking_vc[o][c][v] = lacking_vc[o][c][v] | (turn_holder[o][c][p] & route_open[p][v][c][o] & ~fits[p][v]);
+            lacking_vc[o][c][v] = lacking_vc[o][c][v] | (turn_holder[o][c][p] & route_lacking[p][v][c][o]);
           end
         end
       end

@@ -24,8 +24,11 @@ module rtr_buffer_manager
   output logic [SLOT_BITS-1:0]        read_slot,
   output logic                        read_filler,
 
-  output logic [NUM_VCS-1:0]          request_valid,
-  output route_record_t [NUM_VCS-1:0] request_record,
+  output logic [NUM_VCS-1:0]          first_valid,
+  output route_record_t [NUM_VCS-1:0] first_record,
+  output logic [NUM_VCS-1:0]          second_valid,
+  output route_record_t [NUM_VCS-1:0] second_record,
+  output logic [NUM_VCS-1:0]          filling,
   output logic [NUM_VCS-1:0]          flit_waiting
 );
 
@@ -56,15 +59,10 @@ module rtr_buffer_manager
   slot_t  vc_tail [NUM_VCS];
   count_t vc_count [NUM_VCS];
 
-  // Last stored flit of a packet cut short, per slot, and the VCs now reading fillers
-  logic [SLOTS-1:0]   short_end;
-  logic [NUM_VCS-1:0] filling;
+  // Last stored flit of a packet cut short, per slot
+  logic [SLOTS-1:0] short_end;
 
   // packets not yet granted, per VC
-  logic                 first_valid [NUM_VCS];
-  route_record_t        first_record [NUM_VCS];
-  logic                 second_valid [NUM_VCS];
-  route_record_t        second_record [NUM_VCS];
   slot_t                second_slot [NUM_VCS];
   logic [SLOT_BITS-1:0] later_count [NUM_VCS];
   slot_t                last_slot [NUM_VCS];
@@ -360,10 +358,6 @@ module rtr_buffer_manager
         if (arrive_onehot[v])
           last_slot[v] <= write_slot;
       end
-
-    // Show the packet behind the one whose head is read in this cycle
-    assign request_valid[v] = grant_onehot[v] ? second_valid[v] : first_valid[v];
-    assign request_record[v] = grant_onehot[v] ? second_record[v] : first_record[v];
 
     assign flit_waiting[v] = append_onehot[v] || filling[v] || vc_count[v] > COUNT_BITS'(1) || (single && !read_onehot[v]);
   end

@@ -21,8 +21,11 @@ module rtr_input_port
   output logic [1:0]                  rx_credit_vc,
   output logic                        rx_ready,
 
-  output logic [NUM_VCS-1:0]          request_valid,
-  output route_record_t [NUM_VCS-1:0] request_record,
+  output logic [NUM_VCS-1:0]          first_valid,
+  output route_record_t [NUM_VCS-1:0] first_record,
+  output logic [NUM_VCS-1:0]          second_valid,
+  output route_record_t [NUM_VCS-1:0] second_record,
+  output logic [NUM_VCS-1:0]          filling,
   output logic [NUM_VCS-1:0]          flit_waiting,
 
   input  logic                        read_valid,
@@ -250,8 +253,11 @@ module rtr_input_port
     .read_tail      (read_tail),
     .read_slot      (read_slot),
     .read_filler    (read_filler),
-    .request_valid  (request_valid),
-    .request_record (request_record),
+    .first_valid    (first_valid),
+    .first_record   (first_record),
+    .second_valid   (second_valid),
+    .second_record  (second_record),
+    .filling        (filling),
     .flit_waiting   (flit_waiting)
   );
 

@@ -17,9 +17,12 @@ module tb_allocator;
   always #5 clk = ~clk;
 
   // Allocator ports
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0] request_valid;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] first_valid;
+  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] second_valid;
+  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] second_record;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting;
-  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] request_record;
   logic [NUM_PORTS-1:0] read_valid;
   logic [NUM_PORTS-1:0] read_head;
   logic [NUM_PORTS-1:0][1:0] read_vc;
@@ -52,9 +55,12 @@ module tb_allocator;
   ) dut (
     .clk(clk),
     .rst(rst),
-    .request_valid(request_valid),
+    .first_valid(first_valid),
+    .first_record(first_record),
+    .second_valid(second_valid),
+    .second_record(second_record),
+    .filling(filling),
     .flit_waiting(flit_waiting),
-    .request_record(request_record),
     .read_valid(read_valid),
     .read_head(read_head),
     .read_vc(read_vc),
@@ -123,6 +129,11 @@ module tb_allocator;
   int ungranted_first [NUM_PORTS][NUM_VCS];
   int ungranted_count [NUM_PORTS][NUM_VCS];
   int input_occupancy [NUM_PORTS][NUM_VCS];
+  flit_t head_taken [NUM_PORTS][NUM_VCS];
+
+  // Packet each VC offers in this cycle, as the allocator selects it
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] request_valid;
+  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] request_record;
   logic [NUM_PORTS-1:0][FLIT_BITS-1:0] read_next;
 
   // Upstream senders
@@ -248,6 +259,7 @@ module tb_allocator;
           if (ungranted_count[p][v] == 0 || ungranted[p][v][ungranted_first[p][v]].id != f.id) begin
             fail($sformatf("input %0d grants packet %0d out of order", p, f.id));
           end else begin
+            head_taken[p][v] = ungranted[p][v][ungranted_first[p][v]];
             ungranted_first[p][v] = (ungranted_first[p][v] + 1) % RING;
             ungranted_count[p][v]--;
           end
@@ -259,20 +271,43 @@ module tb_allocator;
     end
   endtask
 
-  // Show the oldest ungranted packet of every VC
+  function automatic route_record_t record_of(flit_t f);
+    route_record_t record;
+    record.output_port = 3'(f.target);
+    record.output_class = 1'(f.packet_class);
+    record.length = 3'(f.length);
+    return record;
+  endfunction
+
+  // Show the two oldest ungranted packets of every VC, as the buffer manager does
+  // In a cycle that reads a head the granted packet is still first, and the oldest one left is second.
   task automatic drive_requests();
     flit_t f;
+    bit taken;
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
         request_valid[p][v] = ungranted_count[p][v] > 0;
         request_record[p][v] = '0;
         if (request_valid[p][v]) begin
           f = ungranted[p][v][ungranted_first[p][v]];
-          request_record[p][v].output_port = 3'(f.target);
-          request_record[p][v].output_class = 1'(f.packet_class);
-          request_record[p][v].length = 3'(f.length);
+          request_record[p][v] = record_of(f);
           if (!head_visible.exists(f.id)) begin
             head_visible[f.id] = cycle;
+          end
+        end
+        taken = read_valid[p] && read_head[p] && int'(read_vc[p]) == v;
+        if (taken) begin
+          first_valid[p][v] = 1'b1;
+          first_record[p][v] = record_of(head_taken[p][v]);
+          second_valid[p][v] = request_valid[p][v];
+          second_record[p][v] = request_record[p][v];
+        end else begin
+          first_valid[p][v] = request_valid[p][v];
+          first_record[p][v] = request_record[p][v];
+          second_valid[p][v] = ungranted_count[p][v] > 1;
+          second_record[p][v] = '0;
+          if (second_valid[p][v]) begin
+            second_record[p][v] = record_of(ungranted[p][v][(ungranted_first[p][v] + 1) % RING]);
           end
         end
       end
@@ -535,6 +570,11 @@ module tb_allocator;
     end
     request_valid = '0;
     request_record = '0;
+    first_valid = '0;
+    first_record = '0;
+    second_valid = '0;
+    second_record = '0;
+    filling = '0;
     flit_waiting = '0;
     read_data = '0;
     tx_credit = '0;

@@ -23,9 +23,14 @@ module tb_buffer_manager;
   logic          read_tail = 1'b0;
   logic [5:0]    read_slot;
   logic          read_filler;
+  logic [NUM_VCS-1:0]          first_valid;
+  route_record_t [NUM_VCS-1:0] first_record;
+  logic [NUM_VCS-1:0]          second_valid;
+  route_record_t [NUM_VCS-1:0] second_record;
+  logic [NUM_VCS-1:0]          filling;
+  logic [NUM_VCS-1:0]          flit_waiting;
   logic [NUM_VCS-1:0]          request_valid;
   route_record_t [NUM_VCS-1:0] request_record;
-  logic [NUM_VCS-1:0]          flit_waiting;
 
   rtr_buffer_manager #(.NUM_VCS(NUM_VCS)) dut (
     .clk            (clk),
@@ -44,10 +49,25 @@ module tb_buffer_manager;
     .read_tail      (read_tail),
     .read_slot      (read_slot),
     .read_filler    (read_filler),
-    .request_valid  (request_valid),
-    .request_record (request_record),
+    .first_valid    (first_valid),
+    .first_record   (first_record),
+    .second_valid   (second_valid),
+    .second_record  (second_record),
+    .filling        (filling),
     .flit_waiting   (flit_waiting)
   );
+
+  // Select the packet each VC offers, as the allocator does
+  always_comb
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (read_valid && read_head && read_vc == 2'(v) && !filling[v]) begin
+        request_valid[v] = second_valid[v];
+        request_record[v] = second_record[v];
+      end else begin
+        request_valid[v] = first_valid[v];
+        request_record[v] = first_record[v];
+      end
+    end
 
   always #5 clk = ~clk;
 
@@ -180,6 +200,14 @@ module tb_buffer_manager;
       int expected_count;
       grant = read_valid && read_head && read_vc == 2'(v);
       index = grant ? 1 : 0;
+      if (first_valid[v] !== (waiting_packets[v].size() > 0))
+        fail($sformatf("first_valid[%0d] %b, %0d packets waiting", v, first_valid[v], waiting_packets[v].size()));
+      else if (first_valid[v] && first_record[v] !== waiting_packets[v][0])
+        fail($sformatf("first_record[%0d] %h, expected %h", v, first_record[v], waiting_packets[v][0]));
+      if (second_valid[v] !== (waiting_packets[v].size() > 1))
+        fail($sformatf("second_valid[%0d] %b, %0d packets waiting", v, second_valid[v], waiting_packets[v].size()));
+      else if (second_valid[v] && second_record[v] !== waiting_packets[v][1])
+        fail($sformatf("second_record[%0d] %h, expected %h", v, second_record[v], waiting_packets[v][1]));
       if (request_valid[v] !== (waiting_packets[v].size() > index))
         fail($sformatf("request_valid[%0d] %b, %0d packets waiting", v, request_valid[v], waiting_packets[v].size()));
       else if (request_valid[v] && request_record[v] !== waiting_packets[v][index])

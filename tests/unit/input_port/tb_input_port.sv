@@ -24,9 +24,14 @@ module tb_input_port;
   logic         rx_credit;
   logic [1:0]   rx_credit_vc;
   logic         rx_ready;
+  logic [NUM_VCS-1:0]          first_valid;
+  route_record_t [NUM_VCS-1:0] first_record;
+  logic [NUM_VCS-1:0]          second_valid;
+  route_record_t [NUM_VCS-1:0] second_record;
+  logic [NUM_VCS-1:0]          vc_filling;
+  logic [NUM_VCS-1:0]          flit_waiting;
   logic [NUM_VCS-1:0]          request_valid;
   route_record_t [NUM_VCS-1:0] request_record;
-  logic [NUM_VCS-1:0]          flit_waiting;
   logic         read_valid;
   logic [1:0]   read_vc;
   logic         read_head;
@@ -50,8 +55,11 @@ module tb_input_port;
     .rx_credit      (rx_credit),
     .rx_credit_vc   (rx_credit_vc),
     .rx_ready       (rx_ready),
-    .request_valid  (request_valid),
-    .request_record (request_record),
+    .first_valid    (first_valid),
+    .first_record   (first_record),
+    .second_valid   (second_valid),
+    .second_record  (second_record),
+    .filling        (vc_filling),
     .flit_waiting   (flit_waiting),
     .read_valid     (read_valid),
     .read_vc        (read_vc),
@@ -62,6 +70,18 @@ module tb_input_port;
     .error_marks    (error_marks),
     .error_overflow (error_overflow)
   );
+
+  // Select the packet each VC offers, as the allocator does
+  always_comb
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (read_valid && read_head && read_vc == 2'(v) && !vc_filling[v]) begin
+        request_valid[v] = second_valid[v];
+        request_record[v] = second_record[v];
+      end else begin
+        request_valid[v] = first_valid[v];
+        request_record[v] = first_record[v];
+      end
+    end
 
   initial clk = 1'b0;
   always #5 clk = ~clk;
@@ -376,6 +396,14 @@ module tb_input_port;
       int count;
       grant = read_valid && read_head && int'(read_vc) == v;
       index = grant ? 1 : 0;
+      if (first_valid[v] !== (waiting_packets[v].size() > 0))
+        fail($sformatf("first_valid[%0d] %b with %0d packets waiting", v, first_valid[v], waiting_packets[v].size()));
+      else if (first_valid[v] && first_record[v] !== waiting_packets[v][0])
+        fail($sformatf("first_record[%0d] %h, expected %h", v, first_record[v], waiting_packets[v][0]));
+      if (second_valid[v] !== (waiting_packets[v].size() > 1))
+        fail($sformatf("second_valid[%0d] %b with %0d packets waiting", v, second_valid[v], waiting_packets[v].size()));
+      else if (second_valid[v] && second_record[v] !== waiting_packets[v][1])
+        fail($sformatf("second_record[%0d] %h, expected %h", v, second_record[v], waiting_packets[v][1]));
       if (request_valid[v] !== (waiting_packets[v].size() > index))
         fail($sformatf("request_valid[%0d] %b with %0d packets waiting", v, request_valid[v], waiting_packets[v].size()));
       else if (request_valid[v] && request_record[v] !== waiting_packets[v][index])
