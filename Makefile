@@ -31,7 +31,7 @@ STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
 SETTINGS := flow/config.mk
 STAMP := scripts/flow/stamp.sh
 
-.PHONY: all tech synth floorplan place cts route finish ci-place place-report check-placed check-placed-cases ci clean-flow FORCE
+.PHONY: all tech synth floorplan place cts route finish ci-place place-report route-report check-placed check-placed-cases ci clean-flow FORCE
 
 all: place
 
@@ -52,7 +52,7 @@ FLOORPLAN_INPUTS := $(sort $(wildcard constraints/*.sdc)) \
 	flow/scripts/scan_replace.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
 CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-ROUTE_INPUTS :=
+ROUTE_INPUTS := flow/scripts/pre_global_route.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE
@@ -116,6 +116,10 @@ place-report: place
 	$(ORFS) RUN_LOG_NAME_STEM=place_report RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_report.tcl run
 	QUERCUS_IMAGE_DEF=$(RESULTS)/3_place.def QUERCUS_IMAGE_PNG=$(FLOW_DIR)/quercus_rtr_$(FLOW_VARIANT)_place.png \
 	  klayout -zz -r flow/scripts/layout_image.py
+
+# Routed design report at both corners, from extracted wires
+route-report: route
+	$(ORFS) RUN_LOG_NAME_STEM=route_report RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_report.tcl run
 
 # Placement checks
 ci-place: place

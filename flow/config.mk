@@ -48,10 +48,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/parasitics.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # Outline
-# The core holds the synthesized cells and macros (15,472 um2) at 48%, at 1.3 to 1 on the
+# The core holds the synthesized cells and macros (16,957 um2) at 48%, at 1.3 to 1 on the
 # site and row grid, and the die adds four rows on each side.
-export DIE_AREA  = 0 0 207.144 159.84
-export CORE_AREA = 1.08 1.08 206.064 158.76
+export DIE_AREA  = 0 0 216.594 167.13
+export CORE_AREA = 1.08 1.08 215.514 166.05
 
 # Pins, macros, keep-out, taps and power grid
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/scripts/pins.tcl
@@ -82,14 +82,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
 
-# Balance the gated branches
-# About 950 clock gates split the clk tree, and the tree builder balances gated and free
-# branches only coarsely unless it keeps their depths alike.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Build the tree from SLVT buffers in larger clusters, with gated and free branches of one depth
+# About 950 clock gates add a level to most branches. With LVT buffers the registers' clock
+# arrived at 393 ps on average and up to 442 ps, against the 350 ps limit.
+CTS_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+	-root_buf BUFx24_ASAP7_75t_SL -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}
 
 # Margins
 export HOLD_SLACK_MARGIN = 10
 
 # Routing stage
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
 
 # Finishing stage

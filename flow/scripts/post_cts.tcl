@@ -129,8 +129,40 @@ set ::clock_tree_built 1
 source $::env(QUERCUS_SDC)
 estimate_parasitics -placement
 
+# Free the hold delay cells
+# The platform bars every xp cell, and with them the HB delay cells. Without them, hold repair
+# after the first tree put 5,388 fast buffers on the scan paths and still left -65 ps.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Repair setup and hold
 repair_timing_helper
+
+# Mend the hold misses that repair leaves
+# repair_timing gives up on some endpoints (RSZ-0064), among them the first flop of a scan chain
+# behind its scan_in port. Each round puts one delay cell (about 35 ps at the fast corner) in
+# front of every pin still short of the margin, where setup has room for it.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set delay_cell HB4xp67_ASAP7_75t_L
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
+  set misses {}
+  foreach pin [all_registers -data_pins] {
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack ne "" && $hold_slack < $hold_margin && [get_property $pin slack_max] > 150} {
+      lappend misses $pin
+    }
+  }
+  puts "post_cts: hold mending round $round, [llength $misses] pins short of $hold_margin ps"
+  if {![llength $misses]} {
+    break
+  }
+  foreach pin $misses {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+  }
+  estimate_parasitics -placement
+}
+puts "post_cts: $mended delay cells put in by hand"
 detailed_placement
 global_connect
 check_placement -verbose

@@ -1,4 +1,4 @@
-# SRAM clock pins off the tree
+# Clock gates and SRAM clock pins before the tree
 
 # Take the SRAM clock pins off their net before the tree is built
 # The tree builder gives macros a tree of their own, which reached the SRAMs about 150 ps
@@ -19,3 +19,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Swap the clock gates to the SLVT ICGx4
+# Every gate heads a small tree of its own, so its delay adds to each gated branch, and the
+# tree builder delays the free branches to match. The RTL's RVT ICGx2 put the latest register
+# clock 22 ps later than this gate does.
+set db [ord::get_db]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "pre_cts: $gates clock gates swapped to [$gate_master getName]"
