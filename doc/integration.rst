@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``quercus_rtr`` is delivered as one hard block with 14 SRAM macros inside. Its outline is about 167 x 129 um, with a hole for the chip's aging and temperature monitor. The outline is provisional until RTL freeze, so take the final size and every pin position from the hand-off LEF. Signals use M1 to M7 inside the block, and power comes in on M9. The pins and registers are described in the interface description, and the design in the specification. These notes cover what you need to place the block in the chip and drive it.
+``quercus_rtr`` is delivered as one hard block with 14 SRAM macros inside. Its outline is about 217 x 167 um on the current netlist, with a hole for the chip's aging and temperature monitor. The outline is provisional until RTL freeze, so take the final size and every pin position from the hand-off LEF. Signals use M1 to M7 inside the block, and power comes in on M9. The pins and registers are described in the interface description, and the design in the specification. These notes cover what you need to place the block in the chip and drive it.
 
 
 Pins and sides
@@ -152,7 +152,7 @@ The block keeps its own static drop within 2.5% of the supply on each rail, meas
 Monitor keep-out
 ----------------
 
-The block leaves a hole for the chip's aging and temperature monitor. It is about 40 x 32 um, 6% of the outline, centred 40% from the west edge and 55% up, which is near (67, 71) um from the lower left corner of the core on the provisional outline. The hand-off LEF gives the exact rectangle.
+The block leaves a hole for the chip's aging and temperature monitor. It is about 52 x 42 um, 6% of the outline, centred 40% from the west edge and 55% up, which is near (86, 91) um from the lower left corner of the die on the current outline. The hand-off LEF gives the exact rectangle.
 
 Inside the hole the block places no cells and routes nothing on M1 to M4, so the monitor and its own wiring can use those layers. Over the hole, M5 to M7 carry the block's flit buses and clock trunks, and M8 and M9 carry its power mesh. The block's rails on M1 and M2 stop at the edge of the hole.
 

@@ -3,7 +3,7 @@ Specification
 
 Quercus-RTR is the router of one node chip in a machine of 1,024 nodes linked as an 8 x 8 x 16 torus. It has seven input and seven output ports, one for each torus direction (X+, X-, Y+, Y-, Z+, Z-) and one pair for the node itself (injection and ejection). It moves packets of one to five 128-bit flits by virtual cut-through, so a packet is forwarded before its tail arrives once the downstream virtual channel (VC) has room for all of it. Each input keeps its flits in a 64-flit buffer shared by its VCs. An APB3 port sets the node coordinates, the torus size, the datelines and the credit limits, and reads the error counters.
 
-The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1.176 ns) at the aged slow corner. It was planned at about 50,000 standard-cell instances and holds about 93,000 after synthesis, with 14 SRAM macros. What you can see at the pins and registers is fixed in the interface description, and this document does not repeat it. Read it first for the port numbering, the flit format, the routing and dateline rules, the room rule, the error counters and the register map.
+The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1.176 ns) at the aged slow corner. It was planned at about 50,000 standard-cell instances and holds about 112,000 after synthesis, with 14 SRAM macros. What you can see at the pins and registers is fixed in the interface description, and this document does not repeat it. Read it first for the port numbering, the flit format, the routing and dateline rules, the room rule, the error counters and the register map.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -25,7 +25,7 @@ The block is hardened flat as one level, ``quercus_rtr``, on ASAP7 at 850 MHz (1
    * - clocks
      - ``clk`` 1.176 ns, ``pclk`` 10 ns, asynchronous
 
-Trial synthesis gave 92,809 cells and 14,181 flip-flops at four VCs and 82,941 cells at two (run r01 of the run records), against a plan of about 50,000 instances and a ceiling of 100,000. The VC count moves the count by only 11%, because the per-slot arrays of the buffer managers do not depend on it, while two VCs would leave one VC per class at the injection port. ``NUM_VCS`` therefore stays at 4, and the figures in this document assume four VCs.
+Trial synthesis gave 92,809 cells and 14,181 flip-flops at four VCs and 82,941 cells at two (run r01 of the run records), against a plan of about 50,000 instances and a ceiling of 100,000. The VC count moves the count by only 11%, because the per-slot arrays of the buffer managers do not depend on it, while two VCs would leave one VC per class at the injection port. ``NUM_VCS`` therefore stays at 4, and the figures in this document assume four VCs. The link ready pins, the room hold and the short-packet filler later brought the count to 112,278 cells and 15,239 flip-flops (run r05).
 
 
 Units
@@ -322,7 +322,7 @@ The outline follows from the estimated area at 48% utilisation and a width to he
 
 The height is the square root of 21,500 / 1.3, about 129 um, and the width is 1.3 x 129, about 167 um. The floorplan rounds this to a die of 168.48 x 129.6 um, with the core inset by four rows (1.08 um) on each side. **This outline is provisional.** It is fixed at RTL freeze from the area measured by synthesis, at the same utilisation and ratio, and the positions in this section scale with it. The coordinates below are in um from the lower left corner of the core and are rounded to the estimate of 167 x 129 um.
 
-The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run records), about 1.45 times the estimate, and the plan's outline placed at 71% effective utilization and did not converge (run r02). Until freeze the floorplan therefore takes its outline from the measured area in the same way. The synthesis of the restructured allocator measured 15,472 um2 (run r03), so the core needs 15,472 / 0.48 = 32,230 um2. At 1.3:1 on the site and row grid (0.054 and 0.27 um) that is a core of 204.98 x 157.68 um, and the die adds four rows on each side, 207.14 x 159.84 um. The flow sets this outline as a fixed die, and the scripts find every other position from it, so the macros, the keep-out and the pin order scale with it.
+The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run records), about 1.45 times the estimate, and the plan's outline placed at 71% effective utilization and did not converge (run r02). Until freeze the floorplan therefore takes its outline from the measured area in the same way. The synthesis of commit b76a19d measured 16,957 um2 (run r05), so the core needs 16,957 / 0.48 = 35,327 um2. At 1.3:1 on the site and row grid (0.054 and 0.27 um) that is a core of 214.43 x 164.97 um, and the die adds four rows on each side, 216.59 x 167.13 um. The flow sets this outline as a fixed die, and the scripts find every other position from it, so the macros, the keep-out and the pin order scale with it.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,76 @@
+Clock tree and routing of the r03 placement
+===========================================
+
+This run builds the clock tree on the placed database of run r03 (commit ad0dc7f), routes it and takes it to GDS. The tree was built three times on copies of that placement, as flow variants ``base``, ``cts2`` and ``cts3``, and ``cts2`` was routed. Each tree step reads the constraints again once the tree is built, so that the port budgets count from the mean register arrival, and then repairs setup and hold.
+
+First tree
+----------
+
+The first tree used the tree builder's defaults with LVT buffers. The SRAM clock pins were taken off the net before the tree was built and hung on the register tree afterwards, each through a buffer beside its pins, because the tree builder otherwise gives the SRAMs a faster tree of their own. The registers' clock then arrived between 351 and 442 ps at the slow corner, with a skew of 91 ps, against the 350 ps and 80 ps of the specification::
+
+    post_cts: clk at slow 14213 registers, insertion 351.1 to 442.4 ps (mean 392.8), skew 91.3 ps
+    post_cts: clk at fast 14213 registers, insertion 214.9 to 291.1 ps (mean 242.6), skew 76.2 ps
+
+The tree has one level more than the registers need. The 944 clock gates each head a small tree of their own, and the tree builder reaches them through a six-level tree and then delays the free branches with 52 delay buffers to match. Hold repair put 5,388 buffers on the scan paths and still left -65 ps (RSZ-0064). The worst of these was the first flop of a scan chain behind its ``scan_in`` port, clocked about 100 ps after the mean arrival that the port budget counts from.
+
+Fixes
+-----
+
+The tree is now built from SLVT buffers (``BUFx4f`` to ``BUFx24``) in clusters of up to 30 sinks and 60 um, with an SLVT ``BUFx24`` at the root, and the clock gates are swapped to the SLVT ``ICGx4`` before it is built. Hold repair may use the ``HB`` delay cells, which the platform bars with every ``xp`` cell. A last step puts an ``HB4xp67`` in front of each pin that repair leaves short of the 10 ps margin, one per round, where setup has room. Each change was first tried on the tree alone. The table gives each tree after its repair. The first two columns are the midway arrival that the port budgets use, and the last is the late edge with the aged derate, which is what the 350 ps limit is checked against:
+
+.. list-table:: clk arrival at the registers, aged slow corner, placement parasitics
+   :header-rows: 1
+
+   * - tree
+     - midway between early and late (ps)
+     - skew (ps)
+     - latest late arrival (ps)
+   * - LVT buffers, defaults (``base``)
+     - 351 to 442
+     - 91
+     - 495
+   * - SLVT buffers, clusters of 30 and 60 um (``cts2``)
+     - 312 to 382
+     - 71
+     - 422
+   * - as above, SLVT ``ICGx4`` gates (``cts3``)
+     - 301 to 362
+     - 61
+     - 400
+
+An attempt to cluster the clock gates as well (``-macro_clustering_size``) stopped the tree builder on a failed assertion, so it is not used. The latest arrival still exceeds 350 ps. The trunk of the specification, with taps around the keep-out, is not built yet, and the tree builder alone is not expected to get under that limit.
+
+.. list-table:: After the tree and its repair, functional mode, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - ``base``
+     - ``cts2``
+     - ``cts3``
+   * - setup WNS, aged slow corner
+     - -31.9 ps
+     - -0.6 ps
+     - -2.5 ps
+   * - hold WNS, fast corner
+     - -68.4 ps
+     - -7.1 ps
+     - +3.3 ps
+   * - cells, cell area
+     - 128,339, 17,267 um2
+     - 120,571, 16,911 um2
+     - 120,002, 16,879 um2
+   * - SLVT share
+     - 6.3%
+     - 9.6%
+     - 10.5%
+   * - delay cells (``HB``) and hold buffers
+     - 5,388 buffers
+     - 9,937 delay cells
+     - 9,357 delay cells
+
+The hold figures of the flow include the aged late derate at the fast corner too (the technology constraints take the slow values there), so they are somewhat pessimistic against the sign-off, which uses 5% at the fast corner.
+
+Routing
+-------
+
+ROUTING_RESULTS
