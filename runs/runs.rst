@@ -54,38 +54,6 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      - 0.099
      -
      - 17,569
-   * - r04 ``base``
-     - clock tree, LVT buffers
-     - -31.9
-     - -0.06
-     - -68.4
-     -
-     -
-     - 20,544
-   * - r04 ``cts2``
-     - clock tree, SLVT buffers
-     - -0.6
-     - -0.001
-     - -7.1
-     -
-     -
-     - 20,188
-   * - r04 ``cts3``
-     - clock tree, SLVT buffers and gates
-     - -2.5
-     - -0.003
-     - +3.3
-     -
-     -
-     - 20,156
-   * - r04 ``cts2``
-     - global route
-     - +0.2
-     - 0
-     - +10.0
-     - 0
-     -
-     -
    * - r04 ``rtl5``
      - synthesis
      -
@@ -118,5 +86,45 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      - 0.098
      -
      - 19,407
+   * - r06 ``base``
+     - clock tree, LVT buffers
+     - -31.9
+     - -0.06
+     - -68.4
+     -
+     -
+     - 20,544
+   * - r06 ``cts2``
+     - clock tree, SLVT buffers
+     - -0.6
+     - -0.001
+     - -7.1
+     -
+     -
+     - 20,188
+   * - r06 ``cts3``
+     - clock tree, SLVT buffers and gates
+     - -2.5
+     - -0.003
+     - +3.3
+     -
+     -
+     - 20,156
+   * - r06 ``cts2``
+     - global route
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+   * - r06 ``rtl6r``
+     - global placement with an allocator region, stopped twice (GPL-0307, GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
 
-r01 is the first synthesis of the whole router (run record r01). r02 is the first placement, first on the planned outline and then on one sized from the measured area (run record r02). r03 places the restructured allocator on a fixed outline with the flow's own constraints (run record r03). r04 builds three clock trees on that placement and routes one of them (run record r04). The figures at global route are the flow's own, from global-route parasitics with the flow's constraints. r04 places the link ready pins, the room hold and the filler on the outline of r03 (run record r04). r05 moves the request select into the allocator and places it on an outline resized from its area (run record r05).
+r01 is the first synthesis of the whole router (run record r01). r02 is the first placement, first on the planned outline and then on one sized from the measured area (run record r02). r03 places the restructured allocator on a fixed outline with the flow's own constraints (run record r03). r04 places the link ready pins, the room hold and the filler on the outline of r03 (run record r04). r05 moves the request select into the allocator and places it on an outline resized from its area (run record r05). r06 tried to hold the allocator's registers in a placement region, and global placement diverged (run record r06). r06 builds three clock trees on the placement of r03 and routes one of them (run record r06). Its figures at global route are the flow's own, from global-route parasitics with the flow's constraints.

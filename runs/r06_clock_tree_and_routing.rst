@@ -73,4 +73,16 @@ The hold figures of the flow include the aged late derate at the fast corner too
 Routing
 -------
 
-ROUTING_RESULTS
+Variant ``cts2`` was routed. Global routing found no overflow after 12 extra iterations, and no layer is above 54%. M7 is nearly unused, so the upper layers have room for the trunk::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              680189        366703           53.91%             0 /  0 /  0
+    M3              977254        473385           48.44%             0 /  0 /  0
+    M4              747364        274772           36.77%             0 /  0 /  0
+    M5              809547        161389           19.94%             0 /  0 /  0
+    M6              571110        111431           19.51%             0 /  0 /  0
+    M7              575137         13807            2.40%             0 /  0 /  0
+
+The repair after global routing fixed 345 nets over the slew limit with 691 buffers, among them the scan enable tree, which detailed placement after the clock tree had stretched to 120 ps at some pins. Global-route parasitics read 30 to 40 ps worse than placement's. On the first tree, repairing every one of the 937 failing endpoints ran for 40 minutes without moving the worst slack, so the flow now repairs the worst fifth at this step. On ``cts2`` that was 141 of 708 endpoints, and it brought setup to +0.2 ps and hold to +10 ps in the flow's own constraints, with 169 more hold buffers. The antenna check found no violation. Global routing with its repair took 44 minutes on 6 threads.
+
+DETAILED_ROUTING_RESULTS
