@@ -411,7 +411,7 @@ The ``clk`` root enters on the south edge. A buffered trunk on M6 and M7 carries
    * - transition on clock nets
      - 50 ps at most
 
-The far gated branch was estimated at 320 ps, close to the insertion limit. The trees built so far come from the tree builder alone, without the trunk, and their latest register clock arrives later than that (run r04 of the run records). The flow builds them from SLVT buffers in clusters of up to 30 sinks and 60 um, and before it starts it swaps the RTL's RVT ``ICGx2`` gates for the SLVT ``ICGx4``, because every gate heads a branch of its own and its delay adds to every gated register. The SRAM clock pins are taken off the net while the tree is built. Each SRAM then gets a buffer of the leaf type beside its clock pins, fed from the net that feeds the nearest leaf buffer, so that it is clocked with the flops around it.
+The far gated branch was estimated at 320 ps, close to the insertion limit. The trees built so far come from the tree builder alone, without the trunk, and their latest register clock arrives later than that (run r06 of the run records). The flow builds them from SLVT buffers in clusters of up to 30 sinks and 60 um, and before it starts it swaps the RTL's RVT ``ICGx2`` gates for the SLVT ``ICGx4``, because every gate heads a branch of its own and its delay adds to every gated register. The SRAM clock pins are taken off the net while the tree is built. Each SRAM then gets a buffer of the leaf type beside its clock pins, fed from the net that feeds the nearest leaf buffer, so that it is clocked with the flops around it.
 
 Rails run on M1 and M2. Sparse straps on M5 to M7 stay off the trunk tracks, and a dense mesh on M8 and M9 carries the current to the supply pins on M9. Each SRAM gets M5 straps across its M4 supply pins. The rails stop at the keep-out, while the straps on M5 and above continue over it. The static drop must stay within 2.5% of the supply on each rail (17.5 mV at the typical 0.7 V), with every SRAM counted at 3 mW (42 mW in all, an estimate).
 

@@ -39,9 +39,9 @@ say [format "hold at fast corner: WNS %.1f ps, TNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 say [format "hold at slow corner: WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
 
-# Clock arrival at the registers and SRAMs, late edge at the slow corner
+# Clock arrival at the clk registers and SRAMs, late edge at the slow corner
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock clk -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {[string is double -strict $arrival] && $arrival < 1e6} {
     lappend arrivals [list $arrival [get_full_name $pin]]
@@ -52,7 +52,7 @@ set total 0.0
 foreach item $arrivals {
   set total [expr {$total + [lindex $item 0]}]
 }
-say [format "clock arrival, late edge at slow corner: %d pins, %.1f to %.1f ps (mean %.1f), spread %.1f ps, latest %s" \
+say [format "clk arrival, late edge at slow corner: %d pins, %.1f to %.1f ps (mean %.1f), spread %.1f ps, latest %s" \
   [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {$total / [llength $arrivals]}] \
   [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] [lindex $arrivals end 1]]
 

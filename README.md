@@ -58,7 +58,7 @@ Closed: the specification, interface, integration notes and design review (rows 
 
 Open:
 
-- Setup after placement misses the target of about -60 ps: WNS -159.6 ps, TNS -4.82 ns (run r05). Every failing endpoint closes the one-cycle allocation loop, and the loop's read and send registers are placed next to the ports they serve, so the loop's wire crosses the die twice. Holding the allocator's registers in a placement region made global placement diverge (run r06).
+- Setup after placement misses the target of about -60 ps: WNS -159.6 ps, TNS -4.82 ns (run r05). Every failing endpoint closes the one-cycle allocation loop, and the loop's read and send registers are placed next to the ports they serve, so the loop's wire crosses the die twice. Holding the allocator's registers in a placement region made global placement diverge (run r07).
 - The design is larger than planned: 112,278 cells after synthesis against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
 - The clock tree, routing, GDS and the whole sign-off run are not finished. A trial tree on the netlist of run r03 gave 495 ps of insertion delay and 110 ps of skew at `clk` (limits 350 ps and 80 ps), and its hold repair added about 22,000 instances, which took utilization to 64%, over the 60% that the placed-design check allows.
 - RTL freeze is not declared, so the outline stays provisional.
