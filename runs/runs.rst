@@ -118,6 +118,22 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      - 0
      -
      -
+   * - r06 ``cts2``
+     - detailed route, two passes, unfinished
+     -
+     -
+     -
+     -
+     - 8,781
+     -
+   * - r06 ``cts3``
+     - global route
+     - +0.2
+     - 0
+     - +1.7
+     - 0
+     -
+     - 20,261
    * - r07 ``rtl6r``
      - global placement with an allocator region, stopped twice (GPL-0307, GPL-0305)
      -
@@ -127,4 +143,4 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      -
      -
 
-r01 is the first synthesis of the whole router (run record r01). r02 is the first placement, first on the planned outline and then on one sized from the measured area (run record r02). r03 places the restructured allocator on a fixed outline with the flow's own constraints (run record r03). r04 places the link ready pins, the room hold and the filler on the outline of r03 (run record r04). r05 moves the request select into the allocator and places it on an outline resized from its area (run record r05). r07 tried to hold the allocator's registers in a placement region, and global placement diverged (run record r07). r06 builds three clock trees on the placement of r03 and routes one of them (run record r06). Its figures at global route are the flow's own, from global-route parasitics with the flow's constraints.
+r01 is the first synthesis of the whole router (run record r01). r02 is the first placement, first on the planned outline and then on one sized from the measured area (run record r02). r03 places the restructured allocator on a fixed outline with the flow's own constraints (run record r03). r04 places the link ready pins, the room hold and the filler on the outline of r03 (run record r04). r05 moves the request select into the allocator and places it on an outline resized from its area (run record r05). r07 tried to hold the allocator's registers in a placement region, and global placement diverged (run record r07). r06 builds three clock trees on the placement of r03 and routes one of them (run record r06). The global-route row of ``cts2`` gives the flow's own figures, with its constraints, and that of ``cts3`` the functional mode with global-route parasitics.

@@ -18,7 +18,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus. It has 
 | outline | 1.3:1 at 48% utilization | 216.6 x 167.1 um die (1.30:1), 48.1% at the floorplan, 54.9% after placement; provisional until RTL freeze | r05 |
 | SRAM read to output register | one cycle | +346.1 ps slack | r05 |
 | clock skew, insertion delay | 80 ps, 350 ps | 61 ps and 400 ps (latest late arrival) on the best trial tree, built on run r03's netlist; insertion not yet met | r06 `cts3` |
-| static IR drop | 2.5% per rail | not yet run | |
+| static IR drop | 2.5% per rail | 3.58% VDD, 3.75% VSS at default activity on the trial tree, not met | r06 `cts3` |
 | clock trunk below M5 | none beyond pin access | not yet routed | |
 | sign-off at SS aged and FF | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early checks on the placed database; the rest needs a routed design | |
 
@@ -60,9 +60,9 @@ Open:
 
 - Setup after placement misses the target of about -60 ps: WNS -159.6 ps, TNS -4.82 ns (run r05). Every failing endpoint closes the one-cycle allocation loop, and the loop's read and send registers are placed next to the ports they serve, so the loop's wire crosses the die twice. Holding the allocator's registers in a placement region made global placement diverge (run r07).
 - The design is larger than planned: 112,278 cells after synthesis against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
-- The clock tree, routing, GDS and the whole sign-off run are not finished. Trial trees on the netlist of run r03 (run r06) reached a skew of 61 ps but a latest arrival of 400 ps against the 350 ps limit, without the trunk that the specification plans. After the tree's repair that netlist met setup (-2.5 ps) and hold (+3.3 ps) with placement parasitics, and variant `cts2` routed globally with no overflow and +0.2 ps of setup slack; its detailed routing had not finished when this README was written. Hold repair adds about 9,400 delay cells.
+- The clock tree, routing, GDS and the whole sign-off run are not finished. Trial trees on the netlist of run r03 (run r06) reached a skew of 61 ps but a latest arrival of 400 ps against the 350 ps limit, without the trunk that the specification plans. After the tree's repair that netlist met setup (-2.5 ps) and hold (+3.3 ps) with placement parasitics, and variant `cts2` routed globally with no overflow and +0.2 ps of setup slack; its detailed routing was stopped after two passes with 8,781 violations left, mostly M2 end-of-line (run r06). A static drop analysis of `cts3` with the tool's default activity read 3.58% on VDD and 3.75% on VSS, over the 2.5% limit. Hold repair adds about 9,400 delay cells.
 - RTL freeze is not declared, so the outline stays provisional.
-- Static IR drop and the clock-layer report have not been run.
+- The clock-layer report has not been run, and static IR drop has been run only with the tool's default activity (run r06).
 - Coverage misses only the saturation of the 16-bit error counters (65,535 events, too long for the bench) and of the pending-credit counts, which one flit per cycle cannot reach.
 - Six mutants survive (`signoff run --only mutants` still passes its bar). The testbench's author found each unreachable from the pins: a class-1 packet that routing never produces, the ejection output's class 1, a link written to a slot freed in the next cycle, a stuck filler flag that changes nothing, and the favoured class after an idle cycle, which the interface leaves free.
 - With a node coordinate at or beyond the ring size, which the registers accept as written, the reference model and the RTL route differently. The interface does not define routing for that case, and the bench avoids it.
