@@ -76,7 +76,8 @@ $(STAMPS)/finish.stamp: $(STAMPS)/route.stamp FORCE
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.stamp
+# The synthesis constraints read the technology constraints
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.stamp $(TECH_DIR)/quercus_rtr.tech.sdc
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan, with scan replacement and the power grid
@@ -185,4 +186,10 @@ own-checks: tech
 	exit $$status
 
 # Sign-off
-# (signoff targets are added here)
+# Build the design to GDS, then run the whole sign-off and every own check, and fail if either fails
+.PHONY: signoff
+signoff: finish
+	@status=0; \
+	signoff run signoff/quercus_rtr.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -75,6 +75,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_detail_place.tcl
 
+# Repair transitions to 80% of the limit
+# Repair at 100 ps left about 20 pins between 100 and 122 ps once the wires were routed globally.
+export SLEW_MARGIN = 20
+
 # Clock tree stage
 
 # Repair timing in the hook, once the constraints are read again against the built tree
@@ -96,5 +100,10 @@ export HOLD_SLACK_MARGIN = 10
 # Routing stage
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
+
+# Stop detailed routing after twelve passes
+# Two passes took over three hours in run r06. Later passes work only where violations are
+# left, and what is left after twelve is reported and repaired by a later stage.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Finishing stage

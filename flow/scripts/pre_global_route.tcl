@@ -4,3 +4,12 @@
 # Global-route parasitics read about 40 ps worse than placement's here, and repairing every
 # endpoint against them took over 40 minutes without moving the worst slack.
 set ::env(TNS_END_PERCENT) 20
+
+# Layer adjustments for global routing
+# With the platform's 0.25 on every layer, detailed routing of run r06 left 8,781 violations
+# after two passes, nearly all on M2 and M3 (end-of-line keep-out and shorts), while M4 to M7
+# were at most 37% used. Less M2 and M3 capacity moves wires up to the emptier layers.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
