@@ -27,3 +27,12 @@ set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 # scan_mode is static in every mode, so its paths are not timed. Its nets still get slew and
 # load repair, which a constant would not.
 set_false_path -from [get_ports scan_mode]
+
+# Reset bypass of the synchronisers
+# rst_n and presetn reach register data pins and clock gate enables only through the
+# synchronisers' test-mode bypass, which scan_mode opens. The sign-off modes hold scan_mode (low
+# in func, high in shift at 10 ns), but it is free here, so after the tree the 470 ps input
+# budget left those paths about 265 ps for the whole reset buffer tree. The bound on the
+# synchronisers' own pins stays.
+set reset_loads [concat [all_registers -data_pins] [get_pins -hierarchical */ENA]]
+set_false_path -setup -from [get_ports {rst_n presetn}] -to $reset_loads

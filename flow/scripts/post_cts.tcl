@@ -59,7 +59,8 @@ proc post_cts_leaf_buffers {root} {
 
 # Hang each SRAM on the register tree
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest leaf buffer, so that the SRAM clock arrives with the flops' clock.
+# nearest leaf buffer, so that the SRAM clock arrives with the flops' clock. Joining the leaf's
+# own net instead put 98 ps of transition on some of the leaves' flops.
 set sram_count 0
 foreach {name} [lsort -unique [lmap item $::sram_clock_pins {lindex $item 0}]] {
   set inst [$block findInst $name]

@@ -34,3 +34,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: $gates clock gates swapped to [$gate_master getName]"
+
+# Build the clk trunk and hand its taps to the tree builder
+source [file join [file dirname $::env(PRE_CTS_TCL)] clock_trunk.tcl]
