@@ -97,6 +97,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # Margins
 export HOLD_SLACK_MARGIN = 10
 
+# Repair setup at the worst 5% of the failing endpoints after the tree
+# Repairing all 242 of them in run r08 ran for over two hours and stalled near -17 ps, most of it
+# on the allocation loop, which global routing's repair and detailed routing move again anyway.
+export TNS_END_PERCENT = 5
+
 # Routing stage
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
