@@ -142,5 +142,45 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      -
      -
      -
+   * - r08 ``base``
+     - placement
+     - -135.2
+     - -4.48
+     - -14.3
+     -
+     -
+     - 19,463
+   * - r08 ``base``
+     - clock tree with the trunk, setup repair stopped at -15.6 ps after 1,100 iterations
+     - -15.6
+     - -0.27
+     -
+     -
+     -
+     -
+   * - r09 ``rtl7``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 17,016
+   * - r09 ``rtl7``
+     - placement
+     - -154.2
+     - -7.52
+     - -14.3
+     - 0.100
+     -
+     - 19,566
+   * - r10 ``base``
+     - placement from the committed flow
+     - -112.2
+     - -4.41
+     - -15.8
+     - 0.100
+     -
+     - 19,416
 
-r01 is the first synthesis of the whole router (run record r01). r02 is the first placement, first on the planned outline and then on one sized from the measured area (run record r02). r03 places the restructured allocator on a fixed outline with the flow's own constraints (run record r03). r04 places the link ready pins, the room hold and the filler on the outline of r03 (run record r04). r05 moves the request select into the allocator and places it on an outline resized from its area (run record r05). r07 tried to hold the allocator's registers in a placement region, and global placement diverged (run record r07). r06 builds three clock trees on the placement of r03 and routes one of them (run record r06). The global-route row of ``cts2`` gives the flow's own figures, with its constraints, and that of ``cts3`` the functional mode with global-route parasitics.
+r01 is the first synthesis of the whole router (run record r01). r02 is the first placement, first on the planned outline and then on one sized from the measured area (run record r02). r03 places the restructured allocator on a fixed outline with the flow's own constraints (run record r03). r04 places the link ready pins, the room hold and the filler on the outline of r03 (run record r04). r05 moves the request select into the allocator and places it on an outline resized from its area (run record r05). r07 tried to hold the allocator's registers in a placement region, and global placement diverged (run record r07). r06 builds three clock trees on the placement of r03 and routes one of them (run record r06). r08 places the netlist of r05 again and builds the clock tree with the planned trunk (run record r08); its placement's global-placement log was lost, so its overflow is not given. r09 tried copies of the allocator's loop registers and placed them (run record r09). r10 rebuilds the design from commit c04d539 in an empty build folder and places it with the new power grid (run record r10). The global-route row of ``cts2`` gives the flow's own figures, with its constraints, and that of ``cts3`` the functional mode with global-route parasitics.

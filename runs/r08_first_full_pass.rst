@@ -1,0 +1,82 @@
+First pass through clock tree and routing
+=========================================
+
+This run takes the netlist of commit b76a19d through every stage of the flow, to find what is left by class. Synthesis and placement used the flow of commit a121483 on 8 threads. The clock tree used the flow of commit e51110f, except for the SRAM clock hook-up described below, in a separate checkout with its own build folder.
+
+Placement
+---------
+
+Placement gave 20 ps better setup than run r05 on the same netlist, from the flow's transition margin and the timing-driven placer's spread::
+
+    setup at slow corner: WNS -135.2 ps, TNS -4476.4 ps (aged derates, OCV, 35 ps uncertainty)
+    hold at fast corner before the clock tree: WNS -14.3 ps (ideal clocks)
+    cells: 123063, 16186 um2 of cells, 3277 um2 of macros, 55.0% of the 35375 um2 core
+    threshold voltages: RVT 69595, LVT 40770, SLVT 12698 (10.3% SLVT, the specification allows 32%)
+
+Every port window stays between 47.8% (Y-) and 59.0% (X+ and Y+), and the SRAM read to output register path keeps 319.6 ps of slack.
+
+Reset bypass in the flow's constraints
+--------------------------------------
+
+The first tree's repair found 15,795 failing endpoints and a worst slack of -461 ps. All of them were paths from ``rst_n`` through the reset synchroniser's test bypass (``rst = scan_mode ? ~reset_n : second_qn``) to the synchronous resets of every register and the enable of every clock gate. The flow's constraints leave ``scan_mode`` free, so that its net gets transition repair, and after the tree the port budget put ``rst_n`` at 911 ps, 470 ps after the mean clock arrival, which left 265 ps for the whole reset buffer tree::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_input_ym.u_buffer_manager.g_next[4].u_gate.u_icg
+                          470.4  911.2 ^ input external delay
+                         1176.0 1176.0   max_delay
+                         -440.9   slack (VIOLATED)
+
+The sign-off modes hold ``scan_mode`` low (func) or high with 10 ns clocks (shift), so neither sees this path at 1.176 ns. The flow's constraints now set the paths from ``rst_n`` and ``presetn`` to register data pins and gate enables false for setup (commit e51110f). Placement was not redone for this, since it times with ideal clocks, where those paths had slack.
+
+Clock trunk
+-----------
+
+The stock tree builder put the ~950 clock gates on a tree of their own and delayed the free registers to match them. A tree-only build on this placement (placement parasitics, aged slow corner, SRAM pins hung on the register tree) gave a latest arrival of 501 ps and a skew of 144 ps. The trunk of ``clock_trunk.tcl`` drives sixteen taps from the south root through four group buffers, lets every gate of up to 16 flip-flops drive them directly, hangs the nine large gates on the group points, and gives the tree builder only the nets below the taps:
+
+.. list-table:: clk tree only, before repair, placement parasitics, aged slow corner
+   :header-rows: 1
+
+   * - figure
+     - stock tree
+     - trunk
+   * - latest late arrival
+     - 500.7 ps (an SRAM)
+     - 348.3 ps (an SRAM)
+   * - latest at a register
+     - 485.9 ps
+     - 339.7 ps
+   * - mean arrival
+     - 410.6 ps
+     - 314.2 ps
+   * - skew
+     - 143.9 ps
+     - 56.6 ps
+   * - clock buffers
+     - 3,518
+     - 797
+
+These builds joined each SRAM's clock pins to the output net of its nearest leaf buffer, which overloaded 14 leaf nets (274 clock pins over 50 ps, up to 98 ps). With a buffer of its own for each SRAM, fed from the net that feeds the leaf, an earlier version of the trunk gave 335.0 ps and 43.1 ps with no clock pin over 50 ps, so ``post_cts.tcl`` keeps that hook-up. This run's tree was built with the leaf-net hook-up, so its SRAM pins must move onto their own buffers before global routing.
+
+Power grid
+----------
+
+OpenROAD's static drop analysis of this placement, with the typical corner, the tool's default activity and 3 mW added to each SRAM (168 mW in all), fed at the M9 pins, found the worst drop at the SRAMs of the east column::
+
+    grid of commit a121483: VDD 21.2 mV (3.03%), VSS 22.9 mV (3.27%), worst standard cell 9.7 / 11.5 mV
+
+Making each group of layers ideal in turn put 12 to 14 mV of it in M6 and M7 and about 5 mV in M5. Each SRAM draws about 11 mA up four 0.12 um M5 straps to the two core M6 straps that cross it, and from there along M6 to the next M7 pair, up to 9 um away. No core M7 pair crosses the east column. The grid of commit f52ce2b gives each SRAM 0.312 um M5 straps and two M7 pairs of its own, joined to M6 and M8, and halves the core M5 pitch to 5.4 um. On the same placement and power it reads 9.3 mV (1.33%) on VDD and 10.8 mV (1.54%) on VSS, and check_power_grid passes. It takes 8.6% of the M5 tracks instead of 4.9% and 7.3% of M7 instead of 6.7%, and leaves M6 as it was. At a busier activity (0.3 per cycle on every input, 211 mW) the old grid reads 3.04% and 3.30%, the new one 2.21% and 1.55%, with the worst point in the rows between the top SRAMs and the core's top edge.
+
+This run keeps the old grid, which was built at its floorplan. The new grid was built on a copy of this placement and through the floorplan stage of the flow, and has not been routed or checked by the kit's DRC deck. Sign-off's own drop check needs the workload's power on the final layout and has not been run.
+
+Repair after the tree
+---------------------
+
+With the trunk and the corrected constraints, 242 endpoints failed after the tree, all on the allocation loop (``read_valid``, ``read_head``, ``read_tail``, ``input_busy``, ``send_tail``), with a worst slack of -170.6 ps. The repair (every failing endpoint, the flow's setting at commit e51110f) brought the worst slack to -100 ps in about 10 minutes, to -40 ps in about 40 minutes and then stalled::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+          0*  |       0 |       0 |        0 |      0 |     0 |    +0.0% | -170.564 |   -79085.4 |   -10023.2 |    242
+        410*  |       7 |     317 |       63 |      0 |    24 |    +0.0% |  -38.930 |   -67068.1 |    -2844.9 |    242
+        790*  |      29 |     593 |      110 |      1 |    65 |    +0.1% |  -17.071 |   -64654.3 |     -493.8 |    242
+       1100*  |      44 |     735 |      133 |      2 |    81 |    +0.1% |  -15.604 |   -64034.0 |     -274.2 |    242
+
+Each step re-times the whole design, about 6 to 10 seconds on this netlist, and the loop's remaining slack is in wire between the ports and the allocator, which sizing does not recover. The flow now repairs only the worst 5% of the failing endpoints after the tree (commit 83e2d3c) and leaves the rest to the repair after global routing, whose parasitics replace the placement estimate anyway.
