@@ -71,12 +71,44 @@ This run keeps the old grid, which was built at its floorplan. The new grid was 
 Repair after the tree
 ---------------------
 
-With the trunk and the corrected constraints, 242 endpoints failed after the tree, all on the allocation loop (``read_valid``, ``read_head``, ``read_tail``, ``input_busy``, ``send_tail``), with a worst slack of -170.6 ps. The repair (every failing endpoint, the flow's setting at commit e51110f) brought the worst slack to -100 ps in about 10 minutes, to -40 ps in about 40 minutes and then stalled::
+With the trunk and the corrected constraints, 242 endpoints failed after the tree, all on the allocation loop (``read_valid``, ``read_head``, ``read_tail``, ``input_busy``, ``send_tail``), with a worst slack of -170.6 ps. The repair (every failing endpoint, the flow's setting at commit e51110f) brought the worst slack to -40 ps in about 40 minutes, stalled near -16 ps for over an hour, and then closed all but six endpoints in its last phase::
 
        Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
           0*  |       0 |       0 |        0 |      0 |     0 |    +0.0% | -170.564 |   -79085.4 |   -10023.2 |    242
         410*  |       7 |     317 |       63 |      0 |    24 |    +0.0% |  -38.930 |   -67068.1 |    -2844.9 |    242
-        790*  |      29 |     593 |      110 |      1 |    65 |    +0.1% |  -17.071 |   -64654.3 |     -493.8 |    242
        1100*  |      44 |     735 |      133 |      2 |    81 |    +0.1% |  -15.604 |   -64034.0 |     -274.2 |    242
+       1552+  |      68 |     894 |      161 |      2 |    95 |    +0.1% |   -1.497 |   -63243.7 |       -4.7 |      6
 
-Each step re-times the whole design, about 6 to 10 seconds on this netlist, and the loop's remaining slack is in wire between the ports and the allocator, which sizing does not recover. The flow now repairs only the worst 5% of the failing endpoints after the tree (commit 83e2d3c) and leaves the rest to the repair after global routing, whose parasitics replace the placement estimate anyway.
+Hold repair then found 6,636 endpoints short of the 10 ps margin, mostly scan inputs, and mended them with 19 buffers and resizing; one delay cell was put in by hand afterwards. Setup and hold repair together took 3 hours 20 minutes (11,988 s), on a netlist where each step re-times the whole design. The flow now repairs only the worst 5% of the failing endpoints after the tree (commit 83e2d3c) and leaves the rest to the repair after global routing, whose parasitics replace the placement estimate anyway::
+
+    post_cts: clk at slow 14956 registers, insertion 266.9 to 311.4 ps (mean 286.9), skew 44.5 ps
+    post_cts: clk at fast 14956 registers, insertion 180.6 to 212.6 ps (mean 196.2), skew 32.1 ps
+    worst slack max -1.70
+    tns max -3.51
+    worst slack min 8.98
+
+The SRAM pins were then moved onto buffers of their own, fed from the nets that feed their nearest leaves, as ``post_cts.tcl`` now does, with a one-off script and a detailed placement (``delta HPWL 0 %``). The project's clock check on that database, with placement parasitics and the aged derates, passes::
+
+    check_clocks: clk_insertion          14984 pins, mean 314.2 ps, latest 335.0 ps (350 at most) PASS
+    check_clocks: clk_skew               43.1 ps, earliest 292.0 ps (80 at most) PASS
+    check_clocks: pclk_insertion         287 pins, mean 214.4 ps, latest 222.1 ps (350 at most) PASS
+    check_clocks: pclk_skew              19.0 ps, earliest 203.2 ps (80 at most) PASS
+
+.. list-table:: After the tree and its repair, functional mode, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - r06 ``cts3`` (netlist of r03, stock tree)
+     - r08 (netlist of b76a19d, trunk)
+   * - setup WNS, TNS, aged slow corner
+     - -2.5 ps, -0.003 ns
+     - -1.7 ps, -0.004 ns
+   * - hold WNS, fast corner
+     - +3.3 ps
+     - +9.0 ps
+   * - clk latest arrival, skew (registers and SRAMs)
+     - 400 ps, 61 ps
+     - 335.0 ps, 43.1 ps
+   * - hold buffers and delay cells
+     - 9,357
+     - 20

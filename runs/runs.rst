@@ -151,10 +151,10 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      -
      - 19,463
    * - r08 ``base``
-     - clock tree with the trunk, setup repair stopped at -15.6 ps after 1,100 iterations
-     - -15.6
-     - -0.27
-     -
+     - clock tree with the trunk and its repair
+     - -1.7
+     - -0.004
+     - +9.0
      -
      -
      -

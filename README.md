@@ -8,8 +8,8 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus. It has 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -112.2 ps, TNS -4.41 ns after placement with the committed flow (target about -60 ps at this stage, not met); -15.6 ps, TNS -0.27 ns during the repair after the clock tree of r08, placement parasitics | r10, r08 |
-| hold at FF and aged SS | met | -14.3 ps at FF with ideal clocks, before hold repair | r08 |
+| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -112.2 ps, TNS -4.41 ns after placement with the committed flow (target about -60 ps at this stage, not met); -1.7 ps, TNS -0.004 ns after the clock tree of r08 and its repair, placement parasitics | r10, r08 |
+| hold at FF and aged SS | met | +9.0 ps at FF after the clock tree and its repair, placement parasitics | r08 |
 | head latency at zero load | at most 7 cycles | 5 cycles | bench, `+test=zero_load` |
 | permutation traffic, lowest output | 1.0 flit per cycle | 1.0 | bench, `+test=permutation` |
 | uniform random traffic, mean per output | at least 0.6 flit per cycle | 0.789 (0.784 with the second seed) | bench, `+test=uniform` |
@@ -17,7 +17,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus. It has 
 | SLVT share | at most 32% | 10.3% after placement | r08 |
 | outline | 1.3:1 at 48% utilization | 216.6 x 167.1 um die (1.30:1), 48.1% at the floorplan, 55.0% after placement; provisional until RTL freeze | r08 |
 | SRAM read to output register | one cycle | +319.6 ps slack after placement | r08 |
-| clock skew, insertion delay | 80 ps, 350 ps | 56.6 ps and 348.3 ps (latest late arrival) with the trunk, tree only, placement parasitics; 143.9 ps and 500.7 ps with the stock tree on the same placement | r08 |
+| clock skew, insertion delay | 80 ps, 350 ps | clk 43.1 ps and 335.0 ps (latest late arrival, registers and SRAMs), pclk 19.0 ps and 222.1 ps, with the trunk after repair, placement parasitics (`make check-clocks`); 143.9 ps and 500.7 ps with the stock tree on the same placement | r08 |
 | static IR drop | 2.5% per rail | 3.03% VDD, 3.27% VSS on the grid of r08 and 1.33%, 1.54% on the grid of commit f52ce2b, both with OpenROAD at default activity plus 3 mW per SRAM on the r08 placement; sign-off's check at the workload's power not run | r08 |
 | clock trunk below M5 | none beyond pin access | not yet routed | |
 | sign-off at SS aged and FF | SIGNOFF PASS | lock, design, bench, coverage and mutants pass, and the early checks on the placed database; the rest needs a routed design | |
@@ -59,9 +59,9 @@ Closed: the specification, interface, integration notes and design review (rows 
 
 Open:
 
-- Setup after placement misses the target of about -60 ps: WNS -112.2 ps, TNS -4.41 ns with the committed flow (run r10; -135.2 ps in run r08 and -159.6 ps in run r05 on the same netlist). Every failing endpoint closes the one-cycle allocation loop. Its registers sit at the ports they serve, so the loop's wire crosses the die twice. A placement region for the allocator's registers made global placement diverge (run r07), and copies of the read and send registers for the allocator's own use gained only 5 ps, because the loop also starts at the output ports' room counts and ends at their send registers (run r09). The repair after the clock tree brings the loop to about -16 ps with placement parasitics (run r08).
+- Setup after placement misses the target of about -60 ps: WNS -112.2 ps, TNS -4.41 ns with the committed flow (run r10; -135.2 ps in run r08 and -159.6 ps in run r05 on the same netlist). Every failing endpoint closes the one-cycle allocation loop. Its registers sit at the ports they serve, so the loop's wire crosses the die twice. A placement region for the allocator's registers made global placement diverge (run r07), and copies of the read and send registers for the allocator's own use gained only 5 ps, because the loop also starts at the output ports' room counts and ends at their send registers (run r09). The repair after the clock tree brings the loop to -1.7 ps with placement parasitics (run r08).
 - The design is larger than planned: 112,278 cells after synthesis against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
-- Routing, the GDS and the whole sign-off run are not finished. The clock tree of run r08 has the planned trunk and meets the insertion and skew limits before repair (348.3 ps, 56.6 ps), by 1.7 ps on insertion, set by an SRAM clock pin. Its setup repair took over two hours and stalled near -16 ps, so the flow now repairs the worst 5% of the endpoints after the tree. Detailed routing of an earlier netlist stopped after two passes with 8,781 violations, mostly M2 end-of-line (run r06); global routing now takes capacity off M2 and M3 and detailed routing stops after twelve passes, neither yet tried.
+- Routing, the GDS and the whole sign-off run are not finished. The clock tree of run r08 has the planned trunk and meets the insertion and skew limits after repair (335.0 ps, 43.1 ps) with placement parasitics, and setup and hold after its repair stand at -1.7 ps and +9.0 ps. That repair took 3 hours 20 minutes, so the flow now repairs the worst 5% of the endpoints after the tree. Detailed routing of an earlier netlist stopped after two passes with 8,781 violations, mostly M2 end-of-line (run r06); global routing now takes capacity off M2 and M3 and detailed routing stops after twelve passes, neither yet tried.
 - RTL freeze is not declared, so the outline stays provisional.
 - The clock-layer report has not been run, since no routed database exists. Static IR drop has been run only in OpenROAD at the tool's default activity: 3.03% and 3.27% on the grid that r08 was built with, 1.33% and 1.54% on the current grid, which has not yet been routed (run r08).
 - Coverage misses only the saturation of the 16-bit error counters (65,535 events, too long for the bench) and of the pending-credit counts, which one flit per cycle cannot reach.
