@@ -37,7 +37,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases, on the latest stage built |
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
 
-`.ci/run` installs what it needs and calls `make ci`, which took 54 minutes from an empty build folder on commit 57dd89c, most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates.
+`.ci/run` installs what it needs and calls `make ci`, which took 54 minutes from an empty build folder on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed both times), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates.
 
 ## What is where
 
