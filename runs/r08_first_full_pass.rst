@@ -112,3 +112,26 @@ The SRAM pins were then moved onto buffers of their own, fed from the nets that 
    * - hold buffers and delay cells
      - 9,357
      - 20
+
+Global routing
+--------------
+
+Global routing used the layer adjustments of commit a121483 (M2 0.50, M3 0.35, M4 0.25, M5 to M7 0.15). It needed 9 extra iterations and ended with no overflow. Against run r06, whose platform adjustment was 0.25 on every layer, about 64,000 units of demand left M2 for M4 and M5, and M7 is still nearly empty::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              498601        302865           60.74%             0 /  0 /  0
+    M3              899886        450023           50.01%             0 /  0 /  0
+    M4              822555        359847           43.75%             0 /  0 /  0
+    M5              993945        225774           22.71%             0 /  0 /  0
+    M6              716873        177211           24.72%             0 /  0 /  0
+    M7              718744         37752            5.25%             0 /  0 /  0
+    Total          4650604       1553472           33.40%             0 /  0 /  0
+
+The repair after global routing fixed 786 transition violations with 242 resized cells and 1,128 buffers on 691 nets, in 16 minutes. To save time this run gave the repair a setup margin of -100 ps on the command line (``SETUP_SLACK_MARGIN=-100``), so it repaired setup only where the slack was below -100 ps and hold to the usual 10 ps margin. With global-route parasitics 13 endpoints of the allocation loop were below -100 ps, the worst at -134.1 ps, and the repair brought the worst to -99.7 ps. Hold repair then put 455 buffers on 432 endpoints, nearly all scan inputs, and reached +10.0 ps::
+
+    repair_timing -setup_margin -100 -hold_margin 10 -repair_tns 20 -verbose
+    [INFO RSZ-0094] Found 13 endpoints with setup violations.
+        final |       6 |      10 |        3 |      0 |     0 |    -0.0% |  -99.723 | ... | u_allocator.read_valid[3]
+    [INFO RSZ-0032] Inserted 455 hold buffers.
+
+The loop thus reads about 100 ps worse with global-route parasitics than with placement's, where r06 saw 30 to 40 ps. The paths were not read at this stage. The slew buffers on the loop's long nets and the detours of their wires are the likely cause, and detailed routing and extraction usually recover part of the difference. Either way the loop is not expected to close at the aged slow corner in this layout.

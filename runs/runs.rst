@@ -158,6 +158,14 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      -
      -
      -
+   * - r08 ``base``
+     - global route, setup repaired only below -100 ps
+     - -99.7
+     -
+     - +10.0
+     - 0
+     -
+     -
    * - r09 ``rtl7``
      - synthesis
      -
