@@ -134,4 +134,18 @@ The repair after global routing fixed 786 transition violations with 242 resized
         final |       6 |      10 |        3 |      0 |     0 |    -0.0% |  -99.723 | ... | u_allocator.read_valid[3]
     [INFO RSZ-0032] Inserted 455 hold buffers.
 
-The loop thus reads about 100 ps worse with global-route parasitics than with placement's, where r06 saw 30 to 40 ps. The paths were not read at this stage. The slew buffers on the loop's long nets and the detours of their wires are the likely cause, and detailed routing and extraction usually recover part of the difference. Either way the loop is not expected to close at the aged slow corner in this layout.
+The loop thus reads about 100 ps worse than after the tree. Timed again with placement parasitics, the global-route database still reads a worst slack of -98.3 ps and a TNS of -12.65 ns, so the loss comes from the repair's netlist changes, not from the parasitics. On the worst path (``u_input_yp.flit_data[5]`` to ``u_allocator.send_tail[1]``) four of the buffers that the transition repair put on long nets (``wire71440`` to ``wire72122``) add about 150 ps::
+
+         2    5.6   38.9   41.3  415.9 ^ place59376/Y (BUFx2_ASAP7_75t_L)
+         1    8.2   28.6   42.7  458.6 ^ place59375/Y (BUFx5_ASAP7_75t_L)
+         1   11.3   28.2   37.9  496.5 ^ wire72122/Y (BUFx6f_ASAP7_75t_L)
+         1   11.1   28.1   44.4  540.9 ^ wire72121/Y (BUFx6f_ASAP7_75t_L)
+    ...
+         1    5.6   13.7   34.0  726.0 ^ place51651/Y (BUFx24_ASAP7_75t_L)
+         1   20.2   21.3   36.3  762.3 ^ wire71658/Y (BUFx16f_ASAP7_75t_R)
+    ...
+         1   10.3   27.0   26.3 1432.2 ^ place44950/Y (BUFx6f_ASAP7_75t_L)
+         1   13.6   15.9   32.1 1464.3 ^ wire71440/Y (BUFx12f_ASAP7_75t_SL)
+                              -98.4   slack (VIOLATED)
+
+The transition repair works to 80 ps since commit a121483, and the setup repair that would have reworked these paths was held back by this run's -100 ps margin. The next run must keep the setup repair at global routing, and the 80 ps transition target on the loop's nets should be weighed against the 100 ps limit that sign-off applies.
