@@ -149,3 +149,21 @@ The loop thus reads about 100 ps worse than after the tree. Timed again with pla
                               -98.4   slack (VIOLATED)
 
 The transition repair works to 80 ps since commit a121483, and the setup repair that would have reworked these paths was held back by this run's -100 ps margin. The next run must keep the setup repair at global routing, and the 80 ps transition target on the loop's nets should be weighed against the 100 ps limit that sign-off applies.
+
+Detailed routing, first pass
+----------------------------
+
+To measure the new layer adjustments in the time left, detailed routing ran one pass only (``DETAILED_ROUTE_END_ITERATION=1`` on the command line) on 12 threads. It took 44 minutes, peaked at 38 GB and left 41,425 violations, against 47,021 after the first pass of run r06 with the platform's adjustment, 12% fewer. M2 still holds most of them, nearly all end-of-line keep-out, recheck and shorts::
+
+    [INFO DRT-0199]   Number of violations = 41425.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   2665      0    358      0    189      0     14      0     11      0      2
+    Metal Spacing      105    951      0    773      0    271      0     58      0     63      0      3
+    Recheck             22   6941      0   4437      0   1204      0    240      0     55      0      5
+    Short                0   2730     84    383     18    314      7     85      6     93      1      3
+    eolKeepOut           0  16554      0   1259      0    863      0     90      0     54      0      6
+    [INFO DRT-0267] cpu time = 07:23:00, elapsed time = 00:43:44, memory = 35902.15 (MB), peak = 38079.22 (MB)
+
+The wire is 908,656 um, of which M2 155,042, M3 275,257, M4 231,716, M5 125,983, M6 98,389 and M7 22,268 um, with 1,434,490 vias. Moving demand off M2 in global routing did not move the end-of-line conflicts, which come from pin access between closely placed cells rather than from through-routes. The next things to try are padding between cells at detailed placement, which spreads the M2 pin accesses, and routing passes to the end, judged on the violation count after the third pass.
+
+Not run in this record: detailed routing to the end, the final report, the GDS, the clock-layer report and every sign-off check of the routed block. The one-pass database is dirty and was used only to count violations.

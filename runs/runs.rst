@@ -166,6 +166,14 @@ Each run of the physical flow is recorded here, newest last. Setup figures are t
      - 0
      -
      -
+   * - r08 ``base``
+     - detailed route, first pass only
+     -
+     -
+     -
+     -
+     - 41,425
+     -
    * - r09 ``rtl7``
      - synthesis
      -

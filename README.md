@@ -61,7 +61,7 @@ Open:
 
 - Setup after placement misses the target of about -60 ps: WNS -112.2 ps, TNS -4.41 ns with the committed flow (run r10; -135.2 ps in run r08 and -159.6 ps in run r05 on the same netlist). Every failing endpoint closes the one-cycle allocation loop. Its registers sit at the ports they serve, so the loop's wire crosses the die twice. A placement region for the allocator's registers made global placement diverge (run r07), and copies of the read and send registers for the allocator's own use gained only 5 ps, because the loop also starts at the output ports' room counts and ends at their send registers (run r09). The repair after the clock tree brings the loop to -1.7 ps with placement parasitics (run r08).
 - The design is larger than planned: 112,278 cells after synthesis against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
-- Routing, the GDS and the whole sign-off run are not finished. The clock tree of run r08 has the planned trunk and meets the insertion and skew limits after repair (335.0 ps, 43.1 ps) with placement parasitics, and setup and hold after its repair stand at -1.7 ps and +9.0 ps. That repair took 3 hours 20 minutes, so the flow now repairs the worst 5% of the endpoints after the tree. Global routing of r08, with capacity taken off M2 and M3, ended with no overflow, but the allocation loop lost about 100 ps there (worst -99.7 ps; hold +10.0 ps): the transition repair, which works to 80 ps, put wire buffers on the loop's long nets, and this run held the setup repair back to slack below -100 ps to save time (run r08). Detailed routing of an earlier netlist stopped after two passes with 8,781 violations, mostly M2 end-of-line (run r06); that of r08 had not finished when this was written.
+- Routing, the GDS and the whole sign-off run are not finished. The clock tree of run r08 has the planned trunk and meets the insertion and skew limits after repair (335.0 ps, 43.1 ps) with placement parasitics, and setup and hold after its repair stand at -1.7 ps and +9.0 ps. That repair took 3 hours 20 minutes, so the flow now repairs the worst 5% of the endpoints after the tree. Global routing of r08, with capacity taken off M2 and M3, ended with no overflow, but the allocation loop lost about 100 ps there (worst -99.7 ps; hold +10.0 ps): the transition repair, which works to 80 ps, put wire buffers on the loop's long nets, and this run held the setup repair back to slack below -100 ps to save time (run r08). The first pass of detailed routing left 41,425 violations (47,021 in r06), most of them end-of-line conflicts on M2 at pin access, in 44 minutes on 12 threads and 38 GB; later passes have not been run on this netlist (r06 reached 8,781 after two).
 - RTL freeze is not declared, so the outline stays provisional.
 - The clock-layer report has not been run, since no routed database exists. Static IR drop has been run only in OpenROAD at the tool's default activity: 3.03% and 3.27% on the grid that r08 was built with, 1.33% and 1.54% on the current grid, which has not yet been routed (run r08).
 - Coverage misses only the saturation of the 16-bit error counters (65,535 events, too long for the bench) and of the pending-credit counts, which one flit per cycle cannot reach.
