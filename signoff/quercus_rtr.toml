@@ -4,14 +4,16 @@ include = "signoff/quercus_rtr.limits.toml"
 design = "design.json"
 patience = 4
 
-# Pick the database with -D, for example -D database=build/flow/results/asap7/quercus_rtr/base/3_place.odb
+# Pick the results folder or the database with -D, for example
+# -D database=build/flow/results/asap7/quercus_rtr/base/3_place.odb
 [vars]
-database = "build/flow/results/asap7/quercus_rtr/base/6_final.odb"
+results = "build/flow/results/asap7/quercus_rtr/base"
+database = "$results/6_final.odb"
 
 [files]
-synth = "build/flow/results/asap7/quercus_rtr/base/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$database"
-gds = "build/flow/results/asap7/quercus_rtr/base/6_final.gds"
+gds = "$results/6_final.gds"
 
 # functional mode first, so it is the main mode
 [[mode]]
