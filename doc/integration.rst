@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``quercus_rtr`` is delivered as one hard block with 14 SRAM macros inside. Its outline is about 217 x 167 um on the current netlist, with a hole for the chip's aging and temperature monitor. The outline is provisional until RTL freeze, so take the final size and every pin position from the hand-off LEF. Signals use M1 to M7 inside the block, and power comes in on M9. The pins and registers are described in the interface description, and the design in the specification. These notes cover what you need to place the block in the chip and drive it.
+``quercus_rtr`` is delivered as one hard block with 14 SRAM macros inside. Its die is 216.594 x 167.13 um, fixed at RTL freeze, with a hole for the chip's aging and temperature monitor. Take every pin position from the hand-off LEF. Signals use M1 to M7 inside the block, and power comes in on M9. The pins and registers are described in the interface description, and the design in the specification. These notes cover what you need to place the block in the chip and drive it.
 
 
 Pins and sides

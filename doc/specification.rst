@@ -320,9 +320,35 @@ The outline follows from the estimated area at 48% utilisation and a width to he
      - 10,300 / 0.48
      - 21,500
 
-The height is the square root of 21,500 / 1.3, about 129 um, and the width is 1.3 x 129, about 167 um. The floorplan rounds this to a die of 168.48 x 129.6 um, with the core inset by four rows (1.08 um) on each side. **This outline is provisional.** It is fixed at RTL freeze from the area measured by synthesis, at the same utilisation and ratio, and the positions in this section scale with it. The coordinates below are in um from the lower left corner of the core and are rounded to the estimate of 167 x 129 um.
+The height is the square root of 21,500 / 1.3, about 129 um, and the width is 1.3 x 129, about 167 um. The floorplan rounded this to a die of 168.48 x 129.6 um, with the core inset by four rows (1.08 um) on each side. The outline is fixed at RTL freeze from the area measured by synthesis, at the same utilisation and ratio, and the positions in this section scale with it. The coordinates below are in um from the lower left corner of the core and are rounded to the estimate of 167 x 129 um.
 
-The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run records), about 1.45 times the estimate, and the plan's outline placed at 71% effective utilization and did not converge (run r02). Until freeze the floorplan therefore takes its outline from the measured area in the same way. The synthesis of commit b76a19d measured 16,957 um2 (run r05), so the core needs 16,957 / 0.48 = 35,327 um2. At 1.3:1 on the site and row grid (0.054 and 0.27 um) that is a core of 214.43 x 164.97 um, and the die adds four rows on each side, 216.59 x 167.13 um. The flow sets this outline as a fixed die, and the scripts find every other position from it, so the macros, the keep-out and the pin order scale with it.
+The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run records), about 1.45 times the estimate, and the plan's outline placed at 71% effective utilization and did not converge (run r02). The floorplan therefore takes its outline from the measured area in the same way.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b76a19d, the last commit that changed it. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - result
+   * - cells and macros
+     - synthesis of commit b76a19d (run r05 of the run records)
+     - 16,957 um2
+   * - core at 48%
+     - 16,957 / 0.48
+     - 35,327 um2
+   * - core at 1.3:1
+     - height sqrt(35,327 / 1.3), on the 0.27 um row and 0.054 um site grid
+     - 214.434 x 164.97 um (35,375 um2)
+   * - die
+     - core plus four rows (1.08 um) on each side
+     - 216.594 x 167.13 um (36,199 um2)
+
+The flow sets this outline as a fixed die, and the scripts find every other position from it, so the macros, the keep-out and the pin order scale with it. The cells grow in placement and routing (repair, clock tree and hold buffers), so the routed utilisation is higher than 48%. The run records give it for each run.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
@@ -494,21 +520,19 @@ The credit and virtual cut-through protocol and the buffer manager's pipeline ar
      - size
      - checks
    * - ``model/murphi/link_credit.m``
-     - one output, two inputs, two VCs in one class or in two, packets of up to 2 flits, a downstream buffer of 6 with 2 reserved per VC, one flit and one credit in flight
-     - counts equal flits and credits outstanding, no overflow, reserved slots kept, packet order and framing on each VC, no waiting request passed by more than one round of grants, everything delivered
+     - one output, two inputs or three, two VCs in one class or in two, packets of up to 2 flits, a downstream buffer of 6 with 2 reserved per VC that can reset at any time, one flit and one credit on the pins, link times in clock cycles scaled down from the design
+     - counts equal flits and credits outstanding, no credit counted for a flit that the counts do not hold, no such flit stored, no overflow, reserved slots kept, no grant beyond the room, packet order and framing on each VC, no packet granted ahead of a held packet of its class, no waiting request passed by more than one round of grants, every held packet granted, everything delivered
    * - ``model/murphi/buffer_manager.m``
      - one input, cycle by cycle, 4 slots, two VCs, early and missing tails, packets of up to 2 flits for two outputs, and in a second run of up to 3 flits for one output
      - every slot owned exactly once, no slot read and written in one cycle, an admitted flit always finds a slot, flits read in order and in frame, the granted record equal to the stored head, a packet that ends early read to its length with fillers and its owed slots freed, fillers only in the granted packet and never at its head
 
-The link model leaves out errors, discards and resets, and it writes only legal limits, because the refusal of an illegal pair is an APB matter. Its writer had to decide what a grant and a limit change in one cycle do, which is given in the section Flow control. The buffer manager model leaves out the credit return, the data of the filler flits and the allocator, whose grants it takes as free choices among the VCs with a packet waiting. Its reader takes a filler as soon as the VC fills, one cycle earlier than the allocator can when nothing else of the VC is stored. Neither model covers the room holds or the link ready, which the unit tests check.
+The link model leaves out errors and a reset of the router itself, and it writes only legal limits, because the refusal of an illegal pair is an APB matter. Its downstream can reset at any time, and it then discards the rest of a cut packet as a Quercus-RTR input does. The model times only the link, so the one-cycle allocator loop, the serve register and the bound of 9 cycles for a held packet are not modelled. Each input has one request at a time and never withdraws it. The model also fixes what a grant and a limit change in one cycle do, which is given in the section Flow control. The buffer manager model leaves out the credit return, the data of the filler flits and the allocator, whose grants it takes as free choices among the VCs with a packet waiting. Its reader takes a filler as soon as the VC fills, one cycle earlier than the allocator can when nothing else of the VC is stored.
 
-Each model has switches that plant a fault, to show that the checker finds it. The link model has three (a limit change with counts above 0, no turn keeping, and a strict room test), and the buffer manager model seven (a slot freed in its read cycle, each of the four bypasses removed, a cut packet that marks the slot being read, and owed slots kept after a packet ends early).
+Each model has switches that plant a fault, to show that the checker finds it. The link model has eleven (a limit change with counts above 0, no turn keeping, a strict room test, a hold never loaded, a hold that ends when its packet has room, a grant while the link is down, a credit counted while the link is down, counts kept while the link is down, a link that comes up with a packet open, a quiet time one cycle short, and a downstream that raises its ready one cycle early), and the buffer manager model seven (a slot freed in its read cycle, each of the four bypasses removed, a cut packet that marks the slot being read, and owed slots kept after a packet ends early).
 
 
 Open items
 ----------
 
-- The outline is provisional until RTL freeze. The packet link already makes the estimate about 10% too small (design review, row R16).
-- ``NUM_VCS`` stays at 4 until trial synthesis.
 - The pin layers on the west and east edges are set by the floorplan script.
 - The monitor's connections to the chip have no tracks in this floorplan. See the design review, row R14.

@@ -166,7 +166,7 @@ proc check_utilisation {block core limits_text} {
     if {[regexp {figure\s*=\s*"core_area_um2"} $limits_text]} {
       verdict utilisation [format "%.1f%% of the core, target 48%% +- 3 at freeze" $percent] [expr {abs($percent - 48.0) <= 3.0}]
     } else {
-      verdict utilisation [format "%.1f%% of the core, outline provisional, ceiling 60%%" $percent] [expr {$percent <= 60.0}]
+      verdict utilisation [format "%.1f%% of the core, outline from synthesis at 48%%, ceiling 60%%" $percent] [expr {$percent <= 60.0}]
     }
   }
 }
