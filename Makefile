@@ -31,7 +31,7 @@ STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
 SETTINGS := flow/config.mk
 STAMP := scripts/flow/stamp.sh
 
-.PHONY: all tech synth floorplan place cts route finish ci-place place-report route-report check-placed check-placed-cases ci clean-flow FORCE
+.PHONY: all tech synth floorplan place cts route finish ci-place place-report route-image route-report check-placed check-placed-cases ci clean-flow FORCE
 
 all: place
 
@@ -117,6 +117,11 @@ place-report: place
 	$(ORFS) RUN_LOG_NAME_STEM=place_report RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/place_report.tcl run
 	QUERCUS_IMAGE_DEF=$(RESULTS)/3_place.def QUERCUS_IMAGE_PNG=$(FLOW_DIR)/quercus_rtr_$(FLOW_VARIANT)_place.png \
 	  klayout -zz -r flow/scripts/layout_image.py
+
+# Picture of the routed layout
+route-image: finish
+	QUERCUS_IMAGE_GDS=$(RESULTS)/6_final.gds QUERCUS_IMAGE_PNG=$(FLOW_DIR)/quercus_rtr_$(FLOW_VARIANT)_route.png \
+	  klayout -zz -r flow/scripts/route_image.py
 
 # Routed design report at both corners, from extracted wires
 route-report: route
