@@ -75,7 +75,13 @@ The misses fall into four classes:
 - Routing quality. Two passes leave the router's violations, which the routing, drc and lvs checks and most of the transition misses report. They cluster where the flit buses meet the crossbar. More passes would lower them, at over an hour a pass at this count, but the cause is the crowding, so the next placement needs cell padding for pin access on M2 and more room around the crossbar.
 - The allocation loop, at -119.0 ps, as after placement (runs r09, r10 and r12).
 - The older power grid, which this database was built with. The current grid has not been routed.
-- A gate-level failure in ``+test=core_reset``, on both netlists and from every start, while the RTL passes. It comes after the test's last message, in the part whose 80-cycle core resets measure when the input ready pins return, first with ``scan_mode`` at 0 and then at 1, in which the reset pins drive the resets directly. The ready pins stay at 1 for the 20 cycles checked, where the bench expects 0 from the second cycle of the reset. Sign-off's equivalence proofs compare the netlists only with ``scan_mode`` at 0. Not diagnosed in this run.
+- A gate-level failure in ``+test=core_reset``, on both netlists and from every start, while the RTL passes. It comes after the test's last message, in the part whose 80-cycle core resets measure when the input ready pins return, first with ``scan_mode`` at 0 and then at 1, in which the reset pins drive the resets directly. The ready pins stay at 1 for the 20 cycles checked, where the bench expects 0 from the second cycle of the reset. A scratch copy of the bench with a print at each of these resets, built with Verilator on the synthesized netlist exactly as sign-off builds it (seed 1), showed which::
+
+      DEBUG ready_after_reset starts at cycle 7250, scan_mode 0
+      DEBUG ready_after_reset starts at cycle 7409, scan_mode 1
+      BENCH FAIL cycle 7412: input ready pins read 1111111 in the core reset, scan_mode 1, rst_n 0, low 3
+
+  The reset with the synchronisers bypassed fails, and the one before it passes. In the flattened netlist the bypass itself reads as in the RTL (``rst = scan_mode ? ~rst_n : second_qn``), so the cause lies further on and is not yet found. Sign-off's equivalence proofs compare the netlists only with ``scan_mode`` at 0.
 
 Each miss stands in ``signoff/pending``, and the own checks' misses under keys of their own.
 
