@@ -81,7 +81,11 @@ The misses fall into four classes:
       DEBUG ready_after_reset starts at cycle 7409, scan_mode 1
       BENCH FAIL cycle 7412: input ready pins read 1111111 in the core reset, scan_mode 1, rst_n 0, low 3
 
-  The reset with the synchronisers bypassed fails, and the one before it passes. In the flattened netlist the bypass itself reads as in the RTL (``rst = scan_mode ? ~rst_n : second_qn``), so the cause lies further on and is not yet found. Sign-off's equivalence proofs compare the netlists only with ``scan_mode`` at 0.
+  The reset with the synchronisers bypassed fails, and the one before it passes. In sign-off's flattened netlist the bypass reads as in the RTL (``rst = scan_mode ? ~rst_n : second_qn``), and the input ready register takes 0 whenever ``rst`` is 1. A second copy printed the nets of that logic at each failure::
+
+      BENCH FAIL cycle 7412: ... dut scan_mode 1 rst_n 0 rst 0 second 1 core_ready 1 d 1 bypass 0
+
+  Here ``bypass`` is the net of ``assign n_so5244 = (n_so2006 & ~n_so3)``, the scan_mode and rst_n ports, which read 1 and 0. The simulation holds it at 0 for the 20 cycles checked, against its own equation, so ``rst`` stays low and the ready register loads ``core_ready``. The failure lies in the simulation, not in the netlist as written, and the pending rows start with 'tool:'. An own Icarus run of the netlist through this reset, to stand in for the check, is not written yet. Sign-off's equivalence proofs compare the netlists only with ``scan_mode`` at 0.
 
 Each miss stands in ``signoff/pending``, and the own checks' misses under keys of their own.
 
