@@ -171,6 +171,10 @@ clock-layers:
 scan-sim:
 	CHECK_RESULTS=$(RESULTS) tests/scan/run.sh
 
+.PHONY: reset-bypass-sim
+reset-bypass-sim:
+	CHECK_RESULTS=$(RESULTS) tests/reset_bypass/run.sh
+
 xcheck:
 	tests/xcheck/run.sh
 

@@ -85,7 +85,7 @@ The misses fall into four classes:
 
       BENCH FAIL cycle 7412: ... dut scan_mode 1 rst_n 0 rst 0 second 1 core_ready 1 d 1 bypass 0
 
-  Here ``bypass`` is the net of ``assign n_so5244 = (n_so2006 & ~n_so3)``, the scan_mode and rst_n ports, which read 1 and 0. The simulation holds it at 0 for the 20 cycles checked, against its own equation, so ``rst`` stays low and the ready register loads ``core_ready``. The failure lies in the simulation, not in the netlist as written, and the pending rows start with 'tool:'. An own Icarus run of the netlist through this reset, to stand in for the check, is not written yet. Sign-off's equivalence proofs compare the netlists only with ``scan_mode`` at 0.
+  Here ``bypass`` is the net of ``assign n_so5244 = (n_so2006 & ~n_so3)``, the scan_mode and rst_n ports, which read 1 and 0. The simulation holds it at 0 for the 20 cycles checked, against its own equation, so ``rst`` stays low and the ready register loads ``core_ready``. The failure lies in the simulation, not in the netlist as written, and the pending rows start with 'tool:'. An own four-state Icarus run of the netlist (``make reset-bypass-sim``) stands in for the check. On both netlists of this run the seven ready pins fall after the first clk edge of a core reset, with ``scan_mode`` at 0 and at 1, and come back 19 and 18 cycles after release. With the bypass term tied to 0 in a copy of the netlist (``tests/cases/reset_bypass_broken.sh``) it fails in the reset with ``scan_mode`` at 1, as it should. Sign-off's equivalence proofs compare the netlists only with ``scan_mode`` at 0.
 
 Each miss stands in ``signoff/pending``, and the own checks' misses under keys of their own.
 

@@ -35,6 +35,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make cts`, `make route`, `make finish` | the clock tree with its trunk, routing and the GDS |
 | `make route-image` | a picture of the routed layout's upper layers from the GDS |
 | `make signoff` | builds the design to GDS, then runs the whole `signoff run signoff/quercus_rtr.toml` and every own check, and fails if either fails |
+| `make reset-bypass-sim` | a four-state Icarus run of the synthesized netlist (or `CHECK_NETLIST=6_final.v`) through a core reset with the reset synchronisers used and bypassed |
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases, on the latest stage built |
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
 
@@ -64,7 +65,7 @@ Open (each miss of run r11 has its row in `signoff/pending`):
 
 - Setup: -119.0 ps at the slow corner after routing, 294 endpoints, the worst of them on the one-cycle allocation loop (run r11; -112.2 ps after placement with the committed flow, run r10). The loop starts at the output ports' room registers and the buffer managers' flags beside the inputs, and ends at the allocator's busy, read and send registers, so its wire crosses the die. Copies of the read and send registers gained 5 ps (run r09), and the room register moved into the allocator lost 17 ps, because the placer keeps it beside its port's logic (run r12). The repair after the clock tree closed it to -1.7 ps with placement parasitics (run r08), but global routing's transition buffers and its setup repair, held to slack below -100 ps, took that back. What remains is to register the loop's long wires at both ends, a second cycle between grant and crossbar (head latency 6 of the 7 allowed), or to hold the loop's logic together in placement.
 - Detailed routing: two passes leave 7,308 violations, mostly end-of-line rules on M2 in the middle of the die where the flit buses meet the crossbar (run r11). They give the 146 DRC markers, 383 LVS shorts, 91 transition misses and the 3 keep-out wire pieces; the flow's twelve passes took over an hour each at this count. Next are cell padding at detailed placement and less crowding at the crossbar.
-- Gate-level simulation fails in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passes. A copy of the bench with prints, built on the synthesized netlist with sign-off's own Verilator command, shows the simulation breaking the netlist's own equation: the bypass term `scan_mode & ~rst_n` reads 0 for the 20 cycles checked while its inputs read 1 and 0 (run r11). The rows therefore start with 'tool:'. The own check that is to stand in, an Icarus run of the netlist through that reset, is not written yet, so the netlist's behaviour there is unverified.
+- Gate-level simulation fails in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passes. A copy of the bench with prints, built on the synthesized netlist with sign-off's own Verilator command, shows the simulation breaking the netlist's own equation: the bypass term `scan_mode & ~rst_n` reads 0 for the 20 cycles checked while its inputs read 1 and 0 (run r11). The rows therefore start with 'tool:', and `make reset-bypass-sim` stands in: a four-state Icarus run of the netlist (with `CHECK_NETLIST=6_final.v` the final one) in which the seven ready pins fall after the first clk edge of a core reset with `scan_mode` at 0 and at 1. It passed on both netlists of run r11 and fails on a copy with the bypass term tied to 0 (`tests/cases/reset_bypass_broken.sh`). It runs without gate delays.
 - Static drop: 3.05% and 3.28% on the older grid of r08 (sign-off, run r11). The current grid reads 1.33% and 1.54% in OpenROAD and has not been routed.
 - The clock trunk has 153 um on M2 to M4 beyond pin access on 58 nets (run r11).
 - The run of r11 is not what `make` builds: a full `make signoff` from this commit has not been run, and the figures of r11 are not in `runs/signoff.csv`.
