@@ -46,9 +46,10 @@ module rtr_allocator
   // the class is free again for a back-to-back grant.
   logic [1:0] hold_active [NUM_PORTS];
   logic [NUM_VCS-1:0] held [NUM_PORTS];
+  logic [1:0] serve_case [NUM_PORTS];
   logic [NUM_PORTS-1:0] serve_active;
   logic [NUM_PORTS-1:0] output_blocked;
-  logic [NUM_VCS-1:0] vc_allowed [NUM_PORTS];
+  logic [NUM_VCS-1:0] vc_allowed [NUM_PORTS][2];
   logic [1:0][NUM_PORTS-1:0] class_free [NUM_PORTS][NUM_VCS];
   logic [1:0][NUM_PORTS-1:0] class_open [NUM_PORTS][NUM_VCS];
 
@@ -60,10 +61,12 @@ module rtr_allocator
     end
     output_blocked = output_busy | ~output_ready;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      serve_active[p] = serve_saved[p];
+      serve_case[p][0] = serve_saved[p];
+      serve_case[p][1] = serve_saved[p];
       for (int v = 0; v < NUM_VCS; v++) begin
-        serve_active[p] = serve_active[p] & ~(read_head[p] & (read_vc[p] == 2'(v)) & serve_vc[p][v]);
+        serve_case[p][1] = serve_case[p][1] & ~((read_vc[p] == 2'(v)) & serve_vc[p][v]);
       end
+      serve_active[p] = read_head[p] ? serve_case[p][1] : serve_case[p][0];
       for (int v = 0; v < NUM_VCS; v++) begin
         held[p][v] = 1'b0;
         for (int o = 0; o < NUM_PORTS; o++) begin
@@ -73,7 +76,9 @@ module rtr_allocator
             class_open[p][v][c][o] = class_free[p][v][c][o] & ~output_blocked[o];
           end
         end
-        vc_allowed[p][v] = ~input_busy[p] & (~serve_active[p] | serve_vc[p][v]);
+        for (int h = 0; h < 2; h++) begin
+          vc_allowed[p][h][v] = ~input_busy[p] & (~serve_case[p][h] | serve_vc[p][v]);
+        end
       end
     end
   end
@@ -81,7 +86,7 @@ module rtr_allocator
   // Test both waiting packets of every VC
   // The first packet is offered until its head is read, and the second one from that cycle on.
   // Both are tested from flip-flops in parallel, and the read state only selects between the
-  // results ahead of the input arbiter, so it stays off the room lookup. Each test reads the room
+  // results, so it stays off the room lookup. Each test reads the room
   // and the hold of the packet's own output and class. Port 7 names no output, and its zero
   // entries keep such a record from being eligible.
   logic [2:0] room_table [8][2];
@@ -89,7 +94,7 @@ module rtr_allocator
   logic [1:0] candidate_valid [NUM_PORTS][NUM_VCS];
   route_record_t candidate_record [NUM_PORTS][NUM_VCS][2];
   logic [1:0] candidate_fits [NUM_PORTS][NUM_VCS];
-  logic [1:0] candidate_eligible [NUM_PORTS][NUM_VCS];
+  logic [1:0] candidate_open [NUM_PORTS][NUM_VCS];
 
   always_comb begin
     for (int o = 0; o < 8; o++) begin
@@ -113,91 +118,154 @@ module rtr_allocator
             & (candidate_record[p][v][k].length <= 3'(MAX_LENGTH))
             & (room_table[candidate_record[p][v][k].output_port][candidate_record[p][v][k].output_class]
                >= candidate_record[p][v][k].length);
-          candidate_eligible[p][v][k] = candidate_fits[p][v][k] & vc_allowed[p][v]
+          candidate_open[p][v][k] = candidate_fits[p][v][k]
             & open_table[p][v][candidate_record[p][v][k].output_port][candidate_record[p][v][k].output_class];
         end
       end
     end
   end
 
-  // Select the packet each VC offers in this cycle
-  // The select repeats the buffer manager's own grant decode from the registered read state. The
-  // routes are decoded after the select to save area, because their paths to the output arbiters
-  // are shorter than the path of eligible through the input arbiter.
+  // Select the packet each VC offers in this cycle, once for each read case
+  // Whether the input read a head flit in the last cycle decides which of the two packets its VCs
+  // offer, which of its VCs a held packet leaves free and where its VC turn stands. Both cases
+  // are arbitrated in parallel from flip-flops, and the registered grant (read_head) picks one of
+  // the two offers after the input arbiters, so that it stays off their inputs. Case 0 offers the
+  // first packet of every VC. Case 1 repeats the buffer manager's own grant decode from the
+  // registered read state, and takes the second packet of the VC that was read while its first
+  // packet is no longer being filled.
   logic [NUM_VCS-1:0] take_second [NUM_PORTS];
-  logic [NUM_VCS-1:0] request_valid [NUM_PORTS];
-  route_record_t request_record [NUM_PORTS][NUM_VCS];
-  logic [NUM_VCS-1:0] fits [NUM_PORTS];
-  logic [NUM_VCS-1:0] eligible [NUM_PORTS];
-  logic [1:0][NUM_PORTS-1:0] route [NUM_PORTS][NUM_VCS];
-  logic [1:0][NUM_PORTS-1:0] route_open [NUM_PORTS][NUM_VCS];
-  logic [1:0][NUM_PORTS-1:0] route_lacking [NUM_PORTS][NUM_VCS];
+  logic [NUM_VCS-1:0] request_valid [NUM_PORTS][2];
+  route_record_t request_record [NUM_PORTS][2][NUM_VCS];
+  logic [NUM_VCS-1:0] fits_case [NUM_PORTS][2];
+  logic [NUM_VCS-1:0] eligible [NUM_PORTS][2];
+  logic [1:0][NUM_PORTS-1:0] route [NUM_PORTS][2][NUM_VCS];
+  logic [1:0][NUM_PORTS-1:0] route_open_case [NUM_PORTS][2][NUM_VCS];
+  logic [1:0][NUM_PORTS-1:0] route_lacking_case [NUM_PORTS][2][NUM_VCS];
+  logic [NUM_VCS-1:0] vc_favoured_case [NUM_PORTS][2];
+  logic [NUM_VCS-1:0] vc_favoured_saved [NUM_PORTS];
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        take_second[p][v] = read_valid[p] & read_head[p] & (read_vc[p] == 2'(v)) & ~filling[p][v];
-        if (take_second[p][v]) begin
-          request_valid[p][v] = second_valid[p][v];
-          request_record[p][v] = second_record[p][v];
-          fits[p][v] = candidate_fits[p][v][1];
-          eligible[p][v] = candidate_eligible[p][v][1];
-        end else begin
-          request_valid[p][v] = first_valid[p][v];
-          request_record[p][v] = first_record[p][v];
-          fits[p][v] = candidate_fits[p][v][0];
-          eligible[p][v] = candidate_eligible[p][v][0];
+        take_second[p][v] = read_valid[p] & (read_vc[p] == 2'(v)) & ~filling[p][v];
+        for (int h = 0; h < 2; h++) begin
+          if (h == 1 && take_second[p][v]) begin
+            request_valid[p][h][v] = second_valid[p][v];
+            request_record[p][h][v] = second_record[p][v];
+            fits_case[p][h][v] = candidate_fits[p][v][1];
+            eligible[p][h][v] = candidate_open[p][v][1] & vc_allowed[p][h][v];
+          end else begin
+            request_valid[p][h][v] = first_valid[p][v];
+            request_record[p][h][v] = first_record[p][v];
+            fits_case[p][h][v] = candidate_fits[p][v][0];
+            eligible[p][h][v] = candidate_open[p][v][0] & vc_allowed[p][h][v];
+          end
+          for (int o = 0; o < NUM_PORTS; o++) begin
+            for (int c = 0; c < 2; c++) begin
+              route[p][h][v][c][o] = request_valid[p][h][v]
+                & (request_record[p][h][v].output_port == 3'(o))
+                & (request_record[p][h][v].output_class == 1'(c));
+              route_open_case[p][h][v][c][o] = route[p][h][v][c][o] & class_free[p][v][c][o];
+              route_lacking_case[p][h][v][c][o] = route_open_case[p][h][v][c][o] & ~fits_case[p][h][v];
+            end
+          end
         end
+        // The VC turn moves past the VC just read, or stays where it was saved
+        vc_favoured_case[p][0][v] = vc_favoured_saved[p][v];
+        vc_favoured_case[p][1][v] = 2'(v) > read_vc[p];
+      end
+    end
+  end
+
+  // Pick one VC per input and read case among those whose output can take the packet now, a held
+  // packet first
+  logic [NUM_VCS-1:0] vc_pick_case [NUM_PORTS][2];
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_input_arbiter
+    for (genvar h = 0; h < 2; h++) begin : g_case
+      rtr_round_robin #(
+        .WIDTH(NUM_VCS)
+      ) u_arbiter (
+        .request(eligible[p][h]),
+        .favoured(vc_favoured_case[p][h]),
+        .preferred(held[p]),
+        .grant(vc_pick_case[p][h])
+      );
+    end
+  end
+
+  // Offer the picked packet of each read case to its output and class
+  logic [1:0] offer_case [NUM_PORTS][2][NUM_PORTS];
+  logic [2:0] length_case [NUM_PORTS][2];
+  logic [1:0] vc_case [NUM_PORTS][2];
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        length_case[p][h] = '0;
+        vc_case[p][h] = '0;
         for (int o = 0; o < NUM_PORTS; o++) begin
           for (int c = 0; c < 2; c++) begin
-            route[p][v][c][o] = request_valid[p][v]
-              & (request_record[p][v].output_port == 3'(o))
-              & (request_record[p][v].output_class == 1'(c));
-            route_open[p][v][c][o] = route[p][v][c][o] & class_free[p][v][c][o];
-            route_lacking[p][v][c][o] = route_open[p][v][c][o] & ~fits[p][v];
+            offer_case[p][h][o][c] = 1'b0;
+          end
+        end
+        for (int v = 0; v < NUM_VCS; v++) begin
+          length_case[p][h] = length_case[p][h] | ({3{vc_pick_case[p][h][v]}} & request_record[p][h][v].length);
+          vc_case[p][h] = vc_case[p][h] | ({2{vc_pick_case[p][h][v]}} & 2'(v));
+          for (int o = 0; o < NUM_PORTS; o++) begin
+            for (int c = 0; c < 2; c++) begin
+              offer_case[p][h][o][c] = offer_case[p][h][o][c] | (vc_pick_case[p][h][v] & route[p][h][v][c][o]);
+            end
           end
         end
       end
     end
   end
 
-  // Pick one VC per input among those whose output can take the packet now, a held packet first
-  logic [NUM_VCS-1:0] vc_favoured [NUM_PORTS];
-  logic [NUM_VCS-1:0] vc_pick [NUM_PORTS];
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_input_arbiter
-    rtr_round_robin #(
-      .WIDTH(NUM_VCS)
-    ) u_arbiter (
-      .request(eligible[p]),
-      .favoured(vc_favoured[p]),
-      .preferred(held[p]),
-      .grant(vc_pick[p])
-    );
-  end
-
-  // Offer the picked packet to its output and class
+  // Keep the offer, the tests and the VC turn of the case that happened
   logic [NUM_PORTS-1:0] class_offer [NUM_PORTS][2];
   logic [2:0] offer_length [NUM_PORTS];
   logic [1:0] offer_vc [NUM_PORTS];
+  logic [NUM_VCS-1:0] fits [NUM_PORTS];
+  logic [1:0][NUM_PORTS-1:0] route_open [NUM_PORTS][NUM_VCS];
+  logic [1:0][NUM_PORTS-1:0] route_lacking [NUM_PORTS][NUM_VCS];
+  logic [NUM_VCS-1:0] vc_favoured [NUM_PORTS];
+  // The pick of the case that happened, which nothing here reads but the unit test does
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_VCS-1:0] vc_pick [NUM_PORTS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int p = 0; p < NUM_PORTS; p++) begin
-          class_offer[o][c][p] = 1'b0;
-          for (int v = 0; v < NUM_VCS; v++) begin
-            class_offer[o][c][p] = class_offer[o][c][p] | (vc_pick[p][v] & route[p][v][c][o]);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      vc_pick[p] = vc_pick_case[p][1'(read_head[p])];
+      if (read_head[p]) begin
+        offer_length[p] = length_case[p][1];
+        offer_vc[p] = vc_case[p][1];
+        fits[p] = fits_case[p][1];
+        vc_favoured[p] = vc_favoured_case[p][1];
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          for (int c = 0; c < 2; c++) begin
+            class_offer[o][c][p] = offer_case[p][1][o][c];
           end
         end
-      end
-    end
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      offer_length[p] = '0;
-      offer_vc[p] = '0;
-      for (int v = 0; v < NUM_VCS; v++) begin
-        offer_length[p] = offer_length[p] | ({3{vc_pick[p][v]}} & request_record[p][v].length);
-        offer_vc[p] = offer_vc[p] | ({2{vc_pick[p][v]}} & 2'(v));
+        for (int v = 0; v < NUM_VCS; v++) begin
+          route_open[p][v] = route_open_case[p][1][v];
+          route_lacking[p][v] = route_lacking_case[p][1][v];
+        end
+      end else begin
+        offer_length[p] = length_case[p][0];
+        offer_vc[p] = vc_case[p][0];
+        fits[p] = fits_case[p][0];
+        vc_favoured[p] = vc_favoured_case[p][0];
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          for (int c = 0; c < 2; c++) begin
+            class_offer[o][c][p] = offer_case[p][0][o][c];
+          end
+        end
+        for (int v = 0; v < NUM_VCS; v++) begin
+          route_open[p][v] = route_open_case[p][0][v];
+          route_lacking[p][v] = route_lacking_case[p][0][v];
+        end
       end
     end
   end
@@ -341,18 +409,12 @@ module rtr_allocator
   // The pointers advance at the start of the next cycle from the registered grant (read_head and
   // read_vc at the inputs, send_head and send_select at the outputs), in parallel with the room
   // lookup, which keeps their update off the end of the loop. The saved copies hold the result.
-  logic [NUM_VCS-1:0] vc_favoured_saved [NUM_PORTS];
   logic [NUM_PORTS-1:0] turn_saved [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] class_favoured_saved;
   logic [NUM_PORTS-1:0] class_turn;
   logic [NUM_PORTS-1:0] after_winner [NUM_PORTS];
 
   always_comb begin
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int v = 0; v < NUM_VCS; v++) begin
-        vc_favoured[p][v] = read_head[p] ? (2'(v) > read_vc[p]) : vc_favoured_saved[p][v];
-      end
-    end
     for (int o = 0; o < NUM_PORTS; o++) begin
       class_turn[o] = send_head[o] ? ~send_class[o] : class_favoured_saved[o];
       if (hold_active[o][0] != hold_active[o][1]) begin
