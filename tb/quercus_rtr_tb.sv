@@ -945,7 +945,9 @@ module quercus_rtr_tb;
       $display("  every output served all seven inputs in turn under a hot spot");
       held_packet_case();
       hold_matrix();
-      hold_against_rivals();
+      hold_against_rivals(PORT_LOCAL, PORT_ZM, 0, 3, '{PORT_XP, PORT_XM, PORT_YP, PORT_YM});
+      hold_against_rivals(PORT_YM, PORT_YP, 1, 7, '{PORT_XP, PORT_XM, PORT_ZP, PORT_ZM});
+      serve_release();
       class_turn();
       congested_uniform();
     endtask
@@ -977,36 +979,40 @@ module quercus_rtr_tb;
 
     // Hold a packet while one-flit rivals of its class have room
     // The held packet waits alone long enough for the turn to reach it, so the class is held before any rival
-    // arrives. After the feeder X-, the turn of Z- starts at Y+, ahead of the injection input that holds.
-    task automatic hold_against_rivals();
+    // arrives. Its input sends nothing else meanwhile, so the hold must be set in cycles that follow no head read
+    // at that input.
+    task automatic hold_against_rivals(int holder, int output_port, int output_class, int node_y, int rival_inputs[$]);
       node_config_t configuration = CONFIG_DEFAULT;
-      int output_port = PORT_ZM;
       rtr_packet held;
       rtr_packet packet;
       rtr_packet rivals[$];
       occupancy_t base;
       int waited = 0;
-      configuration.node = '{5'd3, 5'd3, 5'd3};
+      configuration.node = '{5'd3, 5'(node_y), 5'd3};
       set_config(configuration);
 
-      // fill Z- in class 0 and queue the held packet
+      // fill the class and queue the held packet
       receivers[output_port].stalled = 1;
       fill_output(output_port, PORT_XM, 0, 54);
       wait_output_quiet(output_port, 20, 1000);
-      receivers[output_port].check_full(0, 1);
-      held = board.packet_to(PORT_LOCAL, output_port, MAX_LENGTH, 0, 0);
-      senders[PORT_LOCAL].send(held);
+      receivers[output_port].check_full(output_class, 1);
+      held = board.packet_to(holder, output_port, MAX_LENGTH, 0, 0);
+      if (held.route.output_class != 1'(output_class))
+        board.fail($sformatf("bench: input %0d reaches output %0d in class %0d, not %0d", holder, output_port,
+                             held.route.output_class, output_class));
+      senders[holder].send(held);
       wait_cycles(20);
 
-      // queue rivals on both class 0 VCs of four inputs
+      // queue rivals on both class 0 VCs of the other inputs
       receivers[output_port].start_record(base);
-      for (int i = PORT_XP; i <= PORT_YM; i++)
+      foreach (rival_inputs[n])
         for (int v = 0; v < 2; v++) begin
-          packet = board.packet_to(i, output_port, 1, v, 0);
-          if (packet.route.output_class != 0)
-            board.fail($sformatf("bench: rival from input %0d reaches output %0d in class 1", i, output_port));
+          packet = board.packet_to(rival_inputs[n], output_port, 1, v, 0);
+          if (packet.route.output_class != 1'(output_class))
+            board.fail($sformatf("bench: rival from input %0d reaches output %0d in class %0d", rival_inputs[n],
+                                 output_port, packet.route.output_class));
           rivals.push_back(packet);
-          senders[i].send(packet);
+          senders[rival_inputs[n]].send(packet);
         end
       wait_cycles(20);
 
@@ -1016,14 +1022,15 @@ module quercus_rtr_tb;
         @(negedge clk);
         waited++;
       end
-      if (!receivers[output_port].sure_room(0, 1) || receivers[output_port].sure_room(0, MAX_LENGTH))
-        board.fail($sformatf("bench: output %0d should have room for one flit of class 0 and not for %0d", output_port,
-                             MAX_LENGTH));
+      if (!receivers[output_port].sure_room(output_class, 1)
+          || receivers[output_port].sure_room(output_class, MAX_LENGTH))
+        board.fail($sformatf("bench: output %0d should have room for one flit of class %0d and not for %0d",
+                             output_port, output_class, MAX_LENGTH));
       wait_cycles(40);
       foreach (receivers[output_port].head_cycles[k])
-        if (receivers[output_port].head_classes[k] == 0)
-          board.fail($sformatf("output %0d granted a class 0 packet of input %0d while the class was held for packet %0d",
-                               output_port, receivers[output_port].head_inputs[k], held.id));
+        if (receivers[output_port].head_classes[k] == output_class)
+          board.fail($sformatf("output %0d granted a class %0d packet of input %0d while the class was held for packet %0d",
+                               output_port, output_class, receivers[output_port].head_inputs[k], held.id));
 
       // return the credits and check that the held packet leaves first
       receivers[output_port].stalled = 0;
@@ -1041,8 +1048,97 @@ module quercus_rtr_tb;
                                rivals[k].input_port, rivals[k].vc, output_port, held.id));
       wait_drain(2000, "hold against rivals");
       set_config(CONFIG_DEFAULT);
-      $display("  class 0 of output %0d held for packet %0d: %0d rivals with room waited, the held packet left first",
-               output_port, held.id, rivals.size());
+      $display("  class %0d of output %0d held for packet %0d of input %0d: %0d rivals with room waited, the held packet left first",
+               output_class, output_port, held.id, holder, rivals.size());
+    endtask
+
+    // Start another VC of an input in the cycle after its held one-flit packet is granted
+    // The input streams one-flit packets on its next VC to another output, one head in every cycle, so the held
+    // packet's grant must take exactly one cycle out of the stream. Each held packet takes the one slot that its
+    // credit freed, which leaves the ejection full again for the next VC.
+    task automatic serve_release();
+      node_config_t configuration = CONFIG_DEFAULT;
+      int output_port = PORT_LOCAL;
+      int stream_port;
+      int stream_vc;
+      rtr_packet held;
+      occupancy_t base;
+      occupancy_t stream_base;
+      int release_cycle;
+      int room;
+      int left;
+      int next_head;
+      bit streaming;
+      int waited;
+      int followed;
+      configuration.node = '{5'd3, 5'd3, 5'd3};
+      set_config(configuration);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        followed = 0;
+        stream_port = (p < PORT_LOCAL) ? (2 * (p / 2) + 2) % PORT_LOCAL : PORT_XP;
+
+        // fill the ejection in class 0
+        receivers[output_port].stalled = 1;
+        fill_output(output_port, (p + 1) % NUM_PORTS, 0, 54);
+        wait_output_quiet(output_port, 20, 1000);
+        receivers[output_port].check_full(0, 1);
+        for (int v = 0; v < NUM_VCS; v++) begin
+          stream_vc = (v + 1) % NUM_VCS;
+
+          // queue a one-flit packet that lacks room, then the stream
+          receivers[output_port].start_record(base);
+          held = board.packet_to(p, output_port, 1, v, vc_class(v, NUM_VCS));
+          senders[p].send(held);
+          wait_cycles(20);
+          generate_traffic(p, stream_port, 1, stream_vc, vc_class(stream_vc, NUM_VCS));
+          wait_cycles(40);
+          receivers[stream_port].start_record(stream_base);
+
+          // return one credit, which gives the held packet room
+          release_cycle = cycle;
+          receivers[output_port].release_budget = 1;
+          waited = 0;
+          while (!held.delivered && waited < 100) begin
+            @(negedge clk);
+            waited++;
+          end
+          wait_cycles(10);
+          receivers[output_port].record_heads = 0;
+          receivers[stream_port].record_heads = 0;
+          stop_traffic();
+
+          // check the held grant and the next head of the stream
+          room = receivers[output_port].room_credit(base, release_cycle, 0, 1);
+          left = held.out_cycle[0];
+          streaming = 0;
+          next_head = -1;
+          foreach (receivers[stream_port].head_cycles[k]) begin
+            if (receivers[stream_port].head_cycles[k] == left - 1)
+              streaming = 1;
+            if (receivers[stream_port].head_cycles[k] > left && next_head < 0)
+              next_head = receivers[stream_port].head_cycles[k];
+          end
+          if (!held.delivered)
+            board.fail($sformatf("one-flit packet %0d held on input %0d VC %0d did not leave the ejection", held.id, p, v));
+          else if (room < 0 || left != room + 2 + READY_LATENCY - 1)
+            board.fail($sformatf("one-flit packet %0d held on input %0d VC %0d left %0d cycles after the credit that made its room, not %0d",
+                                 held.id, p, v, left - room, 2 + READY_LATENCY - 1));
+          else if (!streaming)
+            board.fail($sformatf("bench: input %0d sent no head to output %0d in the cycle before its held packet left", p,
+                                 stream_port));
+          else if (next_head != left + 1)
+            board.fail($sformatf("input %0d started VC %0d again %0d cycles after its held packet %0d on VC %0d, not 1", p,
+                                 stream_vc, next_head - left, held.id, v));
+          else
+            followed++;
+          wait_quiet(10, 500);
+        end
+        receivers[output_port].stalled = 0;
+        wait_drain(2000, "serve release");
+        $display("  input %0d: %0d of %0d held one-flit packets left at once, with the next VC's stream a cycle behind",
+                 p, followed, NUM_VCS);
+      end
+      set_config(CONFIG_DEFAULT);
     endtask
 
     // Give an idle output's next grant to the class that did not take its last packet

@@ -72,7 +72,7 @@ Open (each miss of run r14 has its row in `signoff/pending`):
 - Run r14 rebuilt the design in an empty build folder with `make synth`, `floorplan`, `place` and `cts`, and the routing steps through the flow's own targets as `make route` calls them, with a diagnosis between them; `make signoff` itself has not been run from an empty build folder to the end.
 - The design is larger than planned: 112,278 cells after synthesis against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
 - Coverage misses only the saturation of the 16-bit error counters (65,535 events, too long for the bench) and of the pending-credit counts, which one flit per cycle cannot reach.
-- Three mutants survive the bench (sign-off runs r13 and r14: 28 of 30 and 19 of 20 caught, the same draw as r11). Two tests added to the congestion run (a room hold against one-flit rivals with room, and the class turn of every torus output) kill the other two of r11's five. The three cannot be seen at the pins, as far as a probe of all twelve runs shows: the class-free term for injection VC 2 in class 1 at the ejection output, which never holds class 1; the injection input's filler read of one VC while another sends filler, which never happens because the filling state clears before another VC is read (0 cycles); and an append's write to the next pointer of a slot being read, which is always rewritten before it is read (up to 682 writes, none read). Sign-off's equivalence step does not prove them, so they stay listed.
+- Two mutants survive the bench on the allocator of commit 1ebf370, one in each draw (29 of 30 and 19 of 20 caught). That allocator left four survivors, and two more tests in the congestion run kill two of them. One holds class 1 of Y+ for a packet on Y- VC 0 whose input reads no other head while it waits, and checks that one-flit rivals with room wait behind it. The other holds a one-flit packet on every VC of every input while the input streams one-flit packets on its next VC, and checks that the stream goes on in the cycle after the held grant. The two survivors cannot be seen at the pins, as a probe of all twelve runs shows. The class-free term for injection VC 2 in class 1 at the ejection output never matters, because every packet is ejected in class 0, so the ejection never holds class 1 (0 cycles). An append's write to the next pointer of a slot being read is always rewritten before it is read (up to 732 writes in the Z+ input, none read). The injection input's filler-read mutant that survived runs r13 and r14 is not among the mutants drawn for commit 1ebf370. Sign-off's equivalence step does not prove the two, so they stay listed.
 - With a node coordinate at or beyond the ring size, which the registers accept as written, the reference model and the RTL route differently. The interface does not define routing for that case, and the bench avoids it.
 - The buffer manager's Murphi model does not include the credit return or the filler data, and the link model leaves out the allocator's own timing (see the specification, section Model checking).
 - `.ci/run` takes 54 to 99 minutes against the 20 aimed for, most of it in synthesis and global placement.
