@@ -167,7 +167,7 @@ model:
 	model/murphi/run_buffer_manager.sh
 
 # Own checks of the layout, the clocks and scan
-.PHONY: check-layout check-clocks clock-layers scan-sim xcheck own-check-cases own-checks
+.PHONY: check-layout check-clocks clock-layers scan-sim xcheck own-check-cases own-checks allocator-equiv
 
 check-layout:
 	CHECK_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit scripts/check/check_layout.tcl
@@ -190,6 +190,17 @@ xcheck:
 
 own-check-cases: tech
 	CHECK_RESULTS=$(RESULTS) tests/cases/own_check_cases.sh
+
+# Prove the allocator against its form of the RTL freeze, then see the proof fail on a bad input
+# The bad input keeps the VC turn on the VC just read. Only unproven points count as its failure,
+# so that a crash of the proof is not taken for one.
+allocator-equiv:
+	tests/unit/allocator/equiv.sh
+	rm -rf build/unit/allocator_equiv_bad
+	! VCS_LIST=2 BUILD=build/unit/allocator_equiv_bad tests/unit/allocator/equiv.sh \
+	  tests/cases/allocator_equiv_turn_kept.patch
+	grep -q ' are proven and [1-9][0-9]* are unproven' build/unit/allocator_equiv_bad/vcs2.status
+	@echo "allocator-equiv: the proof passed, and failed on the bad input as it should"
 
 # Run every own check and its bad inputs, each into its own log
 own-checks: tech

@@ -183,7 +183,7 @@ A body flit dropped for lack of a free slot would leave a stored packet short, a
 Look-ahead route records
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each VC holds the route records of its two oldest packets that are not yet granted, the first and the second, in registers. The allocator sees only these registers. The buffer manager shows both records and its filler flags straight from flip-flops, and the allocator selects the second in the cycle in which the first packet's head is read, so a following packet on the same VC can be granted in its predecessor's tail cycle. The allocator works out room and eligibility for both records in parallel and selects just before its input arbiter, which keeps the select off the start of the allocation loop. Without the second record a stream of one-flit packets on one VC runs at half rate.
+Each VC holds the route records of its two oldest packets that are not yet granted, the first and the second, in registers. The allocator sees only these registers. The buffer manager shows both records and its filler flags straight from flip-flops, and the allocator selects the second in the cycle in which the first packet's head is read, so a following packet on the same VC can be granted in its predecessor's tail cycle. The allocator works out room and eligibility for both records in parallel. Each input is then arbitrated twice in parallel, once for the case that it read no head flit in the last cycle (the first records, the saved VC turn and serve state) and once for the case that it did (the second record of the VC just read, the turn past that VC and the served VC released). The registered grant picks one of the two offers after the input arbiters, so it reaches the allocation loop only at that select. The allocator is proven equal to its earlier form with one arbitration per input (commit b76a19d) at two, three and four VCs by ``tests/unit/allocator/equiv.sh``. Without the second record a stream of one-flit packets on one VC runs at half rate.
 
 The record behind the second is found through the packet link. A head that arrives while two older packets of its VC wait is written into the link entry of the newest head, and the VC counts it as a later packet. When the second record moves up, the new second is read from the link entry of the old second. The packet link and the route record share one entry, so no separate route array is kept.
 
