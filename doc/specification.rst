@@ -327,7 +327,7 @@ The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit b76a19d, the last commit that changed it. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it.
+The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. One change has been made: commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state). It is proven equal to the frozen allocator and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
