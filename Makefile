@@ -200,7 +200,12 @@ allocator-equiv:
 	! VCS_LIST=2 BUILD=build/unit/allocator_equiv_bad tests/unit/allocator/equiv.sh \
 	  tests/cases/allocator_equiv_turn_kept.patch
 	grep -q ' are proven and [1-9][0-9]* are unproven' build/unit/allocator_equiv_bad/vcs2.status
-	@echo "allocator-equiv: the proof passed, and failed on the bad input as it should"
+	tests/unit/allocation_core/equiv.sh
+	rm -rf build/unit/allocation_core_equiv_bad
+	! VCS_LIST=2 BUILD=build/unit/allocation_core_equiv_bad tests/unit/allocation_core/equiv.sh \
+	  tests/cases/allocation_core_equiv_quiet_now.patch
+	grep -q ' are proven and [1-9][0-9]* are unproven' build/unit/allocation_core_equiv_bad/vcs2.status
+	@echo "allocator-equiv: both proofs passed, and each failed on its bad input as it should"
 
 # Run every own check and its bad inputs, each into its own log
 own-checks: tech

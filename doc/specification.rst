@@ -216,7 +216,7 @@ A grant and a change of limits can meet in one cycle. The grant is then judged w
 Room holds
 ~~~~~~~~~~
 
-The room hold of the interface description is kept in registers. For each output and class, a hold register names the input and the VC of the held packet. It is set when the first waiting input at the turn has a packet for that output and class that lacks room, while the output is free and its link is up. In that cycle the class is stopped by the same turn check as before the hold existed, so no other packet slips through. From the next cycle the hold masks every other request for that output and class at its input arbiter, and the held VC is preferred at its own input. The hold ends in the cycle after the held packet is granted, which the registered grant shows, so a back-to-back grant to that class is still possible.
+The room hold of the interface description is kept in registers. For each output and class, a hold register names the input and the VC of the held packet. It is set when the first waiting input at the turn has a packet for that output and class that lacks room, while the output is free and its link is up. In that cycle the class is stopped by the same turn check as before the hold existed, so no other packet slips through. From the next cycle the hold masks every other request for that output and class at its input arbiter, and the held VC is preferred at its own input. The hold ends in the cycle after the held packet is granted, so a back-to-back grant to that class is still possible. The hold register is loaded with the class granted in the current cycle already taken out, since a grant goes only to an output that is not busy and its class is the one the send state registers. The registered grant therefore does not enter the start of the loop.
 
 Each input also has a serve register. Once one of its held packets has room and its output's link is up, the input serves that packet alone from the next cycle, so that its other VCs cannot keep it busy while the output finishes a packet of the other class. It serves held packets one at a time, in the round-robin order of its VCs, and it drops the serve when the room is lost. When only one class of an output is held, that class is favoured in the class choice.
 
@@ -227,7 +227,7 @@ The bound of 9 cycles is the worst case of one packet on each side. In the cycle
 Link ready
 ~~~~~~~~~~
 
-Each input registers ``core_ready`` into its ``rx_ready`` pin and takes a flit only when that register is 1, so the pin shows exactly the cycles of acceptance. Each output registers ``tx_ready``. The link is up when that register is 1 and either it was up in the last cycle or the output is idle, with no open packet, no flit in the send stage or the output register and no flit sent during the last 8 cycles while the link was down. The link state is a function of flip-flops only. While the link is down, the allocator treats the output as busy, the output takes its limits every cycle, which holds the counts at 0, and it neither applies nor counts a credit.
+Each input registers ``core_ready`` into its ``rx_ready`` pin and takes a flit only when that register is 1, so the pin shows exactly the cycles of acceptance. Each output registers ``tx_ready``. The link is up when that register is 1 and either it was up in the last cycle or the output is idle, with no open packet, no flit in the send stage or the output register and no flit sent during the last 8 cycles while the link was down. The link state is a function of flip-flops only. The allocator keeps a register of its own for each output's link state, loaded from the output port's figure for the next cycle, which is built from the next values of the same flip-flops and the ``tx_ready`` pin. The allocation loop then starts from a flip-flop inside the allocator, not from the output port at the die's edge. While the link is down, the allocator treats the output as busy, the output takes its limits every cycle, which holds the counts at 0, and it neither applies nor counts a credit.
 
 Credit loop
 ~~~~~~~~~~~
@@ -327,7 +327,7 @@ The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. One change has been made: commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state). It is proven equal to the frozen allocator and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs.
+The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. Two changes have been made. Commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state); it is proven equal to the frozen allocator (``tests/unit/allocator/equiv.sh``) and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs. The second keeps each output's link state and the room holds in allocator registers that no longer read the output port or the registered grant at the start of the loop (run r18, for the placed slack of the output side and the send state); the allocator and the seven output ports together are proven equal to those of commit 1ebf370 at two, three and four VCs (``tests/unit/allocation_core/equiv.sh``), and synthesis is 66 um2 smaller.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1

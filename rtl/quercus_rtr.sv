@@ -169,7 +169,7 @@ module quercus_rtr
   logic [NUM_PORTS-1:0] tx_credit;
   logic [NUM_PORTS-1:0][1:0] tx_credit_vc;
   logic [NUM_PORTS-1:0] tx_ready;
-  logic [NUM_PORTS-1:0] output_ready;
+  logic [NUM_PORTS-1:0] output_ready_next;
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] first_valid;
   route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record;
@@ -480,7 +480,7 @@ module quercus_rtr
     .read_vc(read_vc),
     .read_tail(read_tail),
     .room_length(room_length),
-    .output_ready(output_ready),
+    .output_ready_next(output_ready_next),
     .assign_valid(assign_valid),
     .assign_class(assign_class),
     .assign_length(assign_length),
@@ -502,7 +502,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_XP]),
     .tx_credit_vc(tx_credit_vc[PORT_XP]),
     .tx_ready(tx_ready[PORT_XP]),
-    .link_ready(output_ready[PORT_XP]),
+    .link_ready_next(output_ready_next[PORT_XP]),
     .room_length(room_length[PORT_XP]),
     .assign_valid(assign_valid[PORT_XP]),
     .assign_class(assign_class[PORT_XP]),
@@ -531,7 +531,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_XM]),
     .tx_credit_vc(tx_credit_vc[PORT_XM]),
     .tx_ready(tx_ready[PORT_XM]),
-    .link_ready(output_ready[PORT_XM]),
+    .link_ready_next(output_ready_next[PORT_XM]),
     .room_length(room_length[PORT_XM]),
     .assign_valid(assign_valid[PORT_XM]),
     .assign_class(assign_class[PORT_XM]),
@@ -560,7 +560,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_YP]),
     .tx_credit_vc(tx_credit_vc[PORT_YP]),
     .tx_ready(tx_ready[PORT_YP]),
-    .link_ready(output_ready[PORT_YP]),
+    .link_ready_next(output_ready_next[PORT_YP]),
     .room_length(room_length[PORT_YP]),
     .assign_valid(assign_valid[PORT_YP]),
     .assign_class(assign_class[PORT_YP]),
@@ -589,7 +589,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_YM]),
     .tx_credit_vc(tx_credit_vc[PORT_YM]),
     .tx_ready(tx_ready[PORT_YM]),
-    .link_ready(output_ready[PORT_YM]),
+    .link_ready_next(output_ready_next[PORT_YM]),
     .room_length(room_length[PORT_YM]),
     .assign_valid(assign_valid[PORT_YM]),
     .assign_class(assign_class[PORT_YM]),
@@ -618,7 +618,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_ZP]),
     .tx_credit_vc(tx_credit_vc[PORT_ZP]),
     .tx_ready(tx_ready[PORT_ZP]),
-    .link_ready(output_ready[PORT_ZP]),
+    .link_ready_next(output_ready_next[PORT_ZP]),
     .room_length(room_length[PORT_ZP]),
     .assign_valid(assign_valid[PORT_ZP]),
     .assign_class(assign_class[PORT_ZP]),
@@ -647,7 +647,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_ZM]),
     .tx_credit_vc(tx_credit_vc[PORT_ZM]),
     .tx_ready(tx_ready[PORT_ZM]),
-    .link_ready(output_ready[PORT_ZM]),
+    .link_ready_next(output_ready_next[PORT_ZM]),
     .room_length(room_length[PORT_ZM]),
     .assign_valid(assign_valid[PORT_ZM]),
     .assign_class(assign_class[PORT_ZM]),
@@ -676,7 +676,7 @@ module quercus_rtr
     .tx_credit(tx_credit[PORT_LOCAL]),
     .tx_credit_vc(tx_credit_vc[PORT_LOCAL]),
     .tx_ready(tx_ready[PORT_LOCAL]),
-    .link_ready(output_ready[PORT_LOCAL]),
+    .link_ready_next(output_ready_next[PORT_LOCAL]),
     .room_length(room_length[PORT_LOCAL]),
     .assign_valid(assign_valid[PORT_LOCAL]),
     .assign_class(assign_class[PORT_LOCAL]),

@@ -18,7 +18,7 @@ module rtr_allocator
   output logic [NUM_PORTS-1:0][1:0] read_vc,
   output logic [NUM_PORTS-1:0] read_tail,
   input  logic [NUM_PORTS-1:0][1:0][2:0] room_length,
-  input  logic [NUM_PORTS-1:0] output_ready,
+  input  logic [NUM_PORTS-1:0] output_ready_next,
   output logic [NUM_PORTS-1:0] assign_valid,
   output logic [NUM_PORTS-1:0] assign_class,
   output logic [NUM_PORTS-1:0][2:0] assign_length,
@@ -35,16 +35,31 @@ module rtr_allocator
   logic [NUM_PORTS-1:0] send_class;
 
   // Packet that keeps the turn of each output and class, and the held packet each input serves
-  logic [1:0] hold_saved [NUM_PORTS];
+  // hold_state is the register of the holds in force, and hold_active reads it per output.
+  logic [NUM_PORTS-1:0][1:0] hold_state;
+  logic [1:0] hold_active [NUM_PORTS];
   logic [NUM_PORTS-1:0] hold_port [NUM_PORTS][2];
   logic [NUM_VCS-1:0] hold_vc [NUM_PORTS][2];
   logic [NUM_PORTS-1:0] serve_saved;
   logic [NUM_VCS-1:0] serve_vc [NUM_PORTS];
 
+  // Link state of each output, registered here from the output port's figure for the next cycle
+  // The output ports stand at the die's edges, and every input's candidates read this bit, so it
+  // comes from a flip-flop of the allocator's own at the start of the cycle.
+  logic [NUM_PORTS-1:0] output_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_ready <= '0;
+    end else begin
+      output_ready <= output_ready_next;
+    end
+  end
+
   // Decode the holds
-  // A hold ends in the cycle after its packet is granted, which the registered grant shows, so
-  // the class is free again for a back-to-back grant.
-  logic [1:0] hold_active [NUM_PORTS];
+  // A hold ends in the cycle after its packet is granted. The hold registers below already leave
+  // out the class granted in the last cycle, so the class is free again for a back-to-back grant
+  // and the registered grant stays off the start of the loop.
   logic [NUM_VCS-1:0] held [NUM_PORTS];
   logic [1:0] serve_case [NUM_PORTS];
   logic [NUM_PORTS-1:0] serve_active;
@@ -55,9 +70,7 @@ module rtr_allocator
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      for (int c = 0; c < 2; c++) begin
-        hold_active[o][c] = hold_saved[o][c] & ~(send_head[o] & (send_class[o] == 1'(c)));
-      end
+      hold_active[o] = hold_state[o];
     end
     output_blocked = output_busy | ~output_ready;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -495,10 +508,12 @@ module rtr_allocator
     end
   end
 
+  // A class granted in this cycle is no longer held in the next. A grant is only made to an output
+  // that is not busy, so the class taken here is the class that send_class registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
-        hold_saved[o] <= '0;
+        hold_state[o] <= '0;
         for (int c = 0; c < 2; c++) begin
           hold_port[o][c] <= '0;
           hold_vc[o][c] <= '0;
@@ -507,7 +522,7 @@ module rtr_allocator
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int c = 0; c < 2; c++) begin
-          hold_saved[o][c] <= hold_active[o][c] | hold_set[o][c];
+          hold_state[o][c] <= (hold_active[o][c] | hold_set[o][c]) & ~class_take[o][c];
           if (hold_set[o][c]) begin
             hold_port[o][c] <= turn_holder[o][c];
             hold_vc[o][c] <= hold_pick[o][c];

@@ -13,7 +13,7 @@ module rtr_output_port
   input  logic tx_credit,
   input  logic [1:0] tx_credit_vc,
   input  logic tx_ready,
-  output logic link_ready,
+  output logic link_ready_next,
   output logic [1:0][2:0] room_length,
   input  logic assign_valid,
   input  logic assign_class,
@@ -69,8 +69,31 @@ module rtr_output_port
   logic output_idle;
 
   // No grant is made while the link is down, so a flit at the send stage always belongs to an open packet.
+  logic link_ready;
+
   assign output_idle = ~packet_open & ~stage_valid & ~tx_valid & (quiet == '0);
   assign link_ready = partner_ready & (ready_seen | output_idle);
+
+  // The same figure one cycle ahead, for the allocator's own register
+  // It is built from the next values of the terms above: the ready and send-stage inputs are
+  // registers or pins, so it settles early in the cycle and the allocator reads the link state from
+  // a flip-flop of its own rather than across the die.
+  logic packet_open_next;
+  logic [2:0] quiet_next;
+  logic output_idle_next;
+
+  always_comb begin
+    packet_open_next = send_valid ? ~send_tail : packet_open;
+    if (tx_valid & ~link_ready) begin
+      quiet_next = QUIET_CYCLES;
+    end else if (quiet != '0) begin
+      quiet_next = quiet - 3'd1;
+    end else begin
+      quiet_next = quiet;
+    end
+    output_idle_next = ~packet_open_next & ~send_valid & ~stage_valid & (quiet_next == '0);
+    link_ready_next = ~rst & tx_ready & (link_ready | output_idle_next);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,9 +1,11 @@
 #!/bin/sh
 # Allocator equivalence proof
 # Usage: equiv.sh [change.patch]
-# Proves rtl/rtr_allocator.sv equal to the allocator of a reference commit at two, three and
-# four VCs: every output and every register, from any state that both share, by a point-by-point
-# proof and then an induction. The two read cases of the input arbiters are arbitrated in
+# Proves the allocator of commit GATE (1ebf370, its form with both read cases arbitrated) equal
+# to the allocator of a reference commit (the RTL freeze) at two, three and four VCs: every output
+# and every register, from any state that both share, by a point-by-point proof and then an
+# induction. Later changes that move state between the allocator and the output ports are proven
+# against GATE by tests/unit/allocation_core/equiv.sh. With GATE empty, rtl/ is the gate. The two read cases of the input arbiters are arbitrated in
 # parallel here, so take_second is no longer the same signal on both sides (it now leaves out
 # read_head, which picks between the cases later) and is kept out of the matching. With a patch
 # argument the patch is applied to a copy of rtl/ first, and the proof is expected to fail.
@@ -11,13 +13,25 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/unit/allocator_equiv}
 REFERENCE=${REFERENCE:-b76a19d}
+GATE=${GATE-1ebf370}
 RTL=$ROOT/rtl
 mkdir -p "$BUILD"
+
+# Take the gate from git when a commit is named
+if [ -n "$GATE" ]; then
+  rm -rf "$BUILD/gate"
+  mkdir -p "$BUILD/gate/rtl"
+  for unit in rtr_pkg rtr_round_robin rtr_allocator; do
+    git -C "$ROOT" show "$GATE:rtl/$unit.sv" > "$BUILD/gate/rtl/$unit.sv" \
+      || { echo "FAIL allocator equivalence: no $unit at $GATE"; exit 1; }
+  done
+  RTL=$BUILD/gate/rtl
+fi
 
 if [ $# -gt 0 ]; then
   rm -rf "$BUILD/patched"
   mkdir -p "$BUILD/patched"
-  cp -r "$ROOT/rtl" "$BUILD/patched/"
+  cp -r "$RTL" "$BUILD/patched/"
   patch -s -d "$BUILD/patched" -p1 < "$1" || { echo "FAIL allocator equivalence (patch)"; exit 1; }
   RTL=$BUILD/patched/rtl
 fi
@@ -31,7 +45,7 @@ echo take_second > "$BUILD/blacklist"
 
 status=0
 for vcs in ${VCS_LIST:-2 3 4}; do
-  echo "prove rtr_allocator NUM_VCS=$vcs against $REFERENCE"
+  echo "prove rtr_allocator ${GATE:-of rtl/} NUM_VCS=$vcs against $REFERENCE"
   cat > "$BUILD/vcs$vcs.ys" <<EOS
 read_slang -G NUM_VCS=$vcs $RTL/rtr_pkg.sv $RTL/rtr_round_robin.sv $BUILD/reference.sv --top rtr_allocator_reference
 proc

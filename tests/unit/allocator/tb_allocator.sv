@@ -29,6 +29,7 @@ module tb_allocator;
   logic [NUM_PORTS-1:0] read_tail;
   logic [NUM_PORTS-1:0][1:0][2:0] room_length;
   logic [NUM_PORTS-1:0] output_ready;
+  logic [NUM_PORTS-1:0] output_ready_next;
   logic [NUM_PORTS-1:0] assign_valid;
   logic [NUM_PORTS-1:0] assign_class;
   logic [NUM_PORTS-1:0][2:0] assign_length;
@@ -66,7 +67,7 @@ module tb_allocator;
     .read_vc(read_vc),
     .read_tail(read_tail),
     .room_length(room_length),
-    .output_ready(output_ready),
+    .output_ready_next(output_ready_next),
     .assign_valid(assign_valid),
     .assign_class(assign_class),
     .assign_length(assign_length),
@@ -75,6 +76,10 @@ module tb_allocator;
     .send_tail(send_tail),
     .send_select(send_select)
   );
+
+  // The allocator registers each output's link state from the port's figure for the next cycle;
+  // the checks below read that register.
+  assign output_ready = dut.output_ready;
 
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
     rtr_output_port #(
@@ -88,7 +93,7 @@ module tb_allocator;
       .tx_credit(tx_credit[o]),
       .tx_credit_vc(tx_credit_vc[o]),
       .tx_ready(tx_ready[o]),
-      .link_ready(output_ready[o]),
+      .link_ready_next(output_ready_next[o]),
       .room_length(room_length[o]),
       .assign_valid(assign_valid[o]),
       .assign_class(assign_class[o]),

@@ -17,6 +17,9 @@ module tb_output_port;
   logic [1:0] tx_credit_vc = '0;
   logic tx_ready = 1'b1;
   logic link_ready;
+  logic link_ready_next;
+  logic next_saved = 1'b0;
+  logic next_due = 1'b0;
   logic [1:0][2:0] room_length;
   logic assign_valid = 1'b0;
   logic assign_class = 1'b0;
@@ -44,7 +47,7 @@ module tb_output_port;
     .tx_credit(tx_credit),
     .tx_credit_vc(tx_credit_vc),
     .tx_ready(tx_ready),
-    .link_ready(link_ready),
+    .link_ready_next(link_ready_next),
     .room_length(room_length),
     .assign_valid(assign_valid),
     .assign_class(assign_class),
@@ -63,6 +66,21 @@ module tb_output_port;
   );
 
   always #5 clk = ~clk;
+
+  // The port shows the link state one cycle ahead for the allocator's register. The state itself
+  // is checked against the model below, and the figure ahead against the state one edge later.
+  assign link_ready = dut.link_ready;
+
+  always @(posedge clk) begin
+    next_saved <= link_ready_next;
+    next_due <= !rst;
+  end
+
+  always @(negedge clk) begin
+    if (next_due && link_ready != next_saved) begin
+      fail($sformatf("link_ready = %0d, but link_ready_next was %0d in the cycle before", link_ready, next_saved));
+    end
+  end
 
   // Reference state, as it stands after the last rising edge
   int occupancy [NUM_VCS];

@@ -39,7 +39,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make reset-bypass-sim` | a four-state Icarus run of the synthesized netlist (or `CHECK_NETLIST=6_final.v`) through a core reset with the reset synchronisers used and bypassed |
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases, on the latest stage built |
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
-| `make allocator-equiv` | proves the allocator equal to its form at the RTL freeze at two, three and four VCs, and sees the proof fail on a bad input (about 8 minutes, outside CI) |
+| `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees each proof fail on its bad input (50 minutes on a loaded machine, outside CI) |
 
 `.ci/run` installs what it needs and calls `make ci`, which took 54 minutes from an empty build folder on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed both times), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
 
