@@ -66,7 +66,7 @@ Sign-off on run r15 passed lock, design, bench, coverage, mutants, size, equiv, 
 Open (each miss of run r15 has its row in `signoff/pending`):
 
 - Setup: -125.3 ps at the slow corner after routing, 380 endpoints and 10.83 ns in all, the worst from the allocator's send state (`send_class[4]` to `send_tail[4]`) (run r15; -121.2 ps, 159 endpoints and 5.63 ns in run r14). Arbitrating both read cases of each input in parallel (commit 1ebf370) took the read state's worst placed slack from -204.4 to -76.2 ps, and the design's from -204.4 to -158.7 ps, but the paths that now limit start at the registers beside the output ports (`partner_ready`, `room_length`) and at the send state, and after the tree and routing the design is no better than run r14 (run record r15). The loop's wire still crosses the die twice. Copies of the read and send registers gained 5 ps (run r09), the room register moved into the allocator lost 17 ps (run r12), and stronger placement weights on the loop lost 67 ps (run r16). What remains is to take the send state off the front of the output arbiters in the same way, and to register the loop's long wires at both ends (a second cycle between grant and crossbar, head latency 6 of the 7 allowed) or hold the loop's logic together in placement.
-- Transition: 622 pins over 100 ps at SS (worst 366.2 ps), 212 at TT and 121 at FF (run r15; 576 at SS in run r14). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. A second transition repair after global routing's repairs took run r14's 431 pins (global-route wires) to 237 and cost 28 ps of setup (run record r16); the worst of those it left lie on long nets between the Z ports' pins on the north edge and their buffers, where the rows above the north SRAMs are blocked. A repair stage on the routed database (`flow/scripts/extract.tcl`, `flow/scripts/eco_route.tcl`, not yet called by make) took run r14's 576 pins to 88 with estimated wires, but its detailed routing stopped on a pin without an access point (DRT-1231); see run record r14.
+- Transition: 622 pins over 100 ps at SS (worst 366.2 ps), 212 at TT and 121 at FF (run r15; 576 at SS in run r14). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. A second transition repair after global routing's repairs took run r14's 431 pins (global-route wires) to 237 and cost 28 ps of setup (run record r16); the worst of those it left lie on long nets between the Z ports' pins on the north edge and their buffers, where the rows above the north SRAMs are blocked. A repair stage on the routed database (`flow/scripts/extract.tcl`, `flow/scripts/routed_repair.tcl`, not called by make) repairs against the extracted wires and routes the design again: on run r15 it took the 622 pins to 103 and setup to -80.9 ps with the new wires unmeasured, but once all nets were routed globally again it read -161.6 ps and 480 pins, against -103.1 ps and 479 pins for run r15's own global routing (run record r17).
 - Routing: eight passes of detailed routing leave one violation (45,064, 8,063, 6,746, 348, 31, 5, 5, 1), a metal spacing on M2 between one signal net and the keep-out's routing obstruction at (112.70, 74.40 um), which gives one sign-off routing marker and no short (run r15).
 - Clock transition: at TT 11 of 15,243 clock pins are over 50 ps, worst 56.0 ps at `u_input_zp.flit_data[122]` (run r15; 46.9 ps at worst in run r14, 51.1 ps in run r13). SS and FF pass. The tree's settings are the same in the three runs.
 - Clock: 77.6 um of the trunk's wiring lies on M2 to M4 beyond pin access on 54 nets, in the stacks up from the buffers' pins (run r15); the hook after global routing takes the long legs up to M5 and M6. The trunk's bad-input case cannot be judged while its check fails on the good database.
