@@ -204,8 +204,12 @@ allocator-equiv:
 	rm -rf build/unit/allocation_core_equiv_bad
 	! VCS_LIST=2 BUILD=build/unit/allocation_core_equiv_bad tests/unit/allocation_core/equiv.sh \
 	  tests/cases/allocation_core_equiv_quiet_now.patch
-	grep -q ' are proven and [1-9][0-9]* are unproven' build/unit/allocation_core_equiv_bad/vcs2.status
-	@echo "allocator-equiv: both proofs passed, and each failed on its bad input as it should"
+	grep -q ' are proven and [1-9][0-9]* are unproven' build/unit/allocation_core_equiv_bad/core2.status
+	rm -rf build/unit/allocation_core_equiv_bad2
+	! VCS_LIST=2 BUILD=build/unit/allocation_core_equiv_bad2 tests/unit/allocation_core/equiv.sh \
+	  tests/cases/allocation_core_equiv_filling_no_close.patch
+	grep -q ' are proven and [1-9][0-9]* are unproven' build/unit/allocation_core_equiv_bad2/buffer_manager2.status
+	@echo "allocator-equiv: the proofs passed, and each failed on its bad inputs as it should"
 
 # Run every own check and its bad inputs, each into its own log
 own-checks: tech

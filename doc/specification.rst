@@ -183,7 +183,7 @@ A body flit dropped for lack of a free slot would leave a stored packet short, a
 Look-ahead route records
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each VC holds the route records of its two oldest packets that are not yet granted, the first and the second, in registers. The allocator sees only these registers. The buffer manager shows both records and its filler flags straight from flip-flops, and the allocator selects the second in the cycle in which the first packet's head is read, so a following packet on the same VC can be granted in its predecessor's tail cycle. The allocator works out room and eligibility for both records in parallel. Each input is then arbitrated twice in parallel, once for the case that it read no head flit in the last cycle (the first records, the saved VC turn and serve state) and once for the case that it did (the second record of the VC just read, the turn past that VC and the served VC released). The registered grant picks one of the two offers after the input arbiters, so it reaches the allocation loop only at that select. The allocator is proven equal to its earlier form with one arbitration per input (commit b76a19d) at two, three and four VCs by ``tests/unit/allocator/equiv.sh``. Without the second record a stream of one-flit packets on one VC runs at half rate.
+Each VC holds the route records of its two oldest packets that are not yet granted, the first and the second, in registers. The allocator sees only these registers. The buffer manager shows both records straight from flip-flops, and its filler flags as their next values, which the allocator registers in flip-flops of its own beside its loop; every term of those next values comes from registers at the start of the cycle (the allocator's read registers, the append side and the manager's own state). The allocator selects the second record in the cycle in which the first packet's head is read, so a following packet on the same VC can be granted in its predecessor's tail cycle. The allocator works out room and eligibility for both records in parallel. Each input is then arbitrated twice in parallel, once for the case that it read no head flit in the last cycle (the first records, the saved VC turn and serve state) and once for the case that it did (the second record of the VC just read, the turn past that VC and the served VC released). The registered grant picks one of the two offers after the input arbiters, so it reaches the allocation loop only at that select. The allocator is proven equal to its earlier form with one arbitration per input (commit b76a19d) at two, three and four VCs by ``tests/unit/allocator/equiv.sh``. Without the second record a stream of one-flit packets on one VC runs at half rate.
 
 The record behind the second is found through the packet link. A head that arrives while two older packets of its VC wait is written into the link entry of the newest head, and the VC counts it as a later packet. When the second record moves up, the new second is read from the link entry of the old second. The packet link and the route record share one entry, so no separate route array is kept.
 
@@ -327,7 +327,7 @@ The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. Two changes have been made. Commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state); it is proven equal to the frozen allocator (``tests/unit/allocator/equiv.sh``) and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs. The second keeps each output's link state and the room holds in allocator registers that no longer read the output port or the registered grant at the start of the loop (run r18, for the placed slack of the output side and the send state); the allocator and the seven output ports together are proven equal to those of commit 1ebf370 at two, three and four VCs (``tests/unit/allocation_core/equiv.sh``), and synthesis is 66 um2 smaller.
+The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. Three changes have been made. Commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state); it is proven equal to the frozen allocator (``tests/unit/allocator/equiv.sh``) and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs. The second (commit 4f07a0d) keeps each output's link state and the room holds in allocator registers that no longer read the output port or the registered grant at the start of the loop (run r18, for the placed slack of the output side and the send state), and synthesis is 66 um2 smaller. The third keeps each buffer manager's filler flags in allocator registers the same way (run r19, for the placed slack of the filler flags). The allocator and the seven output ports together are proven equal to those of commit 1ebf370, and the buffer manager with a register on its filler flags' next value equal to that commit's buffer manager, at two, three and four VCs (``tests/unit/allocation_core/equiv.sh``).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1

@@ -175,7 +175,7 @@ module quercus_rtr
   route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] second_valid;
   route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] second_record;
-  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling_next;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting;
   logic [NUM_PORTS-1:0] read_valid;
   logic [NUM_PORTS-1:0] read_head;
@@ -253,7 +253,7 @@ module quercus_rtr
     .first_record(first_record[PORT_XP]),
     .second_valid(second_valid[PORT_XP]),
     .second_record(second_record[PORT_XP]),
-    .filling(filling[PORT_XP]),
+    .filling_next(filling_next[PORT_XP]),
     .flit_waiting(flit_waiting[PORT_XP]),
     .read_valid(read_valid[PORT_XP]),
     .read_vc(read_vc[PORT_XP]),
@@ -286,7 +286,7 @@ module quercus_rtr
     .first_record(first_record[PORT_XM]),
     .second_valid(second_valid[PORT_XM]),
     .second_record(second_record[PORT_XM]),
-    .filling(filling[PORT_XM]),
+    .filling_next(filling_next[PORT_XM]),
     .flit_waiting(flit_waiting[PORT_XM]),
     .read_valid(read_valid[PORT_XM]),
     .read_vc(read_vc[PORT_XM]),
@@ -319,7 +319,7 @@ module quercus_rtr
     .first_record(first_record[PORT_YP]),
     .second_valid(second_valid[PORT_YP]),
     .second_record(second_record[PORT_YP]),
-    .filling(filling[PORT_YP]),
+    .filling_next(filling_next[PORT_YP]),
     .flit_waiting(flit_waiting[PORT_YP]),
     .read_valid(read_valid[PORT_YP]),
     .read_vc(read_vc[PORT_YP]),
@@ -352,7 +352,7 @@ module quercus_rtr
     .first_record(first_record[PORT_YM]),
     .second_valid(second_valid[PORT_YM]),
     .second_record(second_record[PORT_YM]),
-    .filling(filling[PORT_YM]),
+    .filling_next(filling_next[PORT_YM]),
     .flit_waiting(flit_waiting[PORT_YM]),
     .read_valid(read_valid[PORT_YM]),
     .read_vc(read_vc[PORT_YM]),
@@ -385,7 +385,7 @@ module quercus_rtr
     .first_record(first_record[PORT_ZP]),
     .second_valid(second_valid[PORT_ZP]),
     .second_record(second_record[PORT_ZP]),
-    .filling(filling[PORT_ZP]),
+    .filling_next(filling_next[PORT_ZP]),
     .flit_waiting(flit_waiting[PORT_ZP]),
     .read_valid(read_valid[PORT_ZP]),
     .read_vc(read_vc[PORT_ZP]),
@@ -418,7 +418,7 @@ module quercus_rtr
     .first_record(first_record[PORT_ZM]),
     .second_valid(second_valid[PORT_ZM]),
     .second_record(second_record[PORT_ZM]),
-    .filling(filling[PORT_ZM]),
+    .filling_next(filling_next[PORT_ZM]),
     .flit_waiting(flit_waiting[PORT_ZM]),
     .read_valid(read_valid[PORT_ZM]),
     .read_vc(read_vc[PORT_ZM]),
@@ -451,7 +451,7 @@ module quercus_rtr
     .first_record(first_record[PORT_LOCAL]),
     .second_valid(second_valid[PORT_LOCAL]),
     .second_record(second_record[PORT_LOCAL]),
-    .filling(filling[PORT_LOCAL]),
+    .filling_next(filling_next[PORT_LOCAL]),
     .flit_waiting(flit_waiting[PORT_LOCAL]),
     .read_valid(read_valid[PORT_LOCAL]),
     .read_vc(read_vc[PORT_LOCAL]),
@@ -473,7 +473,7 @@ module quercus_rtr
     .first_record(first_record),
     .second_valid(second_valid),
     .second_record(second_record),
-    .filling(filling),
+    .filling_next(filling_next),
     .flit_waiting(flit_waiting),
     .read_valid(read_valid),
     .read_head(read_head),

@@ -11,7 +11,7 @@ module rtr_allocator
   input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] second_valid,
   input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] second_record,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling_next,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting,
   output logic [NUM_PORTS-1:0] read_valid,
   output logic [NUM_PORTS-1:0] read_head,
@@ -48,11 +48,16 @@ module rtr_allocator
   // comes from a flip-flop of the allocator's own at the start of the cycle.
   logic [NUM_PORTS-1:0] output_ready;
 
+  // The buffer managers' filler flags, registered here the same way from their next values
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       output_ready <= '0;
+      filling <= '0;
     end else begin
       output_ready <= output_ready_next;
+      filling <= filling_next;
     end
   end
 

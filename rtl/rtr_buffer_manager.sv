@@ -28,7 +28,7 @@ module rtr_buffer_manager
   output route_record_t [NUM_VCS-1:0] first_record,
   output logic [NUM_VCS-1:0]          second_valid,
   output route_record_t [NUM_VCS-1:0] second_record,
-  output logic [NUM_VCS-1:0]          filling,
+  output logic [NUM_VCS-1:0]          filling_next,
   output logic [NUM_VCS-1:0]          flit_waiting
 );
 
@@ -55,6 +55,7 @@ module rtr_buffer_manager
   slot_t  freed_slot;
 
   // VC lists
+  logic [NUM_VCS-1:0] filling;
   slot_t  vc_head [NUM_VCS];
   slot_t  vc_tail [NUM_VCS];
   count_t vc_count [NUM_VCS];
@@ -241,13 +242,20 @@ module rtr_buffer_manager
   // The flag comes from flip-flops in the next cycle, so the read loop only sees it registered.
   assign read_short_end = short_end[read_slot];
 
+  // The next value also goes to the allocator, which keeps a register of its own, so that its
+  // loop starts from a flip-flop beside it and not from this one at the input port. Every term
+  // comes from registers at the start of the cycle: the allocator's read registers, the append
+  // side and this manager's own state.
+  always_comb
+    for (int v = 0; v < NUM_VCS; v++)
+      filling_next[v] = (read_onehot[v] && read_short_end) || close_drained[v]
+                     || (filling[v] && !last_read_onehot[v]);
+
   always_ff @(posedge clk)
     if (rst)
       filling <= '0;
     else
-      for (int v = 0; v < NUM_VCS; v++)
-        filling[v] <= (read_onehot[v] && read_short_end) || close_drained[v]
-                   || (filling[v] && !last_read_onehot[v]);
+      filling <= filling_next;
 
   // Look up the packet behind the second one of the granted VC
   always_comb begin

@@ -25,7 +25,7 @@ module rtr_input_port
   output route_record_t [NUM_VCS-1:0] first_record,
   output logic [NUM_VCS-1:0]          second_valid,
   output route_record_t [NUM_VCS-1:0] second_record,
-  output logic [NUM_VCS-1:0]          filling,
+  output logic [NUM_VCS-1:0]          filling_next,
   output logic [NUM_VCS-1:0]          flit_waiting,
 
   input  logic                        read_valid,
@@ -257,7 +257,7 @@ module rtr_input_port
     .first_record   (first_record),
     .second_valid   (second_valid),
     .second_record  (second_record),
-    .filling        (filling),
+    .filling_next   (filling_next),
     .flit_waiting   (flit_waiting)
   );
 

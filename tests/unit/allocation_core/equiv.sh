@@ -1,13 +1,18 @@
 #!/bin/sh
 # Allocation core equivalence proof
 # Usage: equiv.sh [change.patch]
-# Proves the allocator and the seven output ports of rtl/, wired as in quercus_rtr
-# (wrapper.sv), equal to those of a reference commit (wrapper_reference.sv) at two, three and
-# four VCs: every output and every register and wire that both share, by a point-by-point proof
-# and then an induction. Since the reference, the allocator keeps each output's link state in a
-# register of its own, loaded from the output port's figure for the next cycle, and keeps its
-# holds in registers that already leave out the class granted in the last cycle; both are
-# registers on one side and logic on the other, under the same names, and are proven equal too.
+# Proves, at two, three and four VCs, by a point-by-point proof and then an induction over every
+# output and every register and wire that both sides share:
+# - the allocator and the seven output ports of rtl/, wired as in quercus_rtr (wrapper.sv),
+#   equal to those of a reference commit (wrapper_reference.sv). Since the reference, the
+#   allocator keeps each output's link state and each buffer manager's filler flags in registers
+#   of its own, loaded from their figures for the next cycle, and keeps its holds in registers
+#   that already leave out the class granted in the last cycle. The reference side takes the
+#   filler flags from a register of the next values, as its buffer managers hold them;
+# - the buffer manager of rtl/ with that register on its filler flags' next value
+#   (wrapper_buffer_manager.sv) equal to the reference buffer manager, which shows its own flags
+#   (wrapper_buffer_manager_reference.sv). Together the two show that the allocator's copy of
+#   the flags equals the buffer manager's.
 # The clock gate cell is read as a plain wire on both sides (icg_stub.v). With a patch argument
 # the patch is applied to a copy of rtl/ first, and the proof is expected to fail.
 set -e
@@ -28,21 +33,23 @@ fi
 
 # Take the reference units from git
 mkdir -p "$BUILD/reference"
-for unit in rtr_pkg rtr_round_robin rtr_crossbar rtr_clock_gate rtr_allocator rtr_output_port; do
+for unit in rtr_pkg rtr_round_robin rtr_crossbar rtr_clock_gate rtr_allocator rtr_output_port rtr_buffer_manager; do
   git -C "$ROOT" show "$REFERENCE:rtl/$unit.sv" > "$BUILD/reference/$unit.sv" \
     || { echo "FAIL allocation core equivalence: no $unit at $REFERENCE"; exit 1; }
 done
-UNITS="rtr_pkg.sv rtr_round_robin.sv rtr_crossbar.sv rtr_clock_gate.sv rtr_allocator.sv rtr_output_port.sv"
-GOLD=$(for u in $UNITS; do printf '%s ' "$BUILD/reference/$u"; done)
-GATE=$(for u in $UNITS; do printf '%s ' "$RTL/$u"; done)
-
 status=0
-for vcs in ${VCS_LIST:-2 3 4}; do
-  echo "prove the allocation core NUM_VCS=$vcs against $REFERENCE"
-  cat > "$BUILD/vcs$vcs.ys" <<EOS
+
+# prove NAME "UNITS" GOLD_WRAPPER GATE_WRAPPER TOP
+prove() {
+  name=$1
+  GOLD=$(for u in $2; do printf '%s ' "$BUILD/reference/$u"; done)
+  GATE=$(for u in $2; do printf '%s ' "$RTL/$u"; done)
+  for vcs in ${VCS_LIST:-2 3 4}; do
+    echo "prove the $name NUM_VCS=$vcs against $REFERENCE"
+    cat > "$BUILD/$name$vcs.ys" <<EOS
 read_verilog $HERE/icg_stub.v
-read_slang -G NUM_VCS=$vcs $GOLD $HERE/wrapper_reference.sv --top rtr_allocation_core
-hierarchy -top rtr_allocation_core
+read_slang -G NUM_VCS=$vcs $GOLD $HERE/$3 --top $5
+hierarchy -top $5
 proc
 memory
 flatten
@@ -50,8 +57,8 @@ opt_clean
 rename -top gold
 design -stash gold
 read_verilog $HERE/icg_stub.v
-read_slang -G NUM_VCS=$vcs $GATE $HERE/wrapper.sv --top rtr_allocation_core
-hierarchy -top rtr_allocation_core
+read_slang -G NUM_VCS=$vcs $GATE $HERE/$4 --top $5
+hierarchy -top $5
 proc
 memory
 flatten
@@ -64,22 +71,28 @@ equiv_make gold gate equiv
 hierarchy -top equiv
 equiv_simple -seq 0
 equiv_induct -seq 1
-tee -o $BUILD/vcs$vcs.status equiv_status
+tee -o $BUILD/$name$vcs.status equiv_status
 EOS
-  if ! yosys -q -l "$BUILD/vcs$vcs.log" "$BUILD/vcs$vcs.ys" > /dev/null 2>&1; then
-    echo "  yosys failed, see $BUILD/vcs$vcs.log"
-    status=1
-    continue
-  fi
-  # The status must name a count of cells with every one proven
-  line=$(grep 'Of those cells' "$BUILD/vcs$vcs.status" || true)
-  echo "  $line"
-  case "$line" in
-    *" are proven and 0 are unproven."*) ;;
-    *) status=1 ;;
-  esac
-  grep -q 'Found [1-9][0-9]* \$equiv cells' "$BUILD/vcs$vcs.status" || status=1
-done
+    if ! yosys -q -l "$BUILD/$name$vcs.log" "$BUILD/$name$vcs.ys" > /dev/null 2>&1; then
+      echo "  yosys failed, see $BUILD/$name$vcs.log"
+      status=1
+      continue
+    fi
+    # The status must name a count of cells with every one proven
+    line=$(grep 'Of those cells' "$BUILD/$name$vcs.status" || true)
+    echo "  $line"
+    case "$line" in
+      *" are proven and 0 are unproven."*) ;;
+      *) status=1 ;;
+    esac
+    grep -q 'Found [1-9][0-9]* \$equiv cells' "$BUILD/$name$vcs.status" || status=1
+  done
+}
+
+prove core "rtr_pkg.sv rtr_round_robin.sv rtr_crossbar.sv rtr_clock_gate.sv rtr_allocator.sv rtr_output_port.sv" \
+  wrapper_reference.sv wrapper.sv rtr_allocation_core
+prove buffer_manager "rtr_pkg.sv rtr_clock_gate.sv rtr_buffer_manager.sv" \
+  wrapper_buffer_manager_reference.sv wrapper_buffer_manager.sv rtr_buffer_manager_flags
 
 if [ $status -eq 0 ]; then
   echo "PASS allocation core equivalence"

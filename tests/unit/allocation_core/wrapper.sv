@@ -1,7 +1,7 @@
 // Allocator and the seven output ports, wired as in quercus_rtr, for the equivalence proof
 //
-// This copy wires the current RTL: the allocator registers each output's link state from the
-// output port's figure for the next cycle. The other copy in this folder has the same ports.
+// This copy wires the current RTL: the allocator registers each output's link state and each
+// buffer manager's filler flags from their figures for the next cycle. The other copy in this folder has the same ports.
 
 module rtr_allocation_core
   import rtr_pkg::*;
@@ -19,7 +19,7 @@ module rtr_allocation_core
   input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] second_valid,
   input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] second_record,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling_next,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting,
   input  logic [NUM_PORTS-1:0][FLIT_BITS-1:0] read_data,
   output logic [NUM_PORTS-1:0] read_valid,
@@ -53,7 +53,7 @@ module rtr_allocation_core
     .first_record(first_record),
     .second_valid(second_valid),
     .second_record(second_record),
-    .filling(filling),
+    .filling_next(filling_next),
     .flit_waiting(flit_waiting),
     .read_valid(read_valid),
     .read_head(read_head),

@@ -1,7 +1,7 @@
 // Allocator and the seven output ports, wired as in quercus_rtr, for the equivalence proof
 //
-// This copy wires the reference RTL: the allocator reads each output port's link state
-// directly. The other copy in this folder has the same ports.
+// This copy wires the reference RTL: the allocator reads each output port's link state and each
+// buffer manager's filler flags directly. The other copy in this folder has the same ports.
 
 module rtr_allocation_core
   import rtr_pkg::*;
@@ -19,7 +19,7 @@ module rtr_allocation_core
   input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] first_record,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] second_valid,
   input  route_record_t [NUM_PORTS-1:0][NUM_VCS-1:0] second_record,
-  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling,
+  input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling_next,
   input  logic [NUM_PORTS-1:0][NUM_VCS-1:0] flit_waiting,
   input  logic [NUM_PORTS-1:0][FLIT_BITS-1:0] read_data,
   output logic [NUM_PORTS-1:0] read_valid,
@@ -35,6 +35,17 @@ module rtr_allocation_core
 );
 
   logic [NUM_PORTS-1:0] output_ready;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0] filling;
+
+  // The reference buffer managers hold the filler flags in a register of this form
+  // (wrapper_buffer_manager*.sv proves that the buffer manager's flags are this register).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filling <= '0;
+    end else begin
+      filling <= filling_next;
+    end
+  end
   logic [NUM_PORTS-1:0][1:0][2:0] room_length;
   logic [NUM_PORTS-1:0] assign_valid;
   logic [NUM_PORTS-1:0] assign_class;

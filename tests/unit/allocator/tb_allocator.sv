@@ -60,7 +60,7 @@ module tb_allocator;
     .first_record(first_record),
     .second_valid(second_valid),
     .second_record(second_record),
-    .filling(filling),
+    .filling_next(filling),
     .flit_waiting(flit_waiting),
     .read_valid(read_valid),
     .read_head(read_head),

@@ -28,9 +28,13 @@ module tb_buffer_manager;
   logic [NUM_VCS-1:0]          second_valid;
   route_record_t [NUM_VCS-1:0] second_record;
   logic [NUM_VCS-1:0]          filling;
+  logic [NUM_VCS-1:0]          filling_next;
   logic [NUM_VCS-1:0]          flit_waiting;
   logic [NUM_VCS-1:0]          request_valid;
   route_record_t [NUM_VCS-1:0] request_record;
+
+  // The manager shows its filler flags' next value; the checks read the flags themselves.
+  assign filling = dut.filling;
 
   rtr_buffer_manager #(.NUM_VCS(NUM_VCS)) dut (
     .clk            (clk),
@@ -53,7 +57,7 @@ module tb_buffer_manager;
     .first_record   (first_record),
     .second_valid   (second_valid),
     .second_record  (second_record),
-    .filling        (filling),
+    .filling_next   (filling_next),
     .flit_waiting   (flit_waiting)
   );
 

@@ -29,6 +29,7 @@ module tb_input_port;
   logic [NUM_VCS-1:0]          second_valid;
   route_record_t [NUM_VCS-1:0] second_record;
   logic [NUM_VCS-1:0]          vc_filling;
+  logic [NUM_VCS-1:0]          vc_filling_next;
   logic [NUM_VCS-1:0]          flit_waiting;
   logic [NUM_VCS-1:0]          request_valid;
   route_record_t [NUM_VCS-1:0] request_record;
@@ -40,6 +41,9 @@ module tb_input_port;
   logic         error_discard;
   logic [1:0]   error_marks;
   logic         error_overflow;
+
+  // The port shows its filler flags' next value; the checks read the flags themselves.
+  assign vc_filling = dut.u_buffer_manager.filling;
 
   rtr_input_port #(.PORT(PORT), .NUM_VCS(NUM_VCS)) dut (
     .clk            (clk),
@@ -59,7 +63,7 @@ module tb_input_port;
     .first_record   (first_record),
     .second_valid   (second_valid),
     .second_record  (second_record),
-    .filling        (vc_filling),
+    .filling_next   (vc_filling_next),
     .flit_waiting   (flit_waiting),
     .read_valid     (read_valid),
     .read_vc        (read_vc),
