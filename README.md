@@ -4,16 +4,16 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus. It has 
 
 <img src="runs/r15_route.png" width="360" alt="routed design, run r15, M5 to M7">
 
-**Status: not signed off.** Run r15 took the allocator of commit 1ebf370, which arbitrates both read cases of each input in parallel, through the committed flow to GDS in a build folder of its own, and the whole sign-off ran on it: 22 checks passed, and the misses are setup on the allocation loop (-125.3 ps), transition on 622 pins at SS, one metal-spacing marker on M2 at the keep-out's edge that eight passes of detailed routing left, and clock transition at TT on 11 clock pins (56.0 ps against 50), with the gate-level core-reset failure that is traced to the simulation. Each stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The run failed on the clock transition, which was not on the pending list, and on two rows of that list that it no longer needed (the LVS and router shorts of run r14); the list has been restated from it. The RTL was frozen at commit b76a19d and the outline fixed from its synthesis; the one change since, in the allocator, is proven equal to the frozen one.
+**Status: not signed off.** Run r15 took the allocator of commit 1ebf370, which arbitrates both read cases of each input in parallel, through the committed flow to GDS in a build folder of its own, and the whole sign-off ran on it: 22 checks passed, and the misses are setup on the allocation loop (-125.3 ps), transition on 622 pins at SS, one metal-spacing marker on M2 at the keep-out's edge that eight passes of detailed routing left, and clock transition at TT on 11 clock pins (56.0 ps against 50), with the gate-level core-reset failure that is traced to the simulation. Each stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The run failed on the clock transition, which was not on the pending list, and on two rows of that list that it no longer needed (the LVS and router shorts of run r14); the list has been restated from it. The RTL was frozen at commit b76a19d and the outline fixed from its synthesis; the changes since, all in the allocator's loop, are proven equal to the frozen design. The current RTL (commit a20d368) keeps the output ports' link state, the room holds and the buffer managers' filler flags in allocator registers; it places at -115.8 ps (run r19, from -158.7 ps in run r15) but has not been routed in detail: the global routing of its first step (run r18) detoured round the channel between the Z+ tile's two SRAMs and read far worse than run r15, so the routed and sign-off figures below remain run r15's, on commit 1ebf370.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | routed, sign-off: WNS -125.3 ps, 380 of 32,518 endpoints, 10.83 ns in all, the worst paths on the allocation loop from the send state (r14: -121.2 ps, 159, 5.63 ns); after placement -158.7 ps, TNS -10.08 ns (r14: -204.4 ps), and -78.6 ps after the clock tree's repair (target about -60 ps after placement, not met) | r15 |
+| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | after placement, current RTL: WNS -115.8 ps, TNS -3.94 ns (r18: -130.9 ps, -5.86 ns; r15: -158.7 ps, -10.08 ns; target about -60 ps, not met); routed, sign-off, commit 1ebf370: WNS -125.3 ps, 380 of 32,518 endpoints, 10.83 ns in all, the worst paths on the allocation loop from the send state (r14: -121.2 ps, 159, 5.63 ns) | r19, r15 |
 | hold at FF and aged SS | met | routed, sign-off: met in both modes at every corner, worst +3.6 ps at FF | r15 |
 | head latency at zero load | at most 7 cycles | 5 cycles | r15 sign-off bench, `+test=zero_load` |
 | permutation traffic, lowest output | 1.0 flit per cycle | 1.0 | r15 sign-off bench, `+test=permutation` |
 | uniform random traffic, mean per output | at least 0.6 flit per cycle | 0.789 | r15 sign-off bench, `+test=uniform` |
-| instances | about 50,000 planned | 113,936 after synthesis, 126,119 after placement, 135,481 logic cells after routing; over the plan | r15 |
+| instances | about 50,000 planned | 113,531 after synthesis of the current RTL (r19); 113,936 after synthesis, 126,119 after placement, 135,481 logic cells after routing in r15; over the plan | r19, r15 |
 | SLVT share | at most 32% | 12.5% of logic cells after routing (`make check-layout`) | r15 |
 | outline | 1.3:1 at 48% utilization | die 216.594 x 167.13 um (36,199 um2, 1.30:1), fixed at RTL freeze from 16,957 um2 at 48%; 59.9% of the core after routing | r05, r15 |
 | SRAM read to output register | one cycle | +251.1 ps slack after placement | r15 |
@@ -39,7 +39,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make reset-bypass-sim` | a four-state Icarus run of the synthesized netlist (or `CHECK_NETLIST=6_final.v`) through a core reset with the reset synchronisers used and bypassed |
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases, on the latest stage built |
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
-| `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees each proof fail on its bad input (50 minutes on a loaded machine, outside CI) |
+| `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports, and the buffer manager, of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees the proofs fail on their bad inputs (about an hour on a loaded machine, outside CI) |
 
 `.ci/run` installs what it needs and calls `make ci`, which took 54 minutes from an empty build folder on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed both times), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
 
@@ -59,13 +59,14 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and design review (rows R1 to R22); the Murphi models, the link model now with the room hold and the link ready; the RTL at full size, frozen at commit b76a19d, with one proven-equal change to the allocator since (commit 1ebf370, `make allocator-equiv`); the testbench of twelve runs with mutants and coverage; the constraints and technology script; the flow to GDS at the specification's clock; whole sign-off runs on designs that the committed flow routed (r13, r14 from an empty build folder, and r15). The design is one flat level, so no timing across a hierarchy is needed.
+Closed: the specification, interface, integration notes and design review (rows R1 to R22); the Murphi models, the link model now with the room hold and the link ready; the RTL at full size, frozen at commit b76a19d, with three proven-equal changes to the allocator's loop since (commits 1ebf370, 4f07a0d and a20d368, `make allocator-equiv`); the testbench of twelve runs with mutants and coverage; the constraints and technology script; the flow to GDS at the specification's clock; whole sign-off runs on designs that the committed flow routed (r13, r14 from an empty build folder, and r15). The design is one flat level, so no timing across a hierarchy is needed.
 
 Sign-off on run r15 passed lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings, placement, macros, grid, drc, ir, corners, parasitics, power, constrained, exceptions, sdc and goals (head latency 5 cycles, permutation 1.0, uniform 0.789; DRC 0 markers on the windows it ran; drop 1.94% on VDD and 1.55% on VSS); frozen, rebuilt, antenna, levels and faults had nothing to judge (nothing frozen, no rebuilt view, no antenna rules in the kit, no hardened block, no fault listed), and record wrote its figures without comparing them. It measured 154.1 mW on the uniform workload at 850 MHz. It failed on clock transition at TT, on routing and LVS; the last two only on the shorts rows of run r14, which this run no longer needed. The own checks on the routed database passed the SLVT share, utilization, outline, keep-out placement, obstructions and wires, pin sides, macros, clock insertion and skew of clk and pclk, the scan-shift simulation of all sixteen chains and the four-state simulation; they failed on clock wiring below M5.
 
 Open (each miss of run r15 has its row in `signoff/pending`):
 
-- Setup: -125.3 ps at the slow corner after routing, 380 endpoints and 10.83 ns in all, the worst from the allocator's send state (`send_class[4]` to `send_tail[4]`) (run r15; -121.2 ps, 159 endpoints and 5.63 ns in run r14). Arbitrating both read cases of each input in parallel (commit 1ebf370) took the read state's worst placed slack from -204.4 to -76.2 ps, and the design's from -204.4 to -158.7 ps, but the paths that now limit start at the registers beside the output ports (`partner_ready`, `room_length`) and at the send state, and after the tree and routing the design is no better than run r14 (run record r15). The loop's wire still crosses the die twice. Copies of the read and send registers gained 5 ps (run r09), the room register moved into the allocator lost 17 ps (run r12), and stronger placement weights on the loop lost 67 ps (run r16). What remains is to take the send state off the front of the output arbiters in the same way, and to register the loop's long wires at both ends (a second cycle between grant and crossbar, head latency 6 of the 7 allowed) or hold the loop's logic together in placement.
+- Setup: -125.3 ps at the slow corner after routing, 380 endpoints and 10.83 ns in all, the worst from the allocator's send state (`send_class[4]` to `send_tail[4]`) (run r15, commit 1ebf370; -121.2 ps, 159 endpoints and 5.63 ns in run r14). Since then the allocator keeps in registers of its own the output ports' link state, the room holds without the registered grant (commit 4f07a0d, run r18) and the buffer managers' filler flags (commit a20d368, run r19), each proven equal; the placed WNS went from -158.7 to -130.9 to -115.8 ps and the TNS from -10.08 to -3.94 ns. The worst placed paths now start at the Z- output's room register and the allocator's read registers. The placed target of about -60 ps is not met. After the tree, run r18 gained only 3.5 ps on run r15. Still to try: the room register beside the allocator in the same way (run r12 moved it whole and lost 17 ps), and registering the loop's long wires at both ends (a second cycle between grant and crossbar, head latency 6 of the 7 allowed) or holding the loop's logic together in placement.
+- Routing congestion at the Z+ tile: in run r18, global routing and its repair left 1,152 nets with guides more than 40 um beyond their half-perimeter (run r15: 508), 567 of them round the 26 um channel between the Z+ tile's two SRAMs under the north edge, up to 570 um, and global-route parasitics read -829.8 ps against run r15's -103.1 ps. Routing the whole design again after the repairs read worse. Detailed routing of the current RTL was therefore not run; the channel needs room first (wider, or the pins above the blocked rows moved) (run record r18). Repairing the routed database against its extracted wires and routing it globally again was also worse than the flow's own result (run record r17).
 - Transition: 622 pins over 100 ps at SS (worst 366.2 ps), 212 at TT and 121 at FF (run r15; 576 at SS in run r14). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. A second transition repair after global routing's repairs took run r14's 431 pins (global-route wires) to 237 and cost 28 ps of setup (run record r16); the worst of those it left lie on long nets between the Z ports' pins on the north edge and their buffers, where the rows above the north SRAMs are blocked. A repair stage on the routed database (`flow/scripts/extract.tcl`, `flow/scripts/routed_repair.tcl`, not called by make) repairs against the extracted wires and routes the design again: on run r15 it took the 622 pins to 103 and setup to -80.9 ps with the new wires unmeasured, but once all nets were routed globally again it read -161.6 ps and 480 pins, against -103.1 ps and 479 pins for run r15's own global routing (run record r17).
 - Routing: eight passes of detailed routing leave one violation (45,064, 8,063, 6,746, 348, 31, 5, 5, 1), a metal spacing on M2 between one signal net and the keep-out's routing obstruction at (112.70, 74.40 um), which gives one sign-off routing marker and no short (run r15).
 - Clock transition: at TT 11 of 15,243 clock pins are over 50 ps, worst 56.0 ps at `u_input_zp.flit_data[122]` (run r15; 46.9 ps at worst in run r14, 51.1 ps in run r13). SS and FF pass. The tree's settings are the same in the three runs.
