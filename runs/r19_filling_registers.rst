@@ -92,4 +92,4 @@ The worst path now runs from the Z+ output's ``tx_data[79]`` register to its pin
      - 314 um
      - 340
 
-Two placements of the new RTL have now crowded the Z+ channel where run r15's did not, so it is not taken as chance. The design was not routed in detail: the channel needs room first, and a detailed routing and sign-off would not have ended within this session.
+Of the 344 detoured nets whose pins centre in x 120 to 170 um above y 120 um, 319 have pins on both sides of the Z+ input's upper SRAM (west of x 143.9 and east of x 152.2 um): they cross that SRAM, where M1 to M4 are blocked and the SRAM's own M5 straps lie, between the channel and the Z+ transmit pins and their registers east of it. Their cells are mostly the flat logic and buffers, with 103 pins on the Z+ input's registers and 90 on the Z+ output's. Two placements of the new RTL have now crowded that crossing where run r15's did not, so it is not taken as chance. The design was not routed in detail: the crossing needs room first (the Z+ transmit pins kept off the span above the upper SRAM, or more tracks over it), and a detailed routing and sign-off would not have ended within this session.

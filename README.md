@@ -4,7 +4,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus. It has 
 
 <img src="runs/r15_route.png" width="360" alt="routed design, run r15, M5 to M7">
 
-**Status: not signed off.** Run r15 took the allocator of commit 1ebf370, which arbitrates both read cases of each input in parallel, through the committed flow to GDS in a build folder of its own, and the whole sign-off ran on it: 22 checks passed, and the misses are setup on the allocation loop (-125.3 ps), transition on 622 pins at SS, one metal-spacing marker on M2 at the keep-out's edge that eight passes of detailed routing left, and clock transition at TT on 11 clock pins (56.0 ps against 50), with the gate-level core-reset failure that is traced to the simulation. Each stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The run failed on the clock transition, which was not on the pending list, and on two rows of that list that it no longer needed (the LVS and router shorts of run r14); the list has been restated from it. The RTL was frozen at commit b76a19d and the outline fixed from its synthesis; the changes since, all in the allocator's loop, are proven equal to the frozen design. The current RTL (commit a20d368) keeps the output ports' link state, the room holds and the buffer managers' filler flags in allocator registers; it places at -115.8 ps (run r19, from -158.7 ps in run r15) but has not been routed in detail: the global routing of runs r18 and r19 detoured round the channel between the Z+ tile's two SRAMs and read far worse than run r15 (-829.8 and -472.0 ps against -103.1 ps), so the routed and sign-off figures below remain run r15's, on commit 1ebf370.
+**Status: not signed off.** Run r15 took the allocator of commit 1ebf370, which arbitrates both read cases of each input in parallel, through the committed flow to GDS in a build folder of its own, and the whole sign-off ran on it: 22 checks passed, and the misses are setup on the allocation loop (-125.3 ps), transition on 622 pins at SS, one metal-spacing marker on M2 at the keep-out's edge that eight passes of detailed routing left, and clock transition at TT on 11 clock pins (56.0 ps against 50), with the gate-level core-reset failure that is traced to the simulation. Each stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The run failed on the clock transition, which was not on the pending list, and on two rows of that list that it no longer needed (the LVS and router shorts of run r14); the list has been restated from it. The RTL was frozen at commit b76a19d and the outline fixed from its synthesis; the changes since, all in the allocator's loop, are proven equal to the frozen design. The current RTL (commit a20d368) keeps the output ports' link state, the room holds and the buffer managers' filler flags in allocator registers; it places at -115.8 ps (run r19, from -158.7 ps in run r15) but has not been routed in detail: the global routing of runs r18 and r19 detoured round the Z+ tile's upper SRAM, across which the channel between the tile's two SRAMs meets the Z+ transmit pins, and read far worse than run r15 (-829.8 and -472.0 ps against -103.1 ps), so the routed and sign-off figures below remain run r15's, on commit 1ebf370.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,7 +66,7 @@ Sign-off on run r15 passed lock, design, bench, coverage, mutants, size, equiv, 
 Open (each miss of run r15 has its row in `signoff/pending`):
 
 - Setup: -125.3 ps at the slow corner after routing, 380 endpoints and 10.83 ns in all, the worst from the allocator's send state (`send_class[4]` to `send_tail[4]`) (run r15, commit 1ebf370; -121.2 ps, 159 endpoints and 5.63 ns in run r14). Since then the allocator keeps in registers of its own the output ports' link state, the room holds without the registered grant (commit 4f07a0d, run r18) and the buffer managers' filler flags (commit a20d368, run r19), each proven equal; the placed WNS went from -158.7 to -130.9 to -115.8 ps and the TNS from -10.08 to -3.94 ns. The worst placed paths now start at the Z- output's room register and the allocator's read registers. The placed target of about -60 ps is not met. After the tree, run r19 reads -63.8 ps and 3.83 ns (run r15: -78.6 ps, 6.35 ns). Moving the room register into the allocator as well gained 5 ps and lost 0.9 ns of TNS (run r20, not kept; run r12 found the same), since the candidates beside every input read it wherever it stands. Still to try: registering the loop's long wires at both ends (a second cycle between grant and crossbar, head latency 6 of the 7 allowed) or holding the loop's logic together in placement.
-- Routing congestion at the Z+ tile: in run r18, global routing and its repair left 1,152 nets with guides more than 40 um beyond their half-perimeter (run r15: 508), 567 of them round the 26 um channel between the Z+ tile's two SRAMs under the north edge, up to 570 um, and global-route parasitics read -829.8 ps against run r15's -103.1 ps. Run r19 left 735 such nets, 340 of them there, and read -472.0 ps, the worst path from the Z+ output's `tx_data` register to its pin. Routing the whole design again after the repairs read worse. Detailed routing of the current RTL was therefore not run; the channel needs room first (wider, or the pins above the blocked rows moved) (run records r18, r19). Repairing the routed database against its extracted wires and routing it globally again was also worse than the flow's own result (run record r17).
+- Routing congestion at the Z+ tile: in run r18, global routing and its repair left 1,152 nets with guides more than 40 um beyond their half-perimeter (run r15: 508), 567 of them round the 26 um channel between the Z+ tile's two SRAMs under the north edge, up to 570 um, and global-route parasitics read -829.8 ps against run r15's -103.1 ps. Run r19 left 735 such nets, 340 of them there, and read -472.0 ps, the worst path from the Z+ output's `tx_data` register to its pin. Routing the whole design again after the repairs read worse. In run r19, 319 of the 344 detoured nets there cross the upper Z+ SRAM between the channel and the Z+ transmit pins east of it. Detailed routing of the current RTL was therefore not run; the crossing needs room first (the transmit pins kept off the span above that SRAM, or more tracks over it) (run records r18, r19). Repairing the routed database against its extracted wires and routing it globally again was also worse than the flow's own result (run record r17).
 - Transition: 622 pins over 100 ps at SS (worst 366.2 ps), 212 at TT and 121 at FF (run r15; 576 at SS in run r14). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. A second transition repair after global routing's repairs took run r14's 431 pins (global-route wires) to 237 and cost 28 ps of setup (run record r16); the worst of those it left lie on long nets between the Z ports' pins on the north edge and their buffers, where the rows above the north SRAMs are blocked. A repair stage on the routed database (`flow/scripts/extract.tcl`, `flow/scripts/routed_repair.tcl`, not called by make) repairs against the extracted wires and routes the design again: on run r15 it took the 622 pins to 103 and setup to -80.9 ps with the new wires unmeasured, but once all nets were routed globally again it read -161.6 ps and 480 pins, against -103.1 ps and 479 pins for run r15's own global routing (run record r17).
 - Routing: eight passes of detailed routing leave one violation (45,064, 8,063, 6,746, 348, 31, 5, 5, 1), a metal spacing on M2 between one signal net and the keep-out's routing obstruction at (112.70, 74.40 um), which gives one sign-off routing marker and no short (run r15).
 - Clock transition: at TT 11 of 15,243 clock pins are over 50 ps, worst 56.0 ps at `u_input_zp.flit_data[122]` (run r15; 46.9 ps at worst in run r14, 51.1 ps in run r13). SS and FF pass. The tree's settings are the same in the three runs.
