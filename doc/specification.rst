@@ -327,7 +327,7 @@ The first synthesis measured 14,931 um2 of cells and macros (run r01 of the run 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. Three changes have been made. Commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state); it is proven equal to the frozen allocator (``tests/unit/allocator/equiv.sh``) and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs. The second (commit 4f07a0d) keeps each output's link state and the room holds in allocator registers that no longer read the output port or the registered grant at the start of the loop (run r18, for the placed slack of the output side and the send state), and synthesis is 66 um2 smaller. The third keeps each buffer manager's filler flags in allocator registers the same way (run r19, for the placed slack of the filler flags). The allocator and the seven output ports together are proven equal to those of commit 1ebf370, and the buffer manager with a register on its filler flags' next value equal to that commit's buffer manager, at two, three and four VCs (``tests/unit/allocation_core/equiv.sh``).
+The RTL was frozen at commit b76a19d. Since then, an RTL change needs a reason from a report, a review or a failing test, and the run records name it. Three changes have been made. Commit 1ebf370 arbitrates both read cases of each input in parallel (run r15 of the run records, for the placed slack of the read state); it is proven equal to the frozen allocator (``tests/unit/allocator/equiv.sh``) and adds 201 um2 (1.2%) to synthesis, which the outline below absorbs. The second (commit 4f07a0d) keeps each output's link state and the room holds in allocator registers that no longer read the output port or the registered grant at the start of the loop (run r18 of the run records, for the placed slack of the output side and the send state), and synthesis is 66 um2 smaller. The third (commit a20d368) keeps each buffer manager's filler flags in allocator registers the same way (run r19 of the run records, for the placed slack of the filler flags). The allocator and the seven output ports together are proven equal to those of commit 1ebf370, and the buffer manager with a register on its filler flags' next value equal to that commit's buffer manager, at two, three and four VCs (``tests/unit/allocation_core/equiv.sh``).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
