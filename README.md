@@ -39,7 +39,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make reset-bypass-sim` | a four-state Icarus run of the synthesized netlist (or `CHECK_NETLIST=6_final.v`) through a core reset with the reset synchronisers used and bypassed |
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases, on the latest stage built |
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
-| `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports, and the buffer manager, of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees the proofs fail on their bad inputs (about an hour on a loaded machine, outside CI) |
+| `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports, and the buffer manager, of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees the proofs fail on their bad inputs (32 to 50 minutes beside flow runs, outside CI) |
 
 `.ci/run` installs what it needs and calls `make ci`, which took 31 minutes in a fresh clone of commit 514ccaa with an empty HOME (one two-core sign-off check beside it), 54 minutes on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed each time), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
 
