@@ -35,12 +35,20 @@ proc ready_port {name} {
   return [expr {[[ord::get_db_block] findBTerm $name] eq "NULL" ? {} : [list $name]}]
 }
 
-proc torus_bundle {direction} {
+proc receive_bundle {direction} {
   return [bundle_ports [list \
     ${direction}_rx_valid ${direction}_rx_head ${direction}_rx_tail ${direction}_rx_vc* ${direction}_rx_data* \
-    ${direction}_rx_credit ${direction}_rx_credit_vc* {*}[ready_port ${direction}_rx_ready] \
+    ${direction}_rx_credit ${direction}_rx_credit_vc* {*}[ready_port ${direction}_rx_ready]]]
+}
+
+proc transmit_bundle {direction} {
+  return [bundle_ports [list \
     ${direction}_tx_valid ${direction}_tx_head ${direction}_tx_tail ${direction}_tx_vc* ${direction}_tx_data* \
     ${direction}_tx_credit ${direction}_tx_credit_vc* {*}[ready_port ${direction}_tx_ready]]]
+}
+
+proc torus_bundle {direction} {
+  return [concat [receive_bundle $direction] [transmit_bundle $direction]]
 }
 
 # Spread pins evenly over a span of one edge, on that edge's layer tracks
@@ -86,10 +94,33 @@ place_span [torus_bundle ym] west [expr {$half_height + 1.0}] [expr {$die_height
 place_span [torus_bundle xp] east 2.0 [expr {$half_height - 1.0}]
 place_span [torus_bundle yp] east [expr {$half_height + 1.0}] [expr {$die_height - 2.0}]
 
-# North edge: Z- west of Z+, over their SRAM tiles
-set north_middle [expr {0.5 * $die_width}]
-place_span [torus_bundle zm] north [expr {0.22 * $die_width}] [expr {$north_middle - 1.0}]
-place_span [torus_bundle zp] north [expr {$north_middle + 1.0}] [expr {0.78 * $die_width}]
+# North edge: each Z port's receive pins over the channel of its SRAM tile, its transmit pins
+# beside the tile, off the SRAMs
+# A pin above an SRAM reaches its cells only over the SRAM, where M1 to M4 are blocked and the
+# SRAM's straps take M5, or through the rows above it, which hold no cells. In runs r18 and r19,
+# with the Z+ transmit pins spread over the channel, the upper SRAM and the area east of it, the
+# Z+ output's logic lay on both sides of that SRAM, and global routing detoured 319 nets that
+# crossed it. The receive pins now lie over the channel, where the input register sits, and the
+# transmit pins over the free width beside the tile: Z- to the west, Z+ to the east. Each bundle
+# keeps its bit order.
+source [file join [file dirname [info script]] sram_sites.tcl]
+set block_strip 1.08
+foreach port {zm zp} {
+  foreach half {lo hi} {
+    set x0 [lindex [dict get $sram_sites $port $half] 0]
+    set ${port}_${half}_x0 $x0
+    set ${port}_${half}_x1 [expr {$x0 + $sram_width}]
+  }
+}
+set north_pitch 0.25
+set zm_transmit [transmit_bundle zm]
+set zp_transmit [transmit_bundle zp]
+set zm_transmit_x1 [expr {$zm_lo_x0 - $block_strip - 1.0}]
+set zp_transmit_x0 [expr {$zp_hi_x1 + $block_strip + 1.0}]
+place_span $zm_transmit north [expr {$zm_transmit_x1 - $north_pitch * [llength $zm_transmit]}] $zm_transmit_x1
+place_span [receive_bundle zm] north [expr {$zm_lo_x1 + $block_strip + 1.0}] [expr {$zm_hi_x0 - $block_strip - 1.0}]
+place_span [receive_bundle zp] north [expr {$zp_lo_x1 + $block_strip + 1.0}] [expr {$zp_hi_x0 - $block_strip - 1.0}]
+place_span $zp_transmit north $zp_transmit_x0 [expr {$zp_transmit_x0 + $north_pitch * [llength $zp_transmit]}]
 
 # South edge, west to east: scan inputs, injection, core clock and reset, ejection, APB, scan outputs
 place_span [bundle_ports {scan_in* scan_en scan_mode}] south [expr {0.05 * $die_width}] [expr {0.20 * $die_width}]
