@@ -409,15 +409,15 @@ Pins
      - 548
      - 235 nm
    * - north
-     - ``zp_*``, ``zm_*``
+     - ``zm_*``, ``zp_*``
      - 548
-     - 305 nm over 167 um
+     - 161 nm over each tile's channel (receive), 250 nm beside the tiles (transmit)
    * - south
      - ``inj_*``, ``ej_*``, ``apb_*``, clocks, resets, scan
      - 393
      - 425 nm
 
-Each direction's receive and transmit bundles sit together, in bit order. The densest edges use about one track in four of M6 (64 nm pitch). The west and east pins cross the SRAM columns on M6 or reach the port registers through a gap between the edge and the column. Which of the two is used, and the pin layers, are set by the floorplan script and recorded in the hand-off LEF.
+Each direction's receive and transmit bundles sit together, in bit order. On the north edge no pin stands over an SRAM: each Z port's receive pins lie over the channel of its tile, where its input register is, and its transmit pins over the free width beside the tiles, Z- west of its tile and Z+ east of its tile, with 2.1 um between the pins and the nearest SRAM edge. A pin over an SRAM reaches its cells only over the macro, where M1 to M4 are blocked and the SRAM's straps take M5, or through the rows above it, which hold no cells. With the Z+ transmit pins spread over the channel, the upper SRAM and the area beyond it, the Z+ output's logic lay on both sides of that SRAM, and global routing detoured some 320 nets across it (runs r18 and r19 of the run records). The SRAM sites come from one script, which the pin script reads before the macros are placed. The densest edges use about one track in four of M6 (64 nm pitch). The west and east pins cross the SRAM columns on M6 or reach the port registers through a gap between the edge and the column. Which of the two is used, and the pin layers, are set by the floorplan script and recorded in the hand-off LEF.
 
 
 Clock tree and power grid
