@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS := $(sort $(wildcard constraints/*.sdc)) \
 	$(TECH_DIR)/quercus_rtr.tech.sdc $(TECH_DIR)/quercus_rtr.tech.tcl \
 	flow/scripts/parasitics.tcl flow/scripts/pins.tcl flow/scripts/post_floorplan.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/sram_sites.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
-PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
+PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/post_resize.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
 CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/post_cts.tcl
 ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 FINISH_INPUTS :=

@@ -69,10 +69,22 @@ export MAX_ROUTING_LAYER     = M7
 
 # Placement stage
 
+# Bound setup repair at placement, after the tree and after global routing to a number of moves
+# In run r08 the first 410 moves took the worst slack from -170.6 to -38.9 ps in about 40
+# minutes, and the next 1,100 gained only 23 ps more, all on the allocation loop, which no
+# sizing closes. Run r10's repair stalled at -64 ps after 2 hours 18 minutes.
+export QUERCUS_SETUP_REPAIR_MOVES = 200
+
+# Repair setup at the worst 5% of the failing endpoints at placement and after the tree
+# Repairing all 242 of them in run r08 ran for over two hours and stalled near -17 ps, most of it
+# on the allocation loop, which global routing's repair and detailed routing move again anyway.
+export TNS_END_PERCENT = 5
+
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_global_place.tcl
+export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/scripts/post_resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/post_detail_place.tcl
 
 # Keep a site free on each side of every cell at detailed placement and later legalisations
@@ -104,16 +116,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # Margins
 export HOLD_SLACK_MARGIN = 10
 
-# Bound setup repair after the tree and after global routing to a number of moves
-# In run r08 the first 410 moves took the worst slack from -170.6 to -38.9 ps in about 40
-# minutes, and the next 1,100 gained only 23 ps more, all on the allocation loop, which no
-# sizing closes. Run r10's repair stalled at -64 ps after 2 hours 18 minutes.
-export QUERCUS_SETUP_REPAIR_MOVES = 200
-
-# Repair setup at the worst 5% of the failing endpoints after the tree
-# Repairing all 242 of them in run r08 ran for over two hours and stalled near -17 ps, most of it
-# on the allocation loop, which global routing's repair and detailed routing move again anyway.
-export TNS_END_PERCENT = 5
 
 # Routing stage
 
