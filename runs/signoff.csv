@@ -4,16 +4,16 @@ quercus_rtr,bench_permutation_rate,1
 quercus_rtr,bench_uniform_rate,0.7886
 quercus_rtr,bench_uniform_window_end_ns,2860
 quercus_rtr,bench_uniform_window_start_ns,505.7
-quercus_rtr,cell_area_um2,17724.6
+quercus_rtr,cell_area_um2,17534
 quercus_rtr,core_area_um2,35375.2
 quercus_rtr,die_area_um2,36199.4
-quercus_rtr,excepted_endpoints,33030
+quercus_rtr,excepted_endpoints,33044
 quercus_rtr,exceptions,18
-quercus_rtr,hold_slack_ns,0.003626
+quercus_rtr,hold_slack_ns,0.002165
 quercus_rtr,max_delays_ns,11.176
 quercus_rtr,period_ns,1.176
-quercus_rtr,power_mw,154.149
-quercus_rtr,setup_slack_ns,-0.125333
-quercus_rtr,synth_cells,113922
-quercus_rtr,timed_endpoints,67038
-quercus_rtr,wire_length_um,998629
+quercus_rtr,power_mw,153.688
+quercus_rtr,setup_slack_ns,-0.08429
+quercus_rtr,synth_cells,113517
+quercus_rtr,timed_endpoints,67066
+quercus_rtr,wire_length_um,978548
