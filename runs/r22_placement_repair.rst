@@ -55,4 +55,4 @@ Passed, among the rest: hold, worst +2.2 ps at FF (on a scan path, ``u_output_xm
 Own checks
 ----------
 
-``make own-checks`` on the final database: the SLVT share (13.0% of 133,671 logic cells), utilisation (59.3%), outline, keep-out, pin sides and macros pass; clock insertion and skew pass (clk: 14,991 pins, latest 338.2 ps, mean 306.4 ps, skew 73.8 ps; pclk 261.7 ps and 50.6 ps); the scan-shift simulation of all chains and the four-state simulation pass. The clock-layer check fails: 93.96 um of the trunk lies on M2 to M4 beyond pin access on 60 of 462 nets (run r15: 77.6 um on 54).
+``make own-checks`` on the final database: the SLVT share (13.0% of 133,671 logic cells), utilisation (59.3%), outline, keep-out, pin sides and macros pass; clock insertion and skew pass (clk: 14,991 pins, latest 338.2 ps, mean 306.4 ps, skew 73.8 ps; pclk 261.7 ps and 50.6 ps); the scan-shift simulation of all chains and the four-state simulation pass. The clock-layer check fails: 93.96 um of the trunk lies on M2 to M4 beyond pin access on 60 of 462 nets (run r15: 77.6 um on 54). Of the twelve bad-input cases, eleven fail their check as they should; ``clock_trunk_low`` cannot be judged while its check fails on the good database, as in run r15.

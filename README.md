@@ -65,9 +65,9 @@ Sign-off on run r22 passed lock, design, bench, coverage, mutants, size, equiv, 
 
 Open (each miss of run r22 has its row in `signoff/pending`):
 
-- Setup: -84.3 ps at the slow corner after routing, 168 endpoints and 3.77 ns in all, the worst on the allocation loop from the allocator's copy of the filler flags (`filling[23]` to `input_busy[3]`) (run r22; -125.3 ps, 380 endpoints and 10.83 ns in run r15). Placement meets its target with the placement stage's setup repair (-2.5 ps), the tree's repair leaves -35.1 ps, global routing's -60.7 ps (flow figures; -63.2 ps read with the diagnosis script), and the extracted wires read 21 ps worse still. The RTL's own contribution: since run r15 the allocator keeps in registers of its own the output ports' link state, the room holds without the registered grant (commit 4f07a0d) and the buffer managers' filler flags (commit a20d368), each proven equal; without the placement repair the same placement reads -70.5 ps (run r21; run r19 on the old pins -115.8 ps). Moving the room register into the allocator did not gain (runs r12, r20). Still to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed), holding the loop's logic together in placement, or a repair after detailed routing (see below).
+- Setup: -84.3 ps at the slow corner after routing, 168 endpoints and 3.77 ns in all, the worst on the allocation loop from the allocator's copy of the filler flags (`filling[23]` to `input_busy[3]`) (run r22; -125.3 ps, 380 endpoints and 10.83 ns in run r15). Placement meets its target with the placement stage's setup repair (-2.5 ps), the tree's repair leaves -35.1 ps, global routing's -60.7 ps (flow figures; -63.2 ps read with the diagnosis script), and the extracted wires read 21 ps worse still. The RTL's own contribution: since run r15 the allocator keeps in registers of its own the output ports' link state, the room holds without the registered grant (commit 4f07a0d) and the buffer managers' filler flags (commit a20d368), each proven equal; without the placement repair the same placement reads -70.5 ps (run r21; run r19 on the old pins -115.8 ps). Moving the room register into the allocator did not gain (runs r12, r20). Still to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed), holding the loop's logic together in placement, or a repair after detailed routing that sees the new nets' wires before it routes them (see below).
 - Routing congestion at the north tiles: with the north pins off the SRAMs, global routing of run r22 left 308 nets with guides more than 40 um beyond their half-perimeter (run r19: 735, run r15: 508), 21 of them across the Z+ tile where run r19 had 340, and most of the rest between the two north tiles and beside the keep-out (run records r21, r22). Not a miss, but the densest part of the layout.
-- Transition: 352 pins over 100 ps at SS (worst 222.7 ps), 55 at TT and 18 at FF (run r22; 622, 212 and 121 in run r15). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. A repair stage on the routed database that routed every net globally again (`flow/scripts/routed_repair.tcl`, not called by make) lost more setup than it gained on run r15 (run record r17).
+- Transition: 352 pins over 100 ps at SS (worst 222.7 ps), 55 at TT and 18 at FF (run r22; 622, 212 and 121 in run r15). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. Two repair stages on the routed database, against its extracted wires, are in the repository and not called by make, because both were worse than the database they started from: one that routed every net globally again (`flow/scripts/routed_repair.tcl`, run record r17, on run r15), and one that routes only the nets it changed and keeps the other wires (`flow/scripts/eco.tcl`, run record r23, on run r22: setup -84.3 to -159.7 ps and 352 to 565 pins at sign-off, the worst behind buffers that it sized while their new nets had no wire yet).
 - Clock: 93.96 um of the trunk's wiring lies on M2 to M4 beyond pin access on 60 of 462 nets, in the stacks up from the buffers' pins (run r22; 77.6 um on 54 nets in run r15); the hook after global routing takes the long legs up to M5 and M6. The trunk's bad-input case cannot be judged while its check fails on the good database.
 - Gate-level simulation fails in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passes. A copy of the bench with prints, built on the synthesized netlist with sign-off's own Verilator command, shows the simulation breaking the netlist's own equation: the bypass term `scan_mode & ~rst_n` reads 0 for the 20 cycles checked while its inputs read 1 and 0 (run r11). Signoff 1.6d gives the same failure (runs r11, r13, r14, r15 and r22, on both netlists, including the retry that the tool asked for on run r15). The rows therefore start with 'tool:', and `make reset-bypass-sim` stands in: a four-state Icarus run of the netlist (with `CHECK_NETLIST=6_final.v` the final one) in which the seven ready pins fall after the first clk edge of a core reset with `scan_mode` at 0 and at 1. It passed on both netlists of run r11 and fails on a copy with the bypass term tied to 0 (`tests/cases/reset_bypass_broken.sh`). It runs without gate delays.
 - Run r14 rebuilt the design in an empty build folder with `make synth`, `floorplan`, `place` and `cts`, and the routing steps through the flow's own targets as `make route` calls them; runs r15 and r22 ran the same flow steps in build folders of their own (r22 from run r21's synthesis and floorplan, which are the same). `make signoff` itself has not been run from an empty build folder to the end.
