@@ -41,7 +41,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
 | `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports, and the buffer manager, of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees the proofs fail on their bad inputs (32 to 50 minutes beside flow runs, outside CI) |
 
-`.ci/run` installs what it needs and calls `make ci`, which took 35 minutes in a fresh clone of commit 949324b with an empty HOME and an environment holding only PATH and FLOW_HOME (two global routings beside it), 31 minutes on commit 514ccaa, 54 minutes on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed each time), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
+`.ci/run` installs what it needs and calls `make ci`, which took 39 minutes in a fresh clone of commit 5569c32 with an empty HOME and an environment holding only PATH and FLOW_HOME, with nothing else running, 35 minutes on commit 949324b beside two global routings, 31 minutes on commit 514ccaa, 54 minutes on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed each time), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
 
 ## What is where
 
@@ -76,4 +76,4 @@ Open (each miss of run r22 has its row in `signoff/pending`):
 - Two mutants survive the bench, one in each draw (29 of 30 and 19 of 20 caught), on the allocator of commit 1ebf370 and again, the same two, on the RTL of commits 4f07a0d and a20d368. That allocator left four survivors, and two more tests in the congestion run kill two of them. One holds class 1 of Y+ for a packet on Y- VC 0 whose input reads no other head while it waits, and checks that one-flit rivals with room wait behind it. The other holds a one-flit packet on every VC of every input while the input streams one-flit packets on its next VC, and checks that the stream goes on in the cycle after the held grant. The two survivors cannot be seen at the pins, as a probe of all twelve runs shows. The class-free term for injection VC 2 in class 1 at the ejection output never matters, because every packet is ejected in class 0, so the ejection never holds class 1 (0 cycles). An append's write to the next pointer of a slot being read is always rewritten before it is read (up to 732 writes in the Z+ input, none read). The injection input's filler-read mutant that survived runs r13 and r14 is not among the mutants drawn for commit 1ebf370. Sign-off's equivalence step does not prove the two, so they stay listed.
 - With a node coordinate at or beyond the ring size, which the registers accept as written, the reference model and the RTL route differently. The interface does not define routing for that case, and the bench avoids it.
 - The buffer manager's Murphi model does not include the credit return or the filler data, and the link model leaves out the allocator's own timing (see the specification, section Model checking).
-- `.ci/run` takes 31 to 99 minutes against the 20 aimed for (35 minutes on commit 949324b beside two global routings), most of it in synthesis and global placement, which since the new pins runs 1,874 iterations, 1,503 of them in the routability mode.
+- `.ci/run` takes 31 to 99 minutes against the 20 aimed for (39 minutes on commit 5569c32 with the machine to itself), most of it in synthesis and global placement, which since the new pins runs 1,874 iterations, 1,503 of them in the routability mode.
