@@ -91,3 +91,10 @@ min = 0.6
 [[goal]]
 figure = "bench_max_head_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 1.3:1 at 48% utilization of the frozen synthesis area,
+# die 216.594 x 167.13 um
+[[goal]]
+figure = "die_area_um2"
+min = 36190.0
+max = 36210.0
