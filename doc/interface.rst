@@ -404,7 +404,8 @@ The registers are in the ``pclk`` domain. A read or write of a configuration reg
 
 An access ends with ``apb_pslverr`` in these cases:
 
-- a write of ``SIZE`` with any size of 0 or above 16
+- a write of ``SIZE`` with any size of 0 or above 16, or with any size at or below the coordinate that ``NODE`` holds in that dimension
+- a write of ``NODE`` with any coordinate at or above the size that ``SIZE`` holds in that dimension
 - a write of ``LIMIT`` with ``reserved`` below 5, ``total`` above 64, or ``NUM_VCS * reserved`` above ``total``
 - a write of ``STATUS`` or of an error counter
 - an access to an offset that the table does not list
@@ -412,7 +413,7 @@ An access ends with ``apb_pslverr`` in these cases:
 
 ``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
 
-A node coordinate or dateline beyond the ring size is accepted as written.
+The node coordinates therefore always lie inside the ring, in the registers and in the core's shadow. To move a node to a coordinate beyond the current size, write ``SIZE`` first. A dateline at or beyond the ring size is accepted as written, and the packets in that ring then never cross a dateline.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
