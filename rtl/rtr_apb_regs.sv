@@ -77,6 +77,7 @@ module rtr_apb_regs
   logic hit_counter;
   logic unmapped;
   logic [2:0] limit_port;
+  logic node_ok;
   logic size_ok;
   logic limit_ok;
   logic [4:0] write_size_x;
@@ -172,9 +173,14 @@ module rtr_apb_regs
   assign write_size_x = apb_pwdata[4:0];
   assign write_size_y = apb_pwdata[12:8];
   assign write_size_z = apb_pwdata[20:16];
-  assign size_ok = (write_size_x != '0) & (write_size_x <= 5'd16)
-                 & (write_size_y != '0) & (write_size_y <= 5'd16)
-                 & (write_size_z != '0) & (write_size_z <= 5'd16);
+  assign node_ok = ({1'b0, apb_pwdata[3:0]} < size_x)
+                 & ({1'b0, apb_pwdata[11:8]} < size_y)
+                 & ({1'b0, apb_pwdata[19:16]} < size_z);
+
+  // A size above the node coordinate is never 0, so the same compare refuses a size of 0
+  assign size_ok = (write_size_x > {1'b0, node_x}) & (write_size_x <= 5'd16)
+                 & (write_size_y > {1'b0, node_y}) & (write_size_y <= 5'd16)
+                 & (write_size_z > {1'b0, node_z}) & (write_size_z <= 5'd16);
 
   assign write_total = apb_pwdata[6:0];
   assign write_reserved = apb_pwdata[12:8];
@@ -182,7 +188,7 @@ module rtr_apb_regs
   assign limit_ok = (write_reserved >= 5'(MAX_LENGTH)) & (write_total <= 7'(SLOTS))
                   & (reserved_sum <= {1'b0, write_total});
 
-  assign write_error = hit_status | hit_counter | (hit_size & ~size_ok) | (hit_limit & ~limit_ok);
+  assign write_error = hit_status | hit_counter | (hit_node & ~node_ok) | (hit_size & ~size_ok) | (hit_limit & ~limit_ok);
 
   // Classify the transfer
   assign write_ok = serve & apb_pwrite & ~unmapped & ~write_error;

@@ -100,6 +100,7 @@ module apb_regs_tb
     int waits;
     apb(1'b1, address, data, unused, error, waits);
     check($sformatf("write %h refused", address), 32'(error), 1);
+    check($sformatf("write %h refused data", address), unused, 0);
   endtask
 
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected);
@@ -247,6 +248,76 @@ module apb_regs_tb
     read_expect(12'h010, {19'b0, 5'd8, 1'b0, 7'(8 * NUM_VCS)});
     write_ok(12'h010, 32'h0000_0540);
 
+    $display("apb_regs: NODE writes against SIZE");
+    for (int shift = 0; shift < 24; shift += 8) begin
+      logic [31:0] node;
+      logic [31:0] size;
+      logic [31:0] edge_node;
+      logic [4:0] ring;
+      node = 32'h0003_0201;
+      size = 32'h0004_0a03;
+      ring = size[shift+:5];
+
+      // Refuse a coordinate at the size and above it
+      edge_node = node;
+      edge_node[shift+:4] = 4'(ring);
+      write_refused(12'h000, edge_node);
+      read_expect(12'h000, node);
+      edge_node[shift+:4] = 4'(ring + 1);
+      write_refused(12'h000, edge_node);
+      read_expect(12'h000, node);
+      edge_node[shift+:4] = 4'd15;
+      write_refused(12'h000, edge_node);
+      read_expect(12'h000, node);
+      read_expect(12'h004, size);
+
+      // Accept the last coordinate of the ring
+      edge_node[shift+:4] = 4'(ring - 1);
+      write_ok(12'h000, edge_node);
+      read_expect(12'h000, edge_node);
+      write_ok(12'h000, node);
+    end
+
+    $display("apb_regs: SIZE writes against NODE");
+    write_ok(12'h004, 32'h0010_1010);
+    write_ok(12'h000, 32'h000b_0a09);
+    for (int shift = 0; shift < 24; shift += 8) begin
+      logic [31:0] size;
+      logic [31:0] edge_size;
+      logic [3:0] coordinate;
+      size = 32'h0010_1010;
+      coordinate = 4'(32'h000b_0a09 >> shift);
+
+      // Refuse a size at the coordinate and below it
+      edge_size = size;
+      edge_size[shift+:5] = {1'b0, coordinate};
+      write_refused(12'h004, edge_size);
+      read_expect(12'h004, size);
+      edge_size[shift+:5] = {1'b0, coordinate} - 5'd1;
+      write_refused(12'h004, edge_size);
+      read_expect(12'h004, size);
+      edge_size[shift+:5] = 5'd1;
+      write_refused(12'h004, edge_size);
+      read_expect(12'h004, size);
+      read_expect(12'h000, 32'h000b_0a09);
+
+      // Accept a size one above the coordinate
+      edge_size[shift+:5] = {1'b0, coordinate} + 5'd1;
+      write_ok(12'h004, edge_size);
+      read_expect(12'h004, edge_size);
+      write_ok(12'h004, size);
+    end
+
+    // Send the result to the core, then take the earlier values back
+    commit();
+    wait_copied();
+    check_shadow(32'h000b_0a09, 32'h0010_1010, 32'h0003_0902, 3, 32'h0c30);
+    write_ok(12'h000, 32'h0003_0201);
+    write_ok(12'h004, 32'h0004_0a03);
+    commit();
+    wait_copied();
+    check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
+
     $display("apb_regs: error counters");
     pulse(error_discard, 2, 3);
     pulse(error_credit, 6, 5);
@@ -320,6 +391,7 @@ module apb_regs_tb
     end
 
     $display("apb_regs: core reset during each phase of a copy");
+    write_ok(12'h004, 32'h0004_0a10);
     for (int delay = 0; delay < 100; delay++) begin
       fork
         begin
@@ -348,7 +420,7 @@ module apb_regs_tb
     for (int delay = 0; delay < 100; delay++) begin
       fork
         begin
-          write_ok(12'h000, 32'h0000_0009);
+          write_ok(12'h000, 32'h0000_0006);
           commit();
         end
       join_none
@@ -362,7 +434,7 @@ module apb_regs_tb
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       prst = 1'b0;
-      if (packed_node(node_config) != 32'h5 && packed_node(node_config) != 32'h9) begin
+      if (packed_node(node_config) != 32'h5 && packed_node(node_config) != 32'h6) begin
         $display("  FAIL APB reset after %0d cycles: node %h", delay, packed_node(node_config));
         failures++;
       end
@@ -390,13 +462,13 @@ module apb_regs_tb
     check("STATUS after APB reset", data, 32'h1);
     repeat (40) @(posedge pclk);
     check("node kept after APB reset", packed_node(node_config), 32'h7);
-    write_ok(12'h000, 32'h0000_0003);
+    write_ok(12'h000, 32'h0000_0002);
     write_ok(12'h004, 32'h0004_0a03);
     repeat (40) @(posedge pclk);
     check("node kept until COMMIT", packed_node(node_config), 32'h7);
     commit();
     wait_copied();
-    check_shadow(32'h3, 32'h0004_0a03, 32'h000f0707, 0, 32'h0540);
+    check_shadow(32'h2, 32'h0004_0a03, 32'h000f0707, 0, 32'h0540);
 
     $display("apb_regs: access in the first cycle after the APB reset");
     @(posedge pclk);
@@ -431,6 +503,25 @@ module apb_regs_tb
       prst = 1'b0;
       read_expect(counter_address(2, 0), 32'd2);
     end
+
+    $display("apb_regs: SIZE first, then NODE beyond the reset size");
+    @(posedge pclk);
+    #1;
+    prst = 1'b1;
+    repeat (3) @(posedge pclk);
+    #1;
+    prst = 1'b0;
+    read_expect(12'h000, 32'h0);
+    read_expect(12'h004, 32'h0010_0808);
+    write_refused(12'h000, 32'h0000_090c);
+    read_expect(12'h000, 32'h0);
+    write_ok(12'h004, 32'h0010_0a0d);
+    write_ok(12'h000, 32'h0000_090c);
+    read_expect(12'h000, 32'h0000_090c);
+    read_expect(12'h004, 32'h0010_0a0d);
+    commit();
+    wait_copied();
+    check_shadow(32'h0000_090c, 32'h0010_0a0d, 32'h000f0707, 0, 32'h0540);
 
     if (failures == 0) begin
       $display("apb_regs: PASS");
