@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are the findings of that review. Rows R11 to R16 were found later, while the specification, the pin contract and the integration notes were written. Rows R17 to R22 come from a second reading of the plan, after the RTL was written. Each row gives the failing case, its severity, the fix and the test or run that covers it.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are the findings of that review. Rows R11 to R16 were found later, while the specification, the pin contract and the integration notes were written. Rows R17 to R22 come from a second reading of the plan, after the RTL was written. Row R23 was found after the RTL freeze. Each row gives the failing case, its severity, the fix and the test or run that covers it.
 
 A fault is serious when the router loses or corrupts a packet, hangs, or misses a target of the specification. It is minor when only a figure or a setting of the plan was wrong. The testbench runs (``+test=...``), unit tests and Murphi models named below pass at this revision. The placement rows refer to run r03 of the run records. Rows R14 and R16 are still open.
 
@@ -124,6 +124,11 @@ A fault is serious when the router loses or corrupts a packet, hangs, or misses 
      - serious
      - A write-only ``COMMIT`` register at 0x030 sends the copy. Writes to the other registers stay in the APB registers until then, and the core also takes a copy when it leaves reset.
      - ``+test=apb_reset`` (registers restored, core keeps its shadow until ``COMMIT``), ``+test=limits``, unit test ``apb_regs``
+   * - R23
+     - Software writes a node coordinate at or beyond its ring size (``NODE`` x = 9 while ``SIZE`` x is 8). The registers accepted it as written, and the interface defined no routing for such a node. The route compute corrects a distance by one ring size only, and the testbench's reference model and the RTL routed packets from that node differently.
+     - minor
+     - A write of ``NODE`` with a coordinate at or above the size in that dimension, or of ``SIZE`` with a size at or below the node coordinate, ends with ``apb_pslverr`` and changes nothing. To move a node beyond the current size, ``SIZE`` is written first.
+     - unit test ``apb_regs`` (both checks in every dimension at their limit, beyond it and one inside it, and ``SIZE`` written before ``NODE``)
 
 Two risks were noted without a fault:
 
