@@ -21,6 +21,7 @@ PLACE_CORES := 12
 CTS_CORES := 12
 GRT_CORES := 8
 DRT_CORES := 12
+ECO_CORES := 8
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line. DFFHQx4 is
 # barred so that flops map to DFFHQNx*, which have scan twins.
@@ -40,7 +41,7 @@ STAMPS := $(FLOW_DIR)/stamps/$(FLOW_VARIANT)
 SETTINGS := flow/config.mk
 STAMP := scripts/flow/stamp.sh
 
-.PHONY: all tech synth floorplan place cts route finish ci-place place-report route-image route-report check-placed check-placed-cases ci clean-flow FORCE
+.PHONY: all tech synth floorplan place cts route eco finish ci-place place-report route-image route-report check-placed check-placed-cases ci clean-flow FORCE
 
 all: place
 
@@ -60,8 +61,9 @@ FLOORPLAN_INPUTS := $(sort $(wildcard constraints/*.sdc)) \
 	flow/scripts/parasitics.tcl flow/scripts/pins.tcl flow/scripts/post_floorplan.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/sram_sites.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/post_resize.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
-CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/post_cts.tcl
-ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/hold_repair.tcl
+ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl
+ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/hold_repair.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE
@@ -79,7 +81,10 @@ $(STAMPS)/cts.stamp: $(STAMPS)/place.stamp FORCE
 $(STAMPS)/route.stamp: $(STAMPS)/cts.stamp FORCE
 	$(STAMP) $@ Routing $(SETTINGS) $< "" $(ROUTE_INPUTS)
 
-$(STAMPS)/finish.stamp: $(STAMPS)/route.stamp FORCE
+$(STAMPS)/eco.stamp: $(STAMPS)/route.stamp FORCE
+	$(STAMP) $@ "Routed ECO" $(SETTINGS) $< "" $(ECO_INPUTS)
+
+$(STAMPS)/finish.stamp: $(STAMPS)/eco.stamp FORCE
 	$(STAMP) $@ Finishing $(SETTINGS) $< "" $(FINISH_INPUTS)
 
 # Synthesis
@@ -110,11 +115,22 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.stamp $(RESULTS)/3_place.odb
 	$(ORFS) NUM_CORES=$(CTS_CORES) do-cts
 
 # Global and detailed routing, antenna repair and filler cells
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
 	$(ORFS) NUM_CORES=$(GRT_CORES) do-5_1_grt
-	$(ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route do-5_3_fillcell
+
+# Threshold swaps against the extracted wires of the routed database
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) QUERCUS_EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl run
+	$(ORFS) NUM_CORES=$(ECO_CORES) QUERCUS_ECO_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_eco \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl run
+	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-5_route.sdc
 
 # Final report and GDS
 finish: $(RESULTS)/6_final.gds
@@ -134,7 +150,7 @@ route-image: finish
 	  klayout -zz -r flow/scripts/route_image.py
 
 # Routed design report at both corners, from extracted wires
-route-report: route
+route-report: eco
 	$(ORFS) RUN_LOG_NAME_STEM=route_report RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_report.tcl run
 
 # Placement checks

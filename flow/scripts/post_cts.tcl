@@ -135,8 +135,10 @@ estimate_parasitics -placement
 # after the first tree put 5,388 fast buffers on the scan paths and still left -65 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Repair setup for a bounded number of moves, then hold
+# Repair setup for a bounded number of moves, then hold with the fast corner's derates
+source [file join [file dirname $::env(POST_CTS_TCL)] hold_repair.tcl]
 repair_timing_helper -setup -max_iterations $::env(QUERCUS_SETUP_REPAIR_MOVES)
+hold_derates fast
 repair_timing_helper -hold
 
 # Mend the hold misses that repair leaves
@@ -165,6 +167,12 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 puts "post_cts: $mended delay cells put in by hand"
+hold_derates flow
+
+# Repair transitions last, since the hold cells load the nets they join
+# In run r22 the worst transitions at sign-off sat behind hold buffers that the repairs had
+# put in after the last transition repair.
+repair_design_helper
 detailed_placement
 global_connect
 check_placement -verbose
@@ -190,3 +198,5 @@ if {[dict exists $latencies clk]} {
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+hold_derates_report post_cts
+puts "post_cts: [sta::max_slew_violation_count] pins over their transition limit"

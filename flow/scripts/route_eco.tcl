@@ -1,0 +1,134 @@
+# Threshold swaps on the routed database
+
+# Load the filled, routed database and the wires that extract.tcl took from it
+# A threshold swap keeps each cell's outline and pins, since the kit's R, L and SL cells differ
+# only in their threshold layers, so no wire changes and the extracted wires stay exact. Cells
+# that sizing or buffering would change need new wires, which a repair cannot see until they
+# are routed (run record r23), so this stage swaps thresholds and nothing else.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(QUERCUS_ECO_STAGE)
+load_design $stage.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] hold_repair.tcl]
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {![file exists $spef]} {
+  error "route_eco: no extracted wires at $spef"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc route_eco_figures {label} {
+  puts [format "route_eco: %s: setup WNS %.1f ps, TNS %.3f ns, %d pins over their transition limit" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}] \
+    [sta::max_slew_violation_count]]
+  hold_derates_report "route_eco: $label"
+}
+route_eco_figures "before the swaps"
+
+# Open the global router's incremental mode, which a swap reports its nets to
+# Without it, the first swap crashed in the router's callback (grt::GlobalRouter::addDirtyNet).
+global_route -start_incremental
+
+# Note each cell's master
+set was [dict create]
+foreach inst [$block getInsts] {
+  dict set was [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swap thresholds on the failing setup paths
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 100 -verbose
+route_eco_figures "after the setup swaps"
+
+# Swap the drivers of nets over their transition limit to SLVT
+# A pin over the limit is mended by the stronger drive of the SLVT twin of its net's driver.
+# Drivers that are SLVT already, SRAMs and ports are left, and counted.
+set db [ord::get_db]
+set report $::env(REPORTS_DIR)/route_eco_slew.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators -max_count 100000 > $report
+  set drivers [dict create]
+  set left 0
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      if {[$block findBTerm $name] ne "NULL"} {
+        incr left
+        continue
+      }
+      error "route_eco: cannot find the pin $name of $report"
+    }
+    set driver ""
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach source [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set driver [get_full_name [get_cells -of_objects $source]]
+      }
+    }
+    if {$driver eq ""} {
+      incr left
+      continue
+    }
+    dict set drivers $driver 1
+  }
+  close $stream
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_(R|L)$} $master _SL twin_name]} {
+      incr left
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      incr left
+      continue
+    }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  puts "route_eco: transition round $round, $swapped drivers swapped to SLVT, $left pins or drivers left as they are"
+  if {$swapped == 0} {
+    break
+  }
+}
+route_eco_figures "after the transition swaps"
+
+# Check that only thresholds changed
+set changed 0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $was $name]} {
+    error "route_eco: $name is new"
+  }
+  set old [dict get $was $name]
+  if {$old ne $master} {
+    if {[regsub {_(R|L|SL)$} $old {} ] ne [regsub {_(R|L|SL)$} $master {}]} {
+      error "route_eco: $name changed from $old to $master, which is not a threshold swap"
+    }
+    incr changed
+  }
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+}
+if {[llength [$block getInsts]] != [dict size $was]} {
+  error "route_eco: the cell count changed"
+}
+puts [format "route_eco: %d cells swapped, SLVT %.1f%% of %d core cells" $changed [expr {100.0 * $slvt / $cells}] $cells]
+
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
