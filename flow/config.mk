@@ -129,4 +129,6 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_route.tc
 # work only where violations are left, and the router stops early once none are.
 export DETAILED_ROUTE_END_ITERATION = 7
 
+# Routed ECO stage
+
 # Finishing stage
