@@ -41,7 +41,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make model` | the two Murphi models (link credits and the buffer manager), outside CI |
 | `make allocator-equiv` | proves the allocator of commit 1ebf370 equal to its form at the RTL freeze, and the allocator with the seven output ports, and the buffer manager, of the current RTL equal to those of commit 1ebf370, each at two, three and four VCs, and sees the proofs fail on their bad inputs (32 to 50 minutes beside flow runs, outside CI) |
 
-`.ci/run` installs what it needs and calls `make ci`, which took 39 minutes in a fresh clone of commit 5569c32 with an empty HOME and an environment holding only PATH and FLOW_HOME, with nothing else running, 35 minutes on commit 949324b beside two global routings, 31 minutes on commit 514ccaa, 54 minutes on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed each time), most of it in synthesis and global placement, against an aim of 20. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
+`.ci/run` installs what it needs and calls `make ci`, which took 39 minutes in a fresh clone of commit 5569c32 with an empty HOME and an environment holding only PATH and FLOW_HOME, with nothing else running, 35 minutes on commit 949324b beside two global routings, 31 minutes on commit 514ccaa, 54 minutes on commit 57dd89c, and 99 minutes on commit c04d539 while three other flow runs shared the machine (6 passed, 0 failed each time), most of it in synthesis and global placement, against an aim of 20. In those runs the steps after placement and the four-state simulation ran one after another. Now the four-state simulation runs beside the flow with the function checks, and once placement is done the placement check, the placed-design check, its bad-input cases and sign-off's early checks run side by side, each reading the placed database and writing its own folder. If the flow fails, the three steps that read its database are marked failed without being run, because `build/` may hold an older one. `build/` is a link to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. To judge another build folder, give the sign-off run `-D results=FOLDER`.
 
 ## What is where
 
