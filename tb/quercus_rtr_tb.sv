@@ -11,6 +11,9 @@ module quercus_rtr_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int APB_WAIT_LIMIT = 12;
 
+  // Flits per cycle that every output must carry under uniform traffic
+  localparam real UNIFORM_RATE = 0.6;
+
   // clocks and resets
   logic clk;
   logic pclk;
@@ -775,6 +778,8 @@ module quercus_rtr_tb;
     task automatic test_uniform();
       real rates[NUM_PORTS];
       real mean = 0.0;
+      real lowest = 2.0;
+      int lowest_port = 0;
       realtime window_start_ns;
       realtime window_end_ns;
       $display("uniform: every input offers a flit whenever it has credit, outputs drawn uniformly");
@@ -788,12 +793,19 @@ module quercus_rtr_tb;
       for (int p = 0; p < NUM_PORTS; p++) begin
         $display("  output %0d: %.4f flit per cycle", p, rates[p]);
         mean += rates[p] / NUM_PORTS;
+        if (rates[p] < lowest) begin
+          lowest = rates[p];
+          lowest_port = p;
+        end
+        if (rates[p] < UNIFORM_RATE)
+          board.fail($sformatf("uniform traffic: output %0d carried %.4f flit per cycle, below %.2f", p, rates[p],
+                               UNIFORM_RATE));
       end
+      $display("  mean %.4f, lowest %.4f on output %0d", mean, lowest, lowest_port);
       $display("FIGURE uniform_rate %.4f", mean);
+      $display("FIGURE uniform_lowest_rate %.4f", lowest);
       $display("FIGURE uniform_window_start_ns %.1f", window_start_ns);
       $display("FIGURE uniform_window_end_ns %.1f", window_end_ns);
-      if (mean < 0.6)
-        board.fail($sformatf("uniform traffic reached %.4f flit per cycle per output, below 0.6", mean));
       wait_drain(3000, "uniform");
     endtask
 
