@@ -276,8 +276,11 @@ module quercus_rtr_tb;
   end
 
   // Stop a run that hangs
+  // The errors run gets longer, because driving one error counter to its ceiling takes 66,535 cycles alone.
   initial begin
-    #80000;
+    string name = "";
+    void'($value$plusargs("test=%s", name));
+    #((name == "errors") ? 160000 : 80000);
     $display("BENCH FAIL: watchdog at cycle %0d", cycle);
     $finish;
   end
@@ -291,6 +294,8 @@ module quercus_rtr_tb;
   bit apb_result_error;
   int apb_result_waits;
   bit apb_result_aborted;
+  int apb_result_start_cycle;
+  int apb_result_end_cycle;
 
   initial begin
     apb_request = 0;
@@ -304,6 +309,7 @@ module quercus_rtr_tb;
       if (!presetn)
         apb_result_aborted = 1;
       else begin
+        apb_result_start_cycle = cycle;
         apb_psel = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite = apb_request_write;
@@ -325,6 +331,7 @@ module quercus_rtr_tb;
         end else begin
           if (apb_result_waits > APB_WAIT_LIMIT)
             board.fail($sformatf("APB access to %h never completed", apb_request_address));
+          apb_result_end_cycle = cycle;
           apb_result_data = apb_prdata;
           apb_result_error = apb_pslverr;
           if (apb_result_waits > apb_max_waits)
@@ -2107,6 +2114,62 @@ module quercus_rtr_tb;
         generate_traffic(i, -1, 0, -1, -1);
       wait_cycles(400);
       stop_traffic();
+      wait_drain(3000, "good traffic after the errors");
+
+      counter_ceiling(PORT_ZM);
+    endtask
+
+    // Drive the CREDIT count of one output past its ceiling with a credit in every cycle, reading it all along.
+    // Every read meets an event in its cycles, so it must return a count that stood at some instant of the
+    // access: at least the errors whose credits were on the pins before it started, and at most those by its end.
+    task automatic counter_ceiling(int port);
+      logic [11:0] address = REG_CREDIT + 12'(16 * port);
+      int extra = 1000;
+      int low;
+      int high;
+      int climbing = 0;
+      int crossing = 0;
+      int held = 0;
+      int next_report = 8192;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      $display("  cycle %0d: a spurious credit on output %0d in every cycle, %0d past the ceiling of %s", cycle, port,
+               extra, counter_name(address));
+      receivers[port].spurious_stream(port % NUM_VCS, COUNTER_MAX + extra - receivers[port].credit_errors);
+
+      // read while the credits stream in
+      while (receivers[port].stream_left > 0) begin
+        reg_read(address, value, error, aborted);
+        low = receivers[port].stream_count(apb_result_start_cycle - 1);
+        high = receivers[port].stream_count(apb_result_end_cycle);
+        low = (low > COUNTER_MAX) ? COUNTER_MAX : low;
+        high = (high > COUNTER_MAX) ? COUNTER_MAX : high;
+        if (aborted || error)
+          board.fail($sformatf("read of %s during the credit stream: pslverr %0d, abandoned %0d", counter_name(address),
+                               error, aborted));
+        else if (int'(value) < low || int'(value) > high)
+          board.fail($sformatf("%s read %0d during cycles %0d to %0d, expected %0d to %0d", counter_name(address), value,
+                               apb_result_start_cycle, apb_result_end_cycle, low, high));
+        if (low == COUNTER_MAX)
+          held++;
+        else if (high == COUNTER_MAX)
+          crossing++;
+        else
+          climbing++;
+        if (int'(value) >= next_report) begin
+          $display("  cycle %0d: %s reads %0d", cycle, counter_name(address), value);
+          next_report += 8192;
+        end
+      end
+      if (climbing == 0 || crossing == 0 || held == 0)
+        board.fail($sformatf("bench: %0d reads below the ceiling, %0d across it and %0d at it", climbing, crossing, held));
+
+      // read once the stream has stopped
+      wait_cycles(10);
+      check_counter(address);
+      $display("  %s held at %0d over %0d errors: %0d reads below the ceiling, %0d across it, %0d at it, each in the range of its access",
+               counter_name(address), COUNTER_MAX, receivers[port].credit_errors, climbing, crossing, held);
     endtask
 
     // Fill the downstream of output i+1 from input i, then send packets from input i regardless of room

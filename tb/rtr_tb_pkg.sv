@@ -634,6 +634,11 @@ package rtr_tb_pkg;
     logic [MAX_VCS-1:0] stale_allowed;
     bit stale_counted;
     int spurious_vc[$];
+    int stream_vc;
+    int stream_left;
+    int stream_sent;
+    int stream_first;
+    int stream_base;
     int ignored_vc[$];
     int discard_due[$];
     int discard_vc[$];
@@ -686,6 +691,11 @@ package rtr_tb_pkg;
       stale_allowed = '0;
       stale_counted = 0;
       credit_errors = 0;
+      stream_vc = 0;
+      stream_left = 0;
+      stream_sent = 0;
+      stream_first = -1;
+      stream_base = 0;
       window_flits = 0;
       flits_out = 0;
       record_heads = 0;
@@ -844,6 +854,24 @@ package rtr_tb_pkg;
     // Return a credit for a VC whose count is 0, which the router must count as an error
     function void spurious_credit(int vc);
       spurious_vc.push_back(vc);
+    endfunction
+
+    // Return such a credit in each of the next cycles, with no gap
+    function void spurious_stream(int vc, int cycles);
+      stream_vc = vc;
+      stream_left = cycles;
+      stream_sent = 0;
+      stream_first = -1;
+      stream_base = credit_errors;
+    endfunction
+
+    // Count the errors of the stream whose credits were on the pins by the end of a cycle
+    function int stream_count(int by_cycle);
+      int sent;
+      if (stream_first < 0 || by_cycle < stream_first)
+        return stream_base;
+      sent = by_cycle - stream_first + 1;
+      return stream_base + ((sent < stream_sent) ? sent : stream_sent);
     endfunction
 
     // Check the VC against the room rule and the VC choice for every state that the grant may have seen
@@ -1020,6 +1048,16 @@ package rtr_tb_pkg;
       int k = -1;
       credit = 0;
       credit_vc = '0;
+      if (stream_left > 0) begin
+        if (stream_first < 0)
+          stream_first = board.cycle;
+        credit = 1;
+        credit_vc = 2'(stream_vc);
+        stream_left--;
+        stream_sent++;
+        credit_errors++;
+        return;
+      end
       if (spurious_vc.size() > 0) begin
         credit = 1;
         credit_vc = 2'(spurious_vc.pop_front());
