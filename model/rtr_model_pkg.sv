@@ -89,8 +89,19 @@ package rtr_model_pkg;
     return reserved >= MAX_LENGTH && total <= BUFFER_SLOTS && num_vcs * reserved <= total;
   endfunction
 
-  function automatic bit size_legal(logic [31:0] value);
-    return value[4:0] inside {[1:16]} && value[12:8] inside {[1:16]} && value[20:16] inside {[1:16]};
+  // Judge NODE and SIZE writes against the registers as they stand, so that every node coordinate stays inside its ring
+  function automatic bit size_legal(logic [31:0] value, node_config_t registers);
+    for (int d = 0; d < 3; d++)
+      if (!(value[8*d +: 5] inside {[1:16]}) || value[8*d +: 5] <= registers.node[d])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit node_legal(logic [31:0] value, node_config_t registers);
+    for (int d = 0; d < 3; d++)
+      if (5'(value[8*d +: 4]) >= registers.size[d])
+        return 0;
+    return 1;
   endfunction
 
   // VC classes

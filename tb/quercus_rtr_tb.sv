@@ -365,10 +365,12 @@ module quercus_rtr_tb;
     endfunction
 
     function automatic bit write_refused(logic [11:0] address, logic [31:0] value);
-      if (address == REG_NODE || address == REG_DATELINE || address == REG_COMMIT)
+      if (address == REG_DATELINE || address == REG_COMMIT)
         return 0;
+      if (address == REG_NODE)
+        return !node_legal(value, board.registers.registers);
       if (address == REG_SIZE)
-        return !size_legal(value);
+        return !size_legal(value, board.registers.registers);
       if (limit_port(address) >= 0)
         return !limit_legal(value, NUM_VCS);
       return 1;
@@ -546,9 +548,38 @@ module quercus_rtr_tb;
       reg_write(REG_COMMIT, 32'h0000_0001);
     endtask
 
+    // Write NODE and SIZE in an order that the registers accept
+    // SIZE goes first when the new node lies outside the sizes held. When the new sizes are also at or below the
+    // node held, the node first moves to the lower coordinate of each dimension, which lies inside both rings.
+    task automatic write_node_size(node_config_t configuration);
+      logic [31:0] node = node_register(configuration);
+      logic [31:0] size = size_register(configuration);
+      node_config_t between = board.registers.registers;
+      if (!node_legal(node, board.registers.registers) && !size_legal(size, board.registers.registers)) begin
+        for (int d = 0; d < 3; d++)
+          if (configuration.node[d] < between.node[d])
+            between.node[d] = configuration.node[d];
+        $display("  NODE through (%0d, %0d, %0d) on its way from (%0d, %0d, %0d) of %0d x %0d x %0d", between.node[0],
+                 between.node[1], between.node[2], board.registers.registers.node[0], board.registers.registers.node[1],
+                 board.registers.registers.node[2], board.registers.registers.size[0], board.registers.registers.size[1],
+                 board.registers.registers.size[2]);
+        reg_write(REG_NODE, node_register(between));
+      end
+      if (node_legal(node, board.registers.registers)) begin
+        reg_write(REG_NODE, node);
+        reg_write(REG_SIZE, size);
+      end else begin
+        reg_write(REG_SIZE, size);
+        reg_write(REG_NODE, node);
+      end
+      if (board.registers.registers.node != configuration.node || board.registers.registers.size != configuration.size)
+        board.fail($sformatf("bench: NODE and SIZE did not take node (%0d, %0d, %0d) of %0d x %0d x %0d",
+                             configuration.node[0], configuration.node[1], configuration.node[2], configuration.size[0],
+                             configuration.size[1], configuration.size[2]));
+    endtask
+
     task automatic set_config(node_config_t configuration);
-      reg_write(REG_NODE, node_register(configuration));
-      reg_write(REG_SIZE, size_register(configuration));
+      write_node_size(configuration);
       reg_write(REG_DATELINE, dateline_register(configuration));
       commit();
       wait_copy();
@@ -1649,8 +1680,7 @@ module quercus_rtr_tb;
       check_ejection_limit("registers at reset values");
 
       // restore the registers
-      reg_write(REG_NODE, node_register(configuration));
-      reg_write(REG_SIZE, size_register(configuration));
+      write_node_size(configuration);
       reg_write(REG_DATELINE, dateline_register(configuration));
       read_status(ready, busy);
       if (busy)
@@ -2296,6 +2326,96 @@ module quercus_rtr_tb;
       $display("  ejection with room for 2 to 5 flits took exactly one of two packets offered together");
     endtask
 
+    // Write one dimension of NODE or SIZE, check the refusal that the test expects, and read both back
+    task automatic write_dimension(logic [11:0] address, int dimension, int value, bit refused);
+      logic [31:0] data = (address == REG_NODE) ? node_register(board.registers.registers)
+                                                : size_register(board.registers.registers);
+      data[8*dimension +: 5] = 5'(value);
+      if (write_refused(address, data) != refused)
+        board.fail($sformatf("model: write of %h to %h judged refused %0d, the test expects %0d", data, address,
+                             !refused, refused));
+      reg_write(address, data);
+      check_register(REG_NODE);
+      check_register(REG_SIZE);
+    endtask
+
+    // Node coordinates kept inside their rings, per dimension
+    task automatic node_in_ring();
+      node_config_t configuration = CONFIG_DEFAULT;
+      int node[3] = '{5, 9, 12};
+      string names[3] = '{"x", "y", "z"};
+
+      // sizes at, below and just above a node of 15
+      reg_write(REG_SIZE, 32'h0010_1010);
+      reg_write(REG_NODE, 32'h000F_0F0F);
+      for (int d = 0; d < 3; d++) begin
+        write_dimension(REG_SIZE, d, 15, 1);
+        write_dimension(REG_SIZE, d, 1, 1);
+        write_dimension(REG_SIZE, d, 16, 0);
+      end
+
+      // nodes at, beyond and just inside a size of 1
+      reg_write(REG_NODE, 32'h0000_0000);
+      reg_write(REG_SIZE, 32'h0001_0101);
+      for (int d = 0; d < 3; d++) begin
+        write_dimension(REG_NODE, d, 1, 1);
+        write_dimension(REG_NODE, d, 15, 1);
+        write_dimension(REG_NODE, d, 0, 0);
+      end
+
+      // one more than the node, then the node on the new size's edge
+      reg_write(REG_SIZE, 32'h0010_1010);
+      reg_write(REG_NODE, {12'd0, 4'(node[2]), 4'd0, 4'(node[1]), 4'd0, 4'(node[0])});
+      for (int d = 0; d < 3; d++) begin
+        write_dimension(REG_SIZE, d, node[d], 1);
+        write_dimension(REG_SIZE, d, node[d] + 1, 0);
+        write_dimension(REG_NODE, d, node[d] + 1, 1);
+        write_dimension(REG_NODE, d, node[d] - 1, 0);
+        write_dimension(REG_SIZE, d, node[d] - 1, 1);
+        write_dimension(REG_SIZE, d, node[d], 0);
+        write_dimension(REG_NODE, d, node[d], 1);
+        $display("  %s: SIZE %0d and NODE %0d refused, SIZE %0d and NODE %0d accepted, each read back", names[d],
+                 node[d] - 1, node[d], node[d], node[d] - 1);
+      end
+
+      // a node beyond the reset sizes, refused before SIZE and accepted after it
+      reg_write(REG_NODE, 32'h0000_0000);
+      reg_write(REG_SIZE, size_register(CONFIG_DEFAULT));
+      reg_write(REG_DATELINE, dateline_register(CONFIG_DEFAULT));
+      configuration.node = '{5'd14, 5'd9, 5'd11};
+      configuration.size = '{5'd16, 5'd16, 5'd12};
+      configuration.dateline = '{5'd13, 5'd9, 5'd11};
+      reg_write(REG_NODE, node_register(configuration));
+      check_register(REG_NODE);
+      commit();
+      wait_copy();
+      route_everywhere("NODE beyond the reset sizes refused");
+      reg_write(REG_SIZE, size_register(configuration));
+      reg_write(REG_NODE, node_register(configuration));
+      reg_write(REG_DATELINE, dateline_register(configuration));
+      check_register(REG_NODE);
+      check_register(REG_SIZE);
+      commit();
+      wait_copy();
+      if (board.configuration != configuration)
+        board.fail("bench: the core did not take node (11, 9, 14) of 12 x 16 x 16");
+
+      // routes at node (11, 9, 14) of 12 x 16 x 16 with datelines (11, 9, 13), as the interface gives them
+      route_case(PORT_LOCAL, 0, 12'hE95, PORT_XP, 1);
+      route_case(PORT_LOCAL, 1, 12'hE94, PORT_XP, 1);
+      route_case(PORT_LOCAL, 0, 12'hE9A, PORT_XM, 0);
+      route_case(PORT_XM, 1, 12'hE90, PORT_XP, 1);
+      route_case(PORT_XP, 1, 12'hE1B, PORT_YP, 1);
+      route_case(PORT_XP, 0, 12'hE2B, PORT_YM, 0);
+      route_case(PORT_YM, 1, 12'hF9B, PORT_ZP, 0);
+      route_case(PORT_ZP, 1, 12'hD9B, PORT_ZM, 1);
+      route_case(PORT_ZM, 1, 12'hE9B, PORT_LOCAL, 0);
+      wait_drain(300, "routes at a node beyond the reset sizes");
+      route_everywhere("node beyond the reset sizes");
+      $display("  NODE (11, 9, 14) refused at the reset sizes, accepted after SIZE 12 x 16 x 16, and routed as written");
+      set_config(CONFIG_DEFAULT);
+    endtask
+
     task automatic test_limits();
       logic [11:0] unlisted[$] = '{12'h001, 12'h002, 12'h00E, 12'h02C, 12'h032, 12'h034, 12'h0FC, 12'h102, 12'h170, 12'h17C,
                                    12'h200, 12'hFFC};
@@ -2328,23 +2448,23 @@ module quercus_rtr_tb;
       $display("  reset values, unlisted offsets and read-only registers checked");
 
       // legal writes with unused bits set, and refused sizes
+      reg_write(REG_SIZE, 32'hFFF0_F0F0);
+      check_register(REG_SIZE);
       reg_write(REG_NODE, 32'hFFFF_FFFF);
       check_register(REG_NODE);
       reg_write(REG_DATELINE, 32'hFFF3_F2F1);
       check_register(REG_DATELINE);
-      reg_write(REG_SIZE, 32'hFFF0_F0F0);
-      check_register(REG_SIZE);
       reg_write(REG_SIZE, 32'h0010_0800);
       reg_write(REG_SIZE, 32'h0010_1108);
       reg_write(REG_SIZE, 32'h001F_0808);
       reg_write(REG_SIZE, 32'h0000_0000);
-      reg_write(REG_SIZE, 32'h0001_0101);
       check_register(REG_SIZE);
       reg_write(REG_NODE, node_register(CONFIG_DEFAULT));
       reg_write(REG_SIZE, size_register(CONFIG_DEFAULT));
       reg_write(REG_DATELINE, dateline_register(CONFIG_DEFAULT));
       check_register(REG_SIZE);
       $display("  NODE, SIZE and DATELINE writes checked");
+      node_in_ring();
 
       // COMMIT register
       check_register(REG_COMMIT);
