@@ -74,6 +74,5 @@ Open (each miss of run r22 has its row in `signoff/pending`):
 - The design is larger than planned: 113,531 cells after synthesis of the current RTL (runs r19 and r22; 113,936 in run r15) against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
 - Coverage misses only the saturation of the pending-credit counts, which one flit per cycle cannot reach. The error counters' saturation is reached in the errors run, which drives the CREDIT count of Z- 1,000 events past 65,535.
 - Two mutants survive the bench, one in each draw (29 of 30 and 19 of 20 caught), on the allocator of commit 1ebf370 and again, the same two, on the RTL of commits 4f07a0d and a20d368. That allocator left four survivors, and two more tests in the congestion run kill two of them. One holds class 1 of Y+ for a packet on Y- VC 0 whose input reads no other head while it waits, and checks that one-flit rivals with room wait behind it. The other holds a one-flit packet on every VC of every input while the input streams one-flit packets on its next VC, and checks that the stream goes on in the cycle after the held grant. The two survivors cannot be seen at the pins, as a probe of all twelve runs shows. The class-free term for injection VC 2 in class 1 at the ejection output never matters, because every packet is ejected in class 0, so the ejection never holds class 1 (0 cycles). An append's write to the next pointer of a slot being read is always rewritten before it is read (up to 732 writes in the Z+ input, none read). The injection input's filler-read mutant that survived runs r13 and r14 is not among the mutants drawn for commit 1ebf370. Sign-off's equivalence step does not prove the two, so they stay listed.
-- With a node coordinate at or beyond the ring size, which the registers accept as written, the reference model and the RTL route differently. The interface does not define routing for that case, and the bench avoids it.
 - The buffer manager's Murphi model does not include the credit return or the filler data, and the link model leaves out the allocator's own timing (see the specification, section Model checking).
 - `.ci/run` takes 31 to 99 minutes against the 20 aimed for (39 minutes on commit 5569c32 with the machine to itself), most of it in synthesis and global placement, which since the new pins runs 1,874 iterations, 1,503 of them in the routability mode.
