@@ -11,6 +11,9 @@ module quercus_rtr_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int APB_WAIT_LIMIT = 12;
 
+  // Flits per cycle that every output must carry under uniform traffic
+  localparam real UNIFORM_RATE = 0.6;
+
   // clocks and resets
   logic clk;
   logic pclk;
@@ -273,8 +276,11 @@ module quercus_rtr_tb;
   end
 
   // Stop a run that hangs
+  // The errors run gets longer, because driving one error counter to its ceiling takes 66,535 cycles alone.
   initial begin
-    #80000;
+    string name = "";
+    void'($value$plusargs("test=%s", name));
+    #((name == "errors") ? 160000 : 80000);
     $display("BENCH FAIL: watchdog at cycle %0d", cycle);
     $finish;
   end
@@ -288,6 +294,8 @@ module quercus_rtr_tb;
   bit apb_result_error;
   int apb_result_waits;
   bit apb_result_aborted;
+  int apb_result_start_cycle;
+  int apb_result_end_cycle;
 
   initial begin
     apb_request = 0;
@@ -301,6 +309,7 @@ module quercus_rtr_tb;
       if (!presetn)
         apb_result_aborted = 1;
       else begin
+        apb_result_start_cycle = cycle;
         apb_psel = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite = apb_request_write;
@@ -322,6 +331,7 @@ module quercus_rtr_tb;
         end else begin
           if (apb_result_waits > APB_WAIT_LIMIT)
             board.fail($sformatf("APB access to %h never completed", apb_request_address));
+          apb_result_end_cycle = cycle;
           apb_result_data = apb_prdata;
           apb_result_error = apb_pslverr;
           if (apb_result_waits > apb_max_waits)
@@ -355,10 +365,12 @@ module quercus_rtr_tb;
     endfunction
 
     function automatic bit write_refused(logic [11:0] address, logic [31:0] value);
-      if (address == REG_NODE || address == REG_DATELINE || address == REG_COMMIT)
+      if (address == REG_DATELINE || address == REG_COMMIT)
         return 0;
+      if (address == REG_NODE)
+        return !node_legal(value, board.registers.registers);
       if (address == REG_SIZE)
-        return !size_legal(value);
+        return !size_legal(value, board.registers.registers);
       if (limit_port(address) >= 0)
         return !limit_legal(value, NUM_VCS);
       return 1;
@@ -536,9 +548,38 @@ module quercus_rtr_tb;
       reg_write(REG_COMMIT, 32'h0000_0001);
     endtask
 
+    // Write NODE and SIZE in an order that the registers accept
+    // SIZE goes first when the new node lies outside the sizes held. When the new sizes are also at or below the
+    // node held, the node first moves to the lower coordinate of each dimension, which lies inside both rings.
+    task automatic write_node_size(node_config_t configuration);
+      logic [31:0] node = node_register(configuration);
+      logic [31:0] size = size_register(configuration);
+      node_config_t between = board.registers.registers;
+      if (!node_legal(node, board.registers.registers) && !size_legal(size, board.registers.registers)) begin
+        for (int d = 0; d < 3; d++)
+          if (configuration.node[d] < between.node[d])
+            between.node[d] = configuration.node[d];
+        $display("  NODE through (%0d, %0d, %0d) on its way from (%0d, %0d, %0d) of %0d x %0d x %0d", between.node[0],
+                 between.node[1], between.node[2], board.registers.registers.node[0], board.registers.registers.node[1],
+                 board.registers.registers.node[2], board.registers.registers.size[0], board.registers.registers.size[1],
+                 board.registers.registers.size[2]);
+        reg_write(REG_NODE, node_register(between));
+      end
+      if (node_legal(node, board.registers.registers)) begin
+        reg_write(REG_NODE, node);
+        reg_write(REG_SIZE, size);
+      end else begin
+        reg_write(REG_SIZE, size);
+        reg_write(REG_NODE, node);
+      end
+      if (board.registers.registers.node != configuration.node || board.registers.registers.size != configuration.size)
+        board.fail($sformatf("bench: NODE and SIZE did not take node (%0d, %0d, %0d) of %0d x %0d x %0d",
+                             configuration.node[0], configuration.node[1], configuration.node[2], configuration.size[0],
+                             configuration.size[1], configuration.size[2]));
+    endtask
+
     task automatic set_config(node_config_t configuration);
-      reg_write(REG_NODE, node_register(configuration));
-      reg_write(REG_SIZE, size_register(configuration));
+      write_node_size(configuration);
       reg_write(REG_DATELINE, dateline_register(configuration));
       commit();
       wait_copy();
@@ -775,6 +816,8 @@ module quercus_rtr_tb;
     task automatic test_uniform();
       real rates[NUM_PORTS];
       real mean = 0.0;
+      real lowest = 2.0;
+      int lowest_port = 0;
       realtime window_start_ns;
       realtime window_end_ns;
       $display("uniform: every input offers a flit whenever it has credit, outputs drawn uniformly");
@@ -788,12 +831,19 @@ module quercus_rtr_tb;
       for (int p = 0; p < NUM_PORTS; p++) begin
         $display("  output %0d: %.4f flit per cycle", p, rates[p]);
         mean += rates[p] / NUM_PORTS;
+        if (rates[p] < lowest) begin
+          lowest = rates[p];
+          lowest_port = p;
+        end
+        if (rates[p] < UNIFORM_RATE)
+          board.fail($sformatf("uniform traffic: output %0d carried %.4f flit per cycle, below %.2f", p, rates[p],
+                               UNIFORM_RATE));
       end
+      $display("  mean %.4f, lowest %.4f on output %0d", mean, lowest, lowest_port);
       $display("FIGURE uniform_rate %.4f", mean);
+      $display("FIGURE uniform_lowest_rate %.4f", lowest);
       $display("FIGURE uniform_window_start_ns %.1f", window_start_ns);
       $display("FIGURE uniform_window_end_ns %.1f", window_end_ns);
-      if (mean < 0.6)
-        board.fail($sformatf("uniform traffic reached %.4f flit per cycle per output, below 0.6", mean));
       wait_drain(3000, "uniform");
     endtask
 
@@ -1630,8 +1680,7 @@ module quercus_rtr_tb;
       check_ejection_limit("registers at reset values");
 
       // restore the registers
-      reg_write(REG_NODE, node_register(configuration));
-      reg_write(REG_SIZE, size_register(configuration));
+      write_node_size(configuration);
       reg_write(REG_DATELINE, dateline_register(configuration));
       read_status(ready, busy);
       if (busy)
@@ -2095,6 +2144,62 @@ module quercus_rtr_tb;
         generate_traffic(i, -1, 0, -1, -1);
       wait_cycles(400);
       stop_traffic();
+      wait_drain(3000, "good traffic after the errors");
+
+      counter_ceiling(PORT_ZM);
+    endtask
+
+    // Drive the CREDIT count of one output past its ceiling with a credit in every cycle, reading it all along.
+    // Every read meets an event in its cycles, so it must return a count that stood at some instant of the
+    // access: at least the errors whose credits were on the pins before it started, and at most those by its end.
+    task automatic counter_ceiling(int port);
+      logic [11:0] address = REG_CREDIT + 12'(16 * port);
+      int extra = 1000;
+      int low;
+      int high;
+      int climbing = 0;
+      int crossing = 0;
+      int held = 0;
+      int next_report = 8192;
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      $display("  cycle %0d: a spurious credit on output %0d in every cycle, %0d past the ceiling of %s", cycle, port,
+               extra, counter_name(address));
+      receivers[port].spurious_stream(port % NUM_VCS, COUNTER_MAX + extra - receivers[port].credit_errors);
+
+      // read while the credits stream in
+      while (receivers[port].stream_left > 0) begin
+        reg_read(address, value, error, aborted);
+        low = receivers[port].stream_count(apb_result_start_cycle - 1);
+        high = receivers[port].stream_count(apb_result_end_cycle);
+        low = (low > COUNTER_MAX) ? COUNTER_MAX : low;
+        high = (high > COUNTER_MAX) ? COUNTER_MAX : high;
+        if (aborted || error)
+          board.fail($sformatf("read of %s during the credit stream: pslverr %0d, abandoned %0d", counter_name(address),
+                               error, aborted));
+        else if (int'(value) < low || int'(value) > high)
+          board.fail($sformatf("%s read %0d during cycles %0d to %0d, expected %0d to %0d", counter_name(address), value,
+                               apb_result_start_cycle, apb_result_end_cycle, low, high));
+        if (low == COUNTER_MAX)
+          held++;
+        else if (high == COUNTER_MAX)
+          crossing++;
+        else
+          climbing++;
+        if (int'(value) >= next_report) begin
+          $display("  cycle %0d: %s reads %0d", cycle, counter_name(address), value);
+          next_report += 8192;
+        end
+      end
+      if (climbing == 0 || crossing == 0 || held == 0)
+        board.fail($sformatf("bench: %0d reads below the ceiling, %0d across it and %0d at it", climbing, crossing, held));
+
+      // read once the stream has stopped
+      wait_cycles(10);
+      check_counter(address);
+      $display("  %s held at %0d over %0d errors: %0d reads below the ceiling, %0d across it, %0d at it, each in the range of its access",
+               counter_name(address), COUNTER_MAX, receivers[port].credit_errors, climbing, crossing, held);
     endtask
 
     // Fill the downstream of output i+1 from input i, then send packets from input i regardless of room
@@ -2221,6 +2326,96 @@ module quercus_rtr_tb;
       $display("  ejection with room for 2 to 5 flits took exactly one of two packets offered together");
     endtask
 
+    // Write one dimension of NODE or SIZE, check the refusal that the test expects, and read both back
+    task automatic write_dimension(logic [11:0] address, int dimension, int value, bit refused);
+      logic [31:0] data = (address == REG_NODE) ? node_register(board.registers.registers)
+                                                : size_register(board.registers.registers);
+      data[8*dimension +: 5] = 5'(value);
+      if (write_refused(address, data) != refused)
+        board.fail($sformatf("model: write of %h to %h judged refused %0d, the test expects %0d", data, address,
+                             !refused, refused));
+      reg_write(address, data);
+      check_register(REG_NODE);
+      check_register(REG_SIZE);
+    endtask
+
+    // Node coordinates kept inside their rings, per dimension
+    task automatic node_in_ring();
+      node_config_t configuration = CONFIG_DEFAULT;
+      int node[3] = '{5, 9, 12};
+      string names[3] = '{"x", "y", "z"};
+
+      // sizes at, below and just above a node of 15
+      reg_write(REG_SIZE, 32'h0010_1010);
+      reg_write(REG_NODE, 32'h000F_0F0F);
+      for (int d = 0; d < 3; d++) begin
+        write_dimension(REG_SIZE, d, 15, 1);
+        write_dimension(REG_SIZE, d, 1, 1);
+        write_dimension(REG_SIZE, d, 16, 0);
+      end
+
+      // nodes at, beyond and just inside a size of 1
+      reg_write(REG_NODE, 32'h0000_0000);
+      reg_write(REG_SIZE, 32'h0001_0101);
+      for (int d = 0; d < 3; d++) begin
+        write_dimension(REG_NODE, d, 1, 1);
+        write_dimension(REG_NODE, d, 15, 1);
+        write_dimension(REG_NODE, d, 0, 0);
+      end
+
+      // one more than the node, then the node on the new size's edge
+      reg_write(REG_SIZE, 32'h0010_1010);
+      reg_write(REG_NODE, {12'd0, 4'(node[2]), 4'd0, 4'(node[1]), 4'd0, 4'(node[0])});
+      for (int d = 0; d < 3; d++) begin
+        write_dimension(REG_SIZE, d, node[d], 1);
+        write_dimension(REG_SIZE, d, node[d] + 1, 0);
+        write_dimension(REG_NODE, d, node[d] + 1, 1);
+        write_dimension(REG_NODE, d, node[d] - 1, 0);
+        write_dimension(REG_SIZE, d, node[d] - 1, 1);
+        write_dimension(REG_SIZE, d, node[d], 0);
+        write_dimension(REG_NODE, d, node[d], 1);
+        $display("  %s: SIZE %0d and NODE %0d refused, SIZE %0d and NODE %0d accepted, each read back", names[d],
+                 node[d] - 1, node[d], node[d], node[d] - 1);
+      end
+
+      // a node beyond the reset sizes, refused before SIZE and accepted after it
+      reg_write(REG_NODE, 32'h0000_0000);
+      reg_write(REG_SIZE, size_register(CONFIG_DEFAULT));
+      reg_write(REG_DATELINE, dateline_register(CONFIG_DEFAULT));
+      configuration.node = '{5'd14, 5'd9, 5'd11};
+      configuration.size = '{5'd16, 5'd16, 5'd12};
+      configuration.dateline = '{5'd13, 5'd9, 5'd11};
+      reg_write(REG_NODE, node_register(configuration));
+      check_register(REG_NODE);
+      commit();
+      wait_copy();
+      route_everywhere("NODE beyond the reset sizes refused");
+      reg_write(REG_SIZE, size_register(configuration));
+      reg_write(REG_NODE, node_register(configuration));
+      reg_write(REG_DATELINE, dateline_register(configuration));
+      check_register(REG_NODE);
+      check_register(REG_SIZE);
+      commit();
+      wait_copy();
+      if (board.configuration != configuration)
+        board.fail("bench: the core did not take node (11, 9, 14) of 12 x 16 x 16");
+
+      // routes at node (11, 9, 14) of 12 x 16 x 16 with datelines (11, 9, 13), as the interface gives them
+      route_case(PORT_LOCAL, 0, 12'hE95, PORT_XP, 1);
+      route_case(PORT_LOCAL, 1, 12'hE94, PORT_XP, 1);
+      route_case(PORT_LOCAL, 0, 12'hE9A, PORT_XM, 0);
+      route_case(PORT_XM, 1, 12'hE90, PORT_XP, 1);
+      route_case(PORT_XP, 1, 12'hE1B, PORT_YP, 1);
+      route_case(PORT_XP, 0, 12'hE2B, PORT_YM, 0);
+      route_case(PORT_YM, 1, 12'hF9B, PORT_ZP, 0);
+      route_case(PORT_ZP, 1, 12'hD9B, PORT_ZM, 1);
+      route_case(PORT_ZM, 1, 12'hE9B, PORT_LOCAL, 0);
+      wait_drain(300, "routes at a node beyond the reset sizes");
+      route_everywhere("node beyond the reset sizes");
+      $display("  NODE (11, 9, 14) refused at the reset sizes, accepted after SIZE 12 x 16 x 16, and routed as written");
+      set_config(CONFIG_DEFAULT);
+    endtask
+
     task automatic test_limits();
       logic [11:0] unlisted[$] = '{12'h001, 12'h002, 12'h00E, 12'h02C, 12'h032, 12'h034, 12'h0FC, 12'h102, 12'h170, 12'h17C,
                                    12'h200, 12'hFFC};
@@ -2253,23 +2448,23 @@ module quercus_rtr_tb;
       $display("  reset values, unlisted offsets and read-only registers checked");
 
       // legal writes with unused bits set, and refused sizes
+      reg_write(REG_SIZE, 32'hFFF0_F0F0);
+      check_register(REG_SIZE);
       reg_write(REG_NODE, 32'hFFFF_FFFF);
       check_register(REG_NODE);
       reg_write(REG_DATELINE, 32'hFFF3_F2F1);
       check_register(REG_DATELINE);
-      reg_write(REG_SIZE, 32'hFFF0_F0F0);
-      check_register(REG_SIZE);
       reg_write(REG_SIZE, 32'h0010_0800);
       reg_write(REG_SIZE, 32'h0010_1108);
       reg_write(REG_SIZE, 32'h001F_0808);
       reg_write(REG_SIZE, 32'h0000_0000);
-      reg_write(REG_SIZE, 32'h0001_0101);
       check_register(REG_SIZE);
       reg_write(REG_NODE, node_register(CONFIG_DEFAULT));
       reg_write(REG_SIZE, size_register(CONFIG_DEFAULT));
       reg_write(REG_DATELINE, dateline_register(CONFIG_DEFAULT));
       check_register(REG_SIZE);
       $display("  NODE, SIZE and DATELINE writes checked");
+      node_in_ring();
 
       // COMMIT register
       check_register(REG_COMMIT);
