@@ -28,6 +28,11 @@ sdc = ["constraints/quercus_rtr.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.v"]
 
+# Uniform traffic at 0.6 flit per cycle on every output, the lowest output of either seed
+[[goal]]
+figure = "bench_min_uniform_lowest_rate"
+min = 0.6
+
 [power]
 workload = "test=uniform"
 from_ns = "uniform_window_start_ns"
