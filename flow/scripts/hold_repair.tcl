@@ -5,9 +5,8 @@
 # aged slow one. At the fast corner that delays each capture clock by 6% more than sign-off
 # does, so hold repair there buffered paths that sign-off finds met (run r22: 6,812 hold
 # buffers after the tree). For hold repair the late derate of clock paths takes the fast
-# corner's value. Data paths keep the aged one, because hold repair keeps the setup slack
-# that it sees: with the fast set on data paths too, the hold buffers took the worst setup
-# slack after the tree from -35.1 to -101.5 ps on run r22's placement (run record r24).
+# corner's value. Data paths keep the aged one, because hold repair keeps the setup slack that
+# it sees, and setup is judged at the aged slow corner.
 proc hold_derates {role} {
   set ::env(SIGNOFF_ROLE) fast
   source build/tech/quercus_rtr.tech.sdc

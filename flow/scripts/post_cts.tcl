@@ -168,11 +168,6 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "post_cts: $mended delay cells put in by hand"
 hold_derates flow
-
-# Repair transitions last, since the hold cells load the nets they join
-# In run r22 the worst transitions at sign-off sat behind hold buffers that the repairs had
-# put in after the last transition repair.
-repair_design_helper
 detailed_placement
 global_connect
 check_placement -verbose

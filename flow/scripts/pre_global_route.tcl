@@ -22,11 +22,14 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # -152.9 ps and 12.7 ns without it, since the allocation loop's wires detour round the channel.
 # More detailed-routing passes are left to clear those violations instead.
 
-# Bound the setup repair after global routing as after the tree, then repair hold and transitions
+# Bound the setup repair after global routing as after the tree, then repair hold
 # The stage calls repair_timing_helper once for setup and hold together. Hold is repaired with
-# the fast corner's derates, as after the tree, and transitions last, so that no hold cell is
-# left on a net after its transition repair. The hook is sourced inside a procedure, so the
-# wrapper is named in the global namespace.
+# the fast corner's clock derate, as after the tree. The hook is sourced inside a procedure, so
+# the wrapper is named in the global namespace.
+# A transition repair after the hold repair was tried after the tree on run r22's placement. It
+# buffered 133 nets for slew alone, among them nets that the setup repair had just buffered for
+# speed, and the worst setup slack fell from about -35 to -101.5 ps (run record r24). The
+# routed threshold swaps mend transitions instead.
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] hold_repair.tcl]
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
@@ -35,7 +38,6 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
     hold_derates fast
     ::orfs_repair_timing_helper -hold {*}$args
     hold_derates flow
-    repair_design_helper
     hold_derates_report global_route
     puts "global_route: [sta::max_slew_violation_count] pins over their transition limit"
   }
