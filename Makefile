@@ -185,6 +185,11 @@ scan-sim:
 reset-bypass-sim:
 	CHECK_RESULTS=$(RESULTS) tests/reset_bypass/run.sh
 
+# Verilator against Icarus on the core reset cone driven from a class, as the bench drives it
+.PHONY: gatesim-class-writes
+gatesim-class-writes:
+	tests/cases/gatesim_class_writes/run.sh
+
 xcheck:
 	tests/xcheck/run.sh
 
