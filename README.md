@@ -69,7 +69,7 @@ Open (each miss of run r22 has its row in `signoff/pending`):
 - Routing congestion at the north tiles: with the north pins off the SRAMs, global routing of run r22 left 308 nets with guides more than 40 um beyond their half-perimeter (run r19: 735, run r15: 508), 21 of them across the Z+ tile where run r19 had 340, and most of the rest between the two north tiles and beside the keep-out (run records r21, r22). Not a miss, but the densest part of the layout.
 - Transition: 352 pins over 100 ps at SS (worst 222.7 ps), 55 at TT and 18 at FF (run r22; 622, 212 and 121 in run r15). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. Two repair stages on the routed database, against its extracted wires, are in the repository and not called by make, because both were worse than the database they started from: one that routed every net globally again (`flow/scripts/routed_repair.tcl`, run record r17, on run r15), and one that routes only the nets it changed and keeps the other wires (`flow/scripts/eco.tcl`, run record r23, on run r22: setup -84.3 to -159.7 ps and 352 to 565 pins at sign-off, the worst behind buffers that it sized while their new nets had no wire yet).
 - Clock: 93.96 um of the trunk's wiring lies on M2 to M4 beyond pin access on 60 of 462 nets, in the stacks up from the buffers' pins (run r22; 77.6 um on 54 nets in run r15); the hook after global routing takes the long legs up to M5 and M6. The trunk's bad-input case cannot be judged while its check fails on the good database.
-- Gate-level simulation fails in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passes. A copy of the bench with prints, built on the synthesized netlist with sign-off's own Verilator command, shows the simulation breaking the netlist's own equation: the bypass term `scan_mode & ~rst_n` reads 0 for the 20 cycles checked while its inputs read 1 and 0 (run r11). Signoff 1.6d gives the same failure (runs r11, r13, r14, r15 and r22, on both netlists, including the retry that the tool asked for on run r15). The rows therefore start with 'tool:', and `make reset-bypass-sim` stands in: a four-state Icarus run of the netlist (with `CHECK_NETLIST=6_final.v` the final one) in which the seven ready pins fall after the first clk edge of a core reset with `scan_mode` at 0 and at 1. It passed on both netlists of run r11 and fails on a copy with the bypass term tied to 0 (`tests/cases/reset_bypass_broken.sh`). It runs without gate delays.
+- Gate-level simulation fails in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passes. The cause is in Verilator 5.046 as sign-off builds the bench: a continuous assignment whose inputs are all written after time 0 by class methods alone is evaluated only once at time 0, and the bench writes `rst_n`, `presetn` and `scan_mode` only from its class `rtr_bench`. In sign-off's generated model of run r22 the bypass term `scan_mode & ~rst_n` is assigned only in the settle code of both netlists, so it stays 0 and the reset never reaches the ready registers. Verilator gives no warning on these nets, even with `-Wall` and UNOPTFLAT on. `make gatesim-class-writes` (`tests/cases/gatesim_class_writes/run.sh`) shows it on the reset cone alone in sign-off's flat form: it fails in Verilator and passes in Icarus, and it passes in Verilator when a process of the testbench module copies the class's writes onto the pins. A copy of the bench changed that way passed every run on both netlists of run r22 with sign-off's Verilator command. The rows start with 'tool:', and `make reset-bypass-sim` stands in: a four-state Icarus run of the netlist (with `CHECK_NETLIST=6_final.v` the final one) in which the seven ready pins fall after the first clk edge of a core reset with `scan_mode` at 0 and at 1. It passed on both netlists of run r11 and fails on a copy with the bypass term tied to 0 (`tests/cases/reset_bypass_broken.sh`). It runs without gate delays.
 - Run r14 rebuilt the design in an empty build folder with `make synth`, `floorplan`, `place` and `cts`, and the routing steps through the flow's own targets as `make route` calls them; runs r15 and r22 ran the same flow steps in build folders of their own (r22 from run r21's synthesis and floorplan, which are the same). `make signoff` itself has not been run from an empty build folder to the end.
 - The design is larger than planned: 113,531 cells after synthesis of the current RTL (runs r19 and r22; 113,936 in run r15) against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
 - Coverage misses only the saturation of the 16-bit error counters (65,535 events, too long for the bench) and of the pending-credit counts, which one flit per cycle cannot reach.
