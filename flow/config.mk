@@ -119,6 +119,11 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing stage
 
+# Bound the setup repair after global routing at twice the moves of the earlier stages
+# In run r22 the 200 moves there took the worst slack from -176.0 to -61.3 ps, still gaining
+# about 0.5 ps for every ten moves at the end, at about 3.3 seconds a move.
+export QUERCUS_GRT_SETUP_REPAIR_MOVES = 400
+
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_route.tcl
 
@@ -130,5 +135,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_route.tc
 export DETAILED_ROUTE_END_ITERATION = 7
 
 # Routed ECO stage
+
+# Bound the threshold swaps on the routed database
+# On run r22's routed database the worst slack went from -84.3 to -52.1 ps in the first 120
+# swaps and stayed at -50.7 ps through 320, while the total went on falling. Each ten swaps
+# took about 25 seconds against the extracted wires.
+export QUERCUS_ECO_SWAPS = 300
 
 # Finishing stage

@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # -152.9 ps and 12.7 ns without it, since the allocation loop's wires detour round the channel.
 # More detailed-routing passes are left to clear those violations instead.
 
-# Bound the setup repair after global routing as after the tree, then repair hold
+# Bound the setup repair after global routing, then repair hold
 # The stage calls repair_timing_helper once for setup and hold together. Hold is repaired with
 # the fast corner's clock derate, as after the tree. The hook is sourced inside a procedure, so
 # the wrapper is named in the global namespace.
@@ -34,7 +34,7 @@ source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] hold_repair.tcl]
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::orfs_repair_timing_helper -setup -max_iterations $::env(QUERCUS_SETUP_REPAIR_MOVES) {*}$args
+    ::orfs_repair_timing_helper -setup -max_iterations $::env(QUERCUS_GRT_SETUP_REPAIR_MOVES) {*}$args
     hold_derates fast
     ::orfs_repair_timing_helper -hold {*}$args
     hold_derates flow

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 
 # Swap thresholds on the failing setup paths
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp -max_passes 100 -verbose
+  -skip_buffering -skip_buffer_removal -skip_last_gasp -max_iterations $::env(QUERCUS_ECO_SWAPS) -verbose
 route_eco_figures "after the setup swaps"
 
 # Swap the drivers of nets over their transition limit to SLVT
