@@ -56,11 +56,34 @@ module quercus_rtr_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
+  // Copy the class-driven pins in module processes
+  // The class writes rst_n, presetn and scan_mode. Verilator 5.046 was seen to evaluate a continuous assignment fed
+  // only from class writes once at time 0 (case gatesim_class_writes), which froze the netlist's reset bypass term.
+  // A plain always @(x) copy was reduced to the same form, so each copy is a forever loop in an initial block.
+  logic rst_n_pin;
+  logic presetn_pin;
+  logic scan_mode_pin;
+
+  initial begin
+    rst_n_pin = rst_n;
+    forever @(rst_n) rst_n_pin = rst_n;
+  end
+
+  initial begin
+    presetn_pin = presetn;
+    forever @(presetn) presetn_pin = presetn;
+  end
+
+  initial begin
+    scan_mode_pin = scan_mode;
+    forever @(scan_mode) scan_mode_pin = scan_mode;
+  end
+
   quercus_rtr dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n_pin),
     .pclk(pclk),
-    .presetn(presetn),
+    .presetn(presetn_pin),
     .xp_rx_valid(rx_valid[0]),
     .xp_rx_head(rx_head[0]),
     .xp_rx_tail(rx_tail[0]),
@@ -182,7 +205,7 @@ module quercus_rtr_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
+    .scan_mode(scan_mode_pin),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
