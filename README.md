@@ -4,7 +4,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus. It has 
 
 <img src="runs/r22_route.png" width="360" alt="routed design, run r22, M5 to M7">
 
-**Status: not signed off.** Run r22 took the current RTL (commit a20d368) through the committed flow of commit 949324b to GDS in a build folder of its own, and the whole sign-off ran on it: 23 checks passed, and the misses are setup on the allocation loop (-84.3 ps, 168 endpoints), transition on 352 pins at SS, and the gate-level core-reset failure that is traced to the simulation. Each stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The run failed only on routing and clocks, whose pending rows from run r15 (one router marker, clock transition at TT) found nothing left to hold; the list has been restated from it. Two floorplan and flow changes made this run: the north pins no longer stand over the SRAMs, which ended the detours across the Z+ tile that kept runs r18 and r19 from being routed, and a bounded setup repair runs at placement. The RTL was frozen at commit b76a19d and the outline fixed from its synthesis; the changes since, all in the allocator's loop, are proven equal to the frozen design.
+**Status: not signed off.** Run r22 took the current RTL (commit a20d368) through the committed flow of commit 949324b to GDS in a build folder of its own, and the whole sign-off ran on it: 23 checks passed, and the misses are setup on the allocation loop (-84.3 ps, 168 endpoints) and transition on 352 pins at SS. Each stands in `signoff/pending` with its figure, and `runs/signoff.csv` holds the run's figures. The run's gate-level core-reset failure was traced to the simulator, and with the testbench's pin copies `+test=core_reset` now passes on both of its netlists (see below). The run failed only on routing and clocks, whose pending rows from run r15 (one router marker, clock transition at TT) found nothing left to hold; the list has been restated from it. Two floorplan and flow changes made this run: the north pins no longer stand over the SRAMs, which ended the detours across the Z+ tile that kept runs r18 and r19 from being routed, and a bounded setup repair runs at placement. The RTL was frozen at commit b76a19d and the outline fixed from its synthesis; the changes since, all in the allocator's loop, are proven equal to the frozen design.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,7 +69,7 @@ Open (each miss of run r22 has its row in `signoff/pending`):
 - Routing congestion at the north tiles: with the north pins off the SRAMs, global routing of run r22 left 308 nets with guides more than 40 um beyond their half-perimeter (run r19: 735, run r15: 508), 21 of them across the Z+ tile where run r19 had 340, and most of the rest between the two north tiles and beside the keep-out (run records r21, r22). Not a miss, but the densest part of the layout.
 - Transition: 352 pins over 100 ps at SS (worst 222.7 ps), 55 at TT and 18 at FF (run r22; 622, 212 and 121 in run r15). Global routing repairs transitions before its setup and hold repair, which then make these, and no repair runs after detailed routing. Two repair stages on the routed database, against its extracted wires, are in the repository and not called by make, because both were worse than the database they started from: one that routed every net globally again (`flow/scripts/routed_repair.tcl`, run record r17, on run r15), and one that routes only the nets it changed and keeps the other wires (`flow/scripts/eco.tcl`, run record r23, on run r22: setup -84.3 to -159.7 ps and 352 to 565 pins at sign-off, the worst behind buffers that it sized while their new nets had no wire yet).
 - Clock: 93.96 um of the trunk's wiring lies on M2 to M4 beyond pin access on 60 of 462 nets, in the stacks up from the buffers' pins (run r22; 77.6 um on 54 nets in run r15); the hook after global routing takes the long legs up to M5 and M6. The trunk's bad-input case cannot be judged while its check fails on the good database.
-- Gate-level simulation fails in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passes. The cause is in Verilator 5.046 as sign-off builds the bench: a continuous assignment whose inputs are all written after time 0 by class methods alone is evaluated only once at time 0, and the bench writes `rst_n`, `presetn` and `scan_mode` only from its class `rtr_bench`. In sign-off's generated model of run r22 the bypass term `scan_mode & ~rst_n` is assigned only in the settle code of both netlists, so it stays 0 and the reset never reaches the ready registers. Verilator gives no warning on these nets, even with `-Wall` and UNOPTFLAT on. `make gatesim-class-writes` (`tests/cases/gatesim_class_writes/run.sh`) shows it on the reset cone alone in sign-off's flat form: it fails in Verilator and passes in Icarus, and it passes in Verilator when a process of the testbench module copies the class's writes onto the pins. A copy of the bench changed that way passed every run on both netlists of run r22 with sign-off's Verilator command. The rows start with 'tool:', and `make reset-bypass-sim` stands in: a four-state Icarus run of the netlist (with `CHECK_NETLIST=6_final.v` the final one) in which the seven ready pins fall after the first clk edge of a core reset with `scan_mode` at 0 and at 1. It passed on both netlists of run r11 and fails on a copy with the bypass term tied to 0 (`tests/cases/reset_bypass_broken.sh`). It runs without gate delays.
+- Gate-level simulation of run r22 failed in `+test=core_reset` on both netlists, in the core reset that runs with `scan_mode` at 1 (the synchronisers bypassed), while the RTL passed. The cause is in Verilator 5.046 as sign-off builds the bench: a continuous assignment whose inputs are all written after time 0 by class methods alone is evaluated only once at time 0. The bench wrote `rst_n`, `presetn` and `scan_mode` only from its class `rtr_bench`, so in sign-off's generated model the bypass term `scan_mode & ~rst_n` stayed 0 and the reset never reached the ready registers. Verilator gives no warning on these nets, even with `-Wall` and UNOPTFLAT on. `make gatesim-class-writes` (`tests/cases/gatesim_class_writes/run.sh`) stays as the record of this behaviour on the reset cone alone in sign-off's flat form: it fails in Verilator and passes in Icarus, and it passes in Verilator when a process of the testbench module copies the class's writes onto the pins. Because of it, the testbench now drives those three pins through copies that initial blocks of the module make (a plain `always @(x)` copy was reduced by Verilator to the same form). With them, sign-off's gate-level check on both netlists of run r22 passes `+test=core_reset` from all four starts, and its two rows are gone from `signoff/pending`. The same check fails `+test=limits` on both netlists from every start, because those netlists come from the RTL of commit a20d368, before the registers refused NODE and SIZE writes that put the node outside its ring (commit bc3bf01), and the limits run now checks those refusals. That run stops after 20 such failures, so the rest of it is unchecked on the netlists until a netlist of the current RTL is simulated. The other ten runs pass on both. `make reset-bypass-sim` still checks the bypass in four-state Icarus, where the seven ready pins must fall after the first clk edge of a core reset with `scan_mode` at 0 and at 1 (with `CHECK_NETLIST=6_final.v` on the final netlist). It passed on both netlists of run r11, fails on a copy with the bypass term tied to 0 (`tests/cases/reset_bypass_broken.sh`) and runs without gate delays.
 - Run r14 rebuilt the design in an empty build folder with `make synth`, `floorplan`, `place` and `cts`, and the routing steps through the flow's own targets as `make route` calls them; runs r15 and r22 ran the same flow steps in build folders of their own (r22 from run r21's synthesis and floorplan, which are the same). `make signoff` itself has not been run from an empty build folder to the end.
 - The design is larger than planned: 113,531 cells after synthesis of the current RTL (runs r19 and r22; 113,936 in run r15) against about 50,000 planned (the locked limits allow 1.5 times their setting of 100,000). The per-slot arrays of the buffer managers hold most of it (run r01).
 - Coverage misses only the saturation of the pending-credit counts, which one flit per cycle cannot reach. The error counters' saturation is reached in the errors run, which drives the CREDIT count of Z- 1,000 events past 65,535.
