@@ -232,3 +232,71 @@ signoff: finish
 	signoff run signoff/quercus_rtr.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Hand-off views
+# Each view is built from the final database in RESULTS, one OpenROAD session at a time.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_DATABASE := $(RESULTS)/6_final.odb
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/quercus_rtr.$(corner).spef)
+VIEW_SESSION = VIEWS_RESULTS=$(RESULTS) VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -threads 3 -exit
+
+.PHONY: views check-abstract
+.NOTPARALLEL: views
+
+views: $(VIEWS)/quercus_rtr.gds $(VIEWS)/quercus_rtr.v $(VIEWS)/quercus_rtr.pg.v $(VIEW_SPEF) \
+	$(VIEWS)/quercus_rtr.func.sdc $(VIEWS)/quercus_rtr.shift.sdc $(VIEWS)/quercus_rtr.lef \
+	$(VIEWS)/quercus_rtr_SS.lib $(VIEWS)/quercus_rtr_FF.lib $(VIEWS)/clock_layers.txt
+	$(MAKE) --no-print-directory check-abstract
+	@echo "views: every view is in $(VIEWS)"
+
+# Filled layout
+$(VIEWS)/quercus_rtr.gds: $(VIEW_DATABASE)
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $@
+
+# Netlists without and with supply pins
+$(VIEWS)/quercus_rtr.v $(VIEWS)/quercus_rtr.pg.v &: $(VIEW_DATABASE) scripts/views/netlist.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_SESSION) scripts/views/netlist.tcl
+
+# Parasitics of each sign-off corner
+$(VIEW_SPEF) &: $(VIEW_DATABASE) scripts/views/extract.tcl
+	@mkdir -p $(VIEWS)
+	VIEWS_CORNERS="$(VIEW_CORNERS)" $(VIEW_SESSION) scripts/views/extract.tcl
+
+# Constraints of each mode, with the technology file and the budgets' registers written in
+$(VIEWS)/quercus_rtr.%.sdc: constraints/quercus_rtr.%.sdc $(VIEWS)/quercus_rtr.SS.spef $(TECH_DIR)/quercus_rtr.tech.sdc \
+		$(wildcard constraints/*.sdc) scripts/views/sdc.tcl scripts/views/libraries.tcl
+	SIGNOFF_ROLE=slow VIEWS_MODE=$* $(VIEW_SESSION) scripts/views/sdc.tcl
+
+# Functional constraints without input drivers, for the timing models
+$(VIEWS)/quercus_rtr.func.model.sdc: $(VIEWS)/quercus_rtr.func.sdc
+	{ echo "# Quercus-RTR functional mode for the timing models"; \
+	  echo "# Written by the views rule of the Makefile from quercus_rtr.func.sdc, without input drivers. Do not edit."; \
+	  tail -n +3 $< | sed 's/^set_driving_cell /# &/'; } > $@
+
+# Timing models, each in a session with its corner alone
+$(VIEWS)/quercus_rtr_SS.lib: VIEW_ROLE := slow
+$(VIEWS)/quercus_rtr_FF.lib: VIEW_ROLE := fast
+$(VIEWS)/quercus_rtr_%.lib: $(VIEWS)/quercus_rtr.func.model.sdc $(VIEWS)/quercus_rtr.%.spef \
+		scripts/views/timing_model.tcl scripts/views/libraries.tcl
+	SIGNOFF_ROLE=$(VIEW_ROLE) VIEWS_CORNER=$* $(VIEW_SESSION) scripts/views/timing_model.tcl
+
+# Abstract with the monitor keep-out open on M1 to M4
+$(VIEWS)/quercus_rtr.lef: $(VIEW_DATABASE) scripts/views/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(VIEW_SESSION) scripts/views/abstract.tcl
+
+# Clock-layer report
+# The report is the view, so it is copied whatever the check's verdict. An old report is
+# removed first, so that a check that stops early leaves nothing to copy.
+$(VIEWS)/clock_layers.txt: $(VIEW_DATABASE) scripts/check/clock_layers.tcl
+	@mkdir -p $(VIEWS)
+	rm -f build/checks/clocks/clock_layers.txt
+	$(MAKE) --no-print-directory clock-layers || echo "views: make clock-layers failed, and its report is copied as it stands"
+	cp build/checks/clocks/clock_layers.txt $@
+
+# Hold the abstract to the final DEF
+check-abstract:
+	CHECK_LEF=$(VIEWS)/quercus_rtr.lef CHECK_DEF=$(RESULTS)/6_final.def python3 scripts/check/check_abstract.py
