@@ -1,5 +1,5 @@
 #!/bin/bash
-# Bad inputs of the layout, clock, scan and four-state checks
+# Bad inputs of the layout, clock, abstract, scan and four-state checks
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -115,6 +115,44 @@ refusal_case clock_no_tree check_clocks "$results/3_place.odb" "no clock tree"
 item_case clock_late_sink check_clocks pclk_skew "$tree"
 refusal_case clock_not_routed clock_layers "$unrouted" "not routed"
 item_case clock_trunk_low clock_layers trunk_below_m5 "$routed"
+
+# Hold the abstract to the final DEF, once as built and once for each bad copy
+abstract=${CHECK_LEF:-build/views/quercus_rtr.lef}
+layout_def=$results/6_final.def
+abstract_good=""
+if [ -f "$abstract" ] && [ -f "$layout_def" ]; then
+  CHECK_LEF=$abstract CHECK_DEF=$layout_def python3 scripts/check/check_abstract.py > "$out/good_check_abstract.log" 2>&1
+  abstract_good=$out/good_check_abstract.log
+fi
+
+# Expect one item of the abstract check to turn from PASS to FAIL: NAME ITEM
+abstract_case() {
+  local name=$1 item=$2
+  echo "own_check_cases: case $name, expecting check_abstract $item to fail"
+  if [ -z "$abstract_good" ]; then
+    record "$name" "cannot run, no $abstract or $layout_def yet"
+    return
+  fi
+  if ! grep -q "^check_abstract: $item .*PASS\$" "$abstract_good"; then
+    record "$name" "$item does not pass on the good abstract (see $abstract_good)"
+    return
+  fi
+  if ! CASE_IN=$abstract CASE_OUT=$out/$name.lef python3 "tests/cases/check_$name.py" > "$out/$name.build.log" 2>&1; then
+    record "$name" "could not build the bad abstract (see $out/$name.build.log)"
+    return
+  fi
+  CHECK_LEF=$out/$name.lef CHECK_DEF=$layout_def python3 scripts/check/check_abstract.py > "$out/$name.log" 2>&1
+  local status=$?
+  grep "^check_abstract: $item \|^check_abstract: [0-9]* passed" "$out/$name.log"
+  if [ $status -ne 0 ] && grep -q "^check_abstract: $item .*FAIL\$" "$out/$name.log"; then
+    record "$name" passed
+  else
+    record "$name" "check_abstract exited $status"
+  fi
+}
+
+abstract_case abstract_pin_moved pin_shapes
+abstract_case abstract_keepout_blocked open_region
 
 # Shift a chain with a flop that captures instead of shifting
 # Only the simulation's own verdict counts, not a failure to build or compile.
