@@ -28,6 +28,19 @@ sdc = ["constraints/quercus_rtr.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.v"]
 
+# Hand-off views, rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/quercus_rtr.lef"
+built = "build/views/quercus_rtr.lef"
+
+[[rebuilt]]
+committed = "views/quercus_rtr_SS.lib"
+built = "build/views/quercus_rtr_SS.lib"
+
+[[rebuilt]]
+committed = "views/quercus_rtr_FF.lib"
+built = "build/views/quercus_rtr_FF.lib"
+
 [power]
 workload = "test=uniform"
 from_ns = "uniform_window_start_ns"
