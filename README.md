@@ -35,6 +35,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `make check-placed` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | the clock tree with its trunk, routing and the GDS |
 | `make route-image` | a picture of the routed layout's upper layers from the GDS |
+| `make views` | the hand-off views of the final database into `build/views`: GDS, netlists, SPEF of each corner, the SDC of each mode, the abstract and the SS and FF timing models, and the clock-layer report, then `make check-abstract`, which holds the abstract to the final DEF (8.5 minutes on run r22's database) |
 | `make signoff` | builds the design to GDS, then runs the whole `signoff run signoff/quercus_rtr.toml` and every own check, and fails if either fails |
 | `make reset-bypass-sim` | a four-state Icarus run of the synthesized netlist (or `CHECK_NETLIST=6_final.v`) through a core reset with the reset synchronisers used and bypassed |
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases, on the latest stage built |
@@ -55,6 +56,7 @@ You need the tools of this machine: the `signoff` command (the project's sign-of
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list of misses |
 | `scripts/check/`, `tests/` | the project's own checks, unit tests, the scan-shift and four-state simulations, and their bad inputs |
 | `doc/` | specification, interface, integration notes and the design review |
+| `views/` | the committed abstract and timing models of the block, built by `make views` and compared with a fresh build by sign-off |
 | `runs/` | the run table and records |
 
 ## Closed and open
