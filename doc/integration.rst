@@ -297,11 +297,11 @@ Hand-off views
 
 The abstract and the two models are also kept in the repository under ``views/``, each naming its generator in its first line. Sign-off's rebuilt check compares them with the ones just built, and fails when the abstract differs or a Liberty figure differs by more than 1%, so they are committed again whenever the final database changes. The GDS, netlists and SPEF stay in the build folder.
 
-To read the views in a chip flow, load the kit's technology LEF before ``quercus_rtr.lef``, and each model with the kit's libraries of its corner. To time the block alone, load the kit's libraries of one corner, the netlist or the GDS's database, the SPEF of that corner, set ``SIGNOFF_ROLE`` for the corner, and read the SDC of the mode. Read the SPEF before the SDC, as the views were built and signed off.
+To read the views in a chip flow, load the kit's technology LEF before ``quercus_rtr.lef``, and each model with the kit's libraries of its corner. To time the block alone, load the kit's libraries of one corner, the netlist and the SPEF of that corner, set ``SIGNOFF_ROLE`` for the corner, and read the SDC of the mode. Read the SPEF before the SDC, as the views were built and signed off.
 
 Take these limits of the views into account:
 
 - The models are written with one corner loaded each, because with several loaded the fast model would get the slow clock-to-output. Their SDC drives no input, because the model would count a driving cell on the clock pin into every arc. Each arc is a single value, taken with an ideal edge at the pin, so keep the transition at every input within the 100 ps limit.
-- The models rest on the SRAM's typical-only view, derated as above, so every figure in them that depends on an SRAM is an estimate. Every pin is registered, and the SRAM paths inside the block are left out of the models, but their clock tree path arcs include the SRAMs' clock pins, which hang on the register tree.
+- The models rest on the SRAM's typical-only view, derated as above, so their SRAM arcs are estimates: every arc that an SRAM's timing reaches, and the block's own SRAM read paths, which the models leave out.
 - In run r22 the block misses its own setup target at SS by 84.3 ps on the allocation loop, and 352 pins exceed the transition limit at SS. The models describe only the pins, so they do not show either.
 - In run r22 93.96 um of the clock trunk lies on M2 to M4 beyond pin access, on 60 of 462 nets, against a rule of none. The clock-layer report lists them.

@@ -16,6 +16,8 @@ read_spef $out_dir/quercus_rtr.$corner.spef
 # Read the functional mode without input drivers
 # write_timing_model counts the clock port's driving cell into every arc.
 read_sdc $out_dir/quercus_rtr.func.model.sdc
+
+# Report the worst paths of each clock
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
