@@ -33,6 +33,19 @@ model = ["sim/models/fakeregfile_64x64.v"]
 figure = "bench_min_uniform_lowest_rate"
 min = 0.6
 
+# Hand-off views, rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/quercus_rtr.lef"
+built = "build/views/quercus_rtr.lef"
+
+[[rebuilt]]
+committed = "views/quercus_rtr_SS.lib"
+built = "build/views/quercus_rtr_SS.lib"
+
+[[rebuilt]]
+committed = "views/quercus_rtr_FF.lib"
+built = "build/views/quercus_rtr_FF.lib"
+
 [power]
 workload = "test=uniform"
 from_ns = "uniform_window_start_ns"
