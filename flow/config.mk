@@ -136,10 +136,10 @@ export DETAILED_ROUTE_END_ITERATION = 7
 
 # Routed ECO stage
 
-# Bound the threshold swaps on the routed database
-# On run r22's routed database the worst slack went from -84.3 to -52.1 ps in the first 120
-# swaps and stayed at -50.7 ps through 320, while the total went on falling. Each ten swaps
-# took about 25 seconds against the extracted wires.
-export QUERCUS_ECO_SWAPS = 300
+# Iterations of the threshold swaps on the routed database
+# On run r22's routed database, 150 took the worst slack from -84.3 to -42.4 ps and the total
+# from 3.77 to 0.84 ns with 564 swaps in about 30 minutes at 4 threads, with hold unchanged at
+# FF. One iteration made 608 swaps in the same time and reached only -63.3 ps.
+export QUERCUS_ECO_SWAPS = 150
 
 # Finishing stage

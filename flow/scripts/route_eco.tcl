@@ -44,10 +44,14 @@ route_eco_figures "after the setup swaps"
 
 # Swap the drivers of nets over their transition limit to SLVT
 # A pin over the limit is mended by the stronger drive of the SLVT twin of its net's driver.
-# Drivers that are SLVT already, SRAMs and ports are left, and counted.
+# Drivers that are SLVT already, SRAMs and ports are left, and counted. So is a driver with
+# less than 20 ps of hold slack at the fast corner, since the swap makes it faster: many of
+# the pins over the limit in run r22 sat behind hold buffers.
 set db [ord::get_db]
 set report $::env(REPORTS_DIR)/route_eco_slew.rpt
+set hold_floor 20
 for {set round 1} {$round <= 3} {incr round} {
+  hold_derates fast
   report_check_types -max_slew -violators -max_count 100000 > $report
   set drivers [dict create]
   set left 0
@@ -67,19 +71,23 @@ for {set round 1} {$round <= 3} {incr round} {
     set driver ""
     foreach net [get_nets -quiet -of_objects $pin] {
       foreach source [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set driver [get_full_name [get_cells -of_objects $source]]
+        set hold_slack [get_property $source slack_min]
+        if {$hold_slack ne "" && $hold_slack < $hold_floor} {
+          continue
+        }
+        set driver [sta::sta_to_db_inst [get_cells -of_objects $source]]
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || $driver eq "NULL"} {
       incr left
       continue
     }
     dict set drivers $driver 1
   }
   close $stream
+  hold_derates flow
   set swapped 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+  foreach inst [dict keys $drivers] {
     set master [[$inst getMaster] getName]
     if {![regsub {_(R|L)$} $master _SL twin_name]} {
       incr left
