@@ -246,9 +246,11 @@ own-checks: tech
 	exit $$status
 
 # Sign-off
-# Build the design to GDS, then run the whole sign-off and every own check, and fail if either fails
+# Build the design to GDS and its hand-off views, then run the whole sign-off and every own check,
+# and fail if either fails
 .PHONY: signoff
 signoff: finish
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/quercus_rtr.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
