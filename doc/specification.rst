@@ -353,7 +353,7 @@ The flow sets this outline as a fixed die, and the scripts find every other posi
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
-The chip's aging and temperature monitor sits in a hole in the block. The hole is 6% of the outline, 0.06 x 21,540 = 1,290 um2, which is about 40 x 32 um. Its centre lies 40% from the west edge and 55% up, at (67, 71), so it spans x 47 to 87 and y 55 to 87. It holds a hard placement blockage and routing obstructions on M1 to M4. The block's flit buses, its clock trunks and its power straps may cross it on M5 and above.
+The chip's aging and temperature monitor sits in a hole in the block. The hole is 6% of the outline at 1.25 to 1, centred 40% from the west edge and 55% up, and snapped to the placement sites and rows. On the outline fixed at RTL freeze (216.594 x 167.13 um) it spans x 60.588 to 112.698 um and y 71.01 to 112.59 um (52.11 x 41.58 um). It holds a hard placement blockage and routing obstructions on M1 to M4. The block's flit buses, its clock trunks and its power straps may cross it on M5 and above.
 
 Macros
 ~~~~~~

@@ -24,8 +24,8 @@ foreach clock {clk pclk} {
 }
 
 # Return a constraints file's lines with each sourced file in its place
-# The guard on the technology file goes, since its content is written in. The helper that finds
-# the mean arrival goes too: the clocks are propagated here, and each budget names its register.
+# The guard on the technology file goes, since its content is written in. The procedure that
+# finds the mean arrival goes too: the clocks are propagated here, and each budget names its register.
 proc inline_lines {path} {
   global reference
   set file [open $path]
