@@ -43,7 +43,8 @@ STAMP := scripts/flow/stamp.sh
 
 .PHONY: all tech synth floorplan place cts route eco finish ci-place place-report route-image route-report check-placed check-placed-cases ci clean-flow FORCE
 
-all: place
+# make alone rebuilds every result: the design to GDS, the views, sign-off and the own checks
+all: signoff
 
 # Technology constraints
 tech: $(TECH_DIR)/quercus_rtr.tech.sdc
