@@ -1,0 +1,47 @@
+Run r25: the whole build from an empty build folder by make signoff
+===================================================================
+
+Run r25 builds commit aab62af in a fresh clone with ``build/`` linked to an empty folder, by ``make signoff`` alone, every stage at its pinned thread count (placement and the tree at 12 threads, global routing at 8, detailed routing at 12, the routed ECO stage at 8). Against run r22 it carries the RTL that refuses NODE and SIZE writes outside the ring (commit bc3bf01), and the three flow changes that run r24 kept: the hold repair at each corner's own clock derate after the tree and after global routing, with no transition repair after it; 400 setup moves at global routing; and the routed ECO stage of threshold swaps against the extracted wires.
+
+An earlier start of the same build in the morning of this date was lost with the machine; this run began again from an empty folder and a fresh clone.
+
+Stages
+------
+
+Flow figures, each from the stage's own log, at the aged slow corner (setup) and at the fast corner with its own derates (hold)::
+
+    3_4_place_resized.log  worst slack max -26.28    tns max -398.13
+    4_1_cts.log            worst slack max -35.71    tns max -1065.14
+                           [INFO RSZ-0032] Inserted 3082 hold buffers.
+                           post_cts: hold at the fast corner with its own derates, worst slack 8.9 ps
+                           post_cts: hold at the slow corner with its own derates, worst slack 11.1 ps
+                           post_cts: clk at slow 14963 registers, insertion 248.9 to 305.8 ps (mean 278.1), skew 56.9 ps
+                           post_cts: clk at fast 14963 registers, insertion 168.7 to 204.1 ps (mean 188.8), skew 35.4 ps
+    5_1_grt.log            repair_design: 342 resized, 1250 buffers on 787 nets
+                           setup repair: final WNS -53.834 ps, endpoint TNS -3864.6 ps, 239 violating endpoints
+                           [INFO RSZ-0032] Inserted 466 hold buffers.
+                           global_route: hold at the fast corner with its own derates, worst slack 10.0 ps
+                           global_route: hold at the slow corner with its own derates, worst slack 14.5 ps
+                           post_global_route: 12 clock legs lifted to M5 and M6 (23.9 um) on 450 nets above the leaf buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r22
+     - r25
+   * - placement, WNS (r25 places a new synthesis, of the RTL with the register refusals)
+     - -2.5 ps
+     - -26.3 ps
+   * - clock tree, WNS / TNS
+     - -35.1 ps / -0.79 ns
+     - -35.7 ps / -1.07 ns
+   * - hold buffers after the tree
+     - 6,812
+     - 3,082
+   * - clk skew / insertion at SS after the tree
+     - not logged in this form
+     - 56.9 ps / 248.9 to 305.8 ps
+   * - global route, WNS after repair
+     - -60.7 ps
+     - -53.8 ps
