@@ -253,7 +253,7 @@ own-checks: tech
 signoff: finish
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/quercus_rtr.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/quercus_rtr.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
