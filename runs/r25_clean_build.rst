@@ -45,3 +45,21 @@ Flow figures, each from the stage's own log, at the aged slow corner (setup) and
    * - global route, WNS after repair
      - -60.7 ps
      - -53.8 ps
+
+Detailed routing took 1 h 56 min at 12 threads (peak 42.9 GB) and ended with 3 violations; 949,180 um of wire::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0198] Complete detail routing.
+
+The routed ECO stage read the routed database with its extracted wires (the same extraction as sign-off's) before any swap::
+
+    route_eco: before the swaps: setup WNS -82.2 ps, TNS -5.425 ns, 318 pins over their transition limit
+    route_eco: before the swaps: hold at the fast corner with its own derates, worst slack 2.4 ps
+    route_eco: before the swaps: hold at the slow corner with its own derates, worst slack 16.6 ps
+
+Against r22's routed database (-84.3 ps, 3.77 ns, 352 pins, +2.2 ps) the worst setup slack and the transitions are a little better and the total negative slack is worse. The 3 routing violations are the router's count; sign-off's DRC and LVS have not yet read this database.
+
+Not yet run
+-----------
+
+When these lines were written the routed ECO stage was running; finishing, the views, sign-off and the own checks had not run. The run's verdict is therefore open, and the README's sign-off figures remain those of run r22.
