@@ -59,7 +59,19 @@ The routed ECO stage read the routed database with its extracted wires (the same
 
 Against r22's routed database (-84.3 ps, 3.77 ns, 352 pins, +2.2 ps) the worst setup slack and the transitions are a little better and the total negative slack is worse. The 3 routing violations are the router's count; sign-off's DRC and LVS have not yet read this database.
 
+The stage's threshold swaps then gave, by its own timing against the extracted wires::
+
+    route_eco: after the setup swaps: setup WNS -49.5 ps, TNS -0.954 ns, 318 pins over their transition limit
+    route_eco: after the setup swaps: hold at the fast corner with its own derates, worst slack 2.4 ps
+    route_eco: transition round 1, 111 drivers swapped to SLVT, 11 pins or drivers left as they are
+    route_eco: after the transition swaps: setup WNS -49.5 ps, TNS -0.954 ns, 120 pins over their transition limit
+    route_eco: after the transition swaps: hold at the fast corner with its own derates, worst slack 2.4 ps
+    route_eco: after the transition swaps: hold at the slow corner with its own derates, worst slack 16.6 ps
+    Error: route_eco.tcl, 134 route_eco: hold70975 changed from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, which is not a threshold swap
+
+The stage's closing check, that every changed cell kept its name but for the threshold suffix, stopped the run, as it is written to. The transition swaps only replace the suffix of a driver's name, so the change came from the setup swaps: ``repair_timing -sequence vt_swap`` took ``BUFx4_ASAP7_75t_SL`` as a threshold twin of the hold buffer ``HB4xp67_ASAP7_75t_R``. On r22's database (run r24) no hold buffer lay on a failing path, so the trial did not meet it. A different cell need not have the same pin shapes, so the routed wires could miss its pins, and the database was not kept. The fix, not yet made or run: after the setup swaps, put each such cell back on its own name's SLVT twin (here ``HB4xp67_ASAP7_75t_SL``), or bar the buffers of another name from the swap, and keep the check.
+
 Not yet run
 -----------
 
-When these lines were written the routed ECO stage was running; finishing, the views, sign-off and the own checks had not run. The run's verdict is therefore open, and the README's sign-off figures remain those of run r22.
+Finishing, the views, sign-off and the own checks did not run, since ``make signoff`` stopped at the routed ECO stage. The run has no sign-off verdict, and the README's sign-off figures remain those of run r22.

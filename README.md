@@ -4,7 +4,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 <img src="runs/r22_route.png" width="360" alt="routed design, run r22, M5 to M7">
 
-**Status: not signed off, and release 1.0 not yet marked.** The last whole sign-off ran on run r22 (RTL of commit a20d368, flow of commit 949324b): SIGNOFF FAIL, with 23 checks passed and the misses below, each in `signoff/pending`; `runs/signoff.csv` holds its figures. Run r25 builds commit aab62af, the current design and flow, with `make signoff` from an empty build folder; it had reached detailed routing when these figures were written (run record r25), and release 1.0 waits for its verdict.
+**Status: not signed off, and release 1.0 not yet marked.** The last whole sign-off ran on run r22 (RTL of commit a20d368, flow of commit 949324b): SIGNOFF FAIL, with 23 checks passed and the misses below, each in `signoff/pending`; `runs/signoff.csv` holds its figures. Run r25 builds commit aab62af, the current design and flow, with `make signoff` from an empty build folder; it routed (3 router violations) and its routed ECO stage took the extracted setup slack from -82.2 to -49.5 ps and the transition misses from 318 to 120, and then stopped on its own check, because the threshold swap put a `BUFx4` in place of a hold buffer `HB4xp67` (run record r25). Release 1.0 waits for a `make signoff` run that ends.
 
 ## Targets against run r25
 
@@ -37,7 +37,7 @@ Open, each in `signoff/pending` with its figure and run:
 - Transition (run r22: 352 pins at SS). The routed ECO stage swaps drivers over the limit to SLVT where hold allows: 352 to 92 pins on r22's database (run r24).
 - Clock trunk below M5 (run r22: 93.96 um on 60 nets): global routing's guides are on M5 and M6, and the detailed router takes the short legs to the clock gates on M2 and M3; the trunk's bad-input case cannot be judged while its check fails.
 - Gate-level simulation: Verilator 5.046, as sign-off builds the bench, evaluates a continuous assignment whose inputs only class methods write once, at time 0; the bench therefore drives `rst_n`, `presetn` and `scan_mode` through copies that its module makes, and `make gatesim-class-writes` keeps the reduced case, which fails in Verilator and passes in Icarus. With the copies, `+test=core_reset` passed on both netlists of run r22; `+test=limits` fails on them, because they predate the registers' refusal of NODE and SIZE writes outside the ring (commit bc3bf01), so a netlist of the current RTL is still to be simulated.
-- `make signoff` has not yet run to its end from an empty build folder (run r25 stands open).
+- `make signoff` has not yet run to its end from an empty build folder: run r25 stopped in the routed ECO stage, whose threshold swap must keep each cell's own name (run record r25).
 - The design is larger than planned (113,517 cells against about 50,000), mostly the buffer managers' per-slot arrays.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
 - `.ci/run` took 31 to 99 minutes on earlier commits against the 20 aimed for; the current lanes are not yet timed.
