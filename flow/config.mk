@@ -127,12 +127,13 @@ export QUERCUS_GRT_SETUP_REPAIR_MOVES = 400
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/post_global_route.tcl
 
-# Stop detailed routing after eight passes
-# In run r11 the first pass took 41 minutes and the second 56 on 12 threads, which left 7,308
-# violations. In run r13 the third and fourth passes took 25 and 14 minutes and left 304, and the
-# router, run again on the routed database, began again with a full first pass. The later passes
-# work only where violations are left, and the router stops early once none are.
-export DETAILED_ROUTE_END_ITERATION = 7
+# Let detailed routing run the router's own number of passes (64)
+# The first passes dominate: in run r26 passes 0 to 4 took 14, 18, 11, 6 and 1 minutes on 12
+# threads and left 31 violations, and passes 5 to 7 took 25, 14 and 12 seconds and left 3 (two
+# of them the M3 spacing markers that sign-off reads). The later passes work only where
+# violations are left, and the router stops once none are, so the bound of 8 passes that run
+# r11 set against slow early passes only stopped the cheap ones that could clear the last markers.
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # Routed ECO stage
 
