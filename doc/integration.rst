@@ -3,7 +3,7 @@ Integration notes
 
 ``quercus_rtr`` is delivered as one hard block with 14 SRAM macros inside. Its die is 216.594 x 167.13 um, fixed at RTL freeze, with a hole for the chip's aging and temperature monitor. Signals use M1 to M7 inside the block, and power comes in on M9. The pins and registers are described in the interface description, and the design in the specification. These notes cover what you need to place the block in the chip, connect it and time it.
 
-Figures marked with a run come from that run's layout and sign-off, and are taken again from the final run. At this revision they are run r26's (commit 9de55b0), but for the pin spans, which come from run r22's abstract; run r26's abstract is the same file.
+Figures marked with a run come from that run's layout and sign-off, and are taken again from the final run. At this revision they are run r27's (commit c7e7f94, the release build), but for the pin spans, which come from run r22's abstract; runs r26 and r27 wrote the same file.
 
 
 Pins and sides
@@ -61,9 +61,9 @@ Clocks
 
 The two clocks are asynchronous. Every crossing between them is synchronised inside the block, so you need no phase relation between them. Both enter on the south edge.
 
-The ``clk`` tree is specified at 350 ps of insertion delay and 80 ps of skew at most. In run r26 the latest register clock arrived 331.9 ps after the pin at the aged slow corner, with 67.0 ps of skew, and ``pclk`` 243.9 ps with 17.7 ps. The Liberty models carry the insertion delay as clock tree path arcs:
+The ``clk`` tree is specified at 350 ps of insertion delay and 80 ps of skew at most. In run r27 the latest register clock arrived 331.9 ps after the pin at the aged slow corner, with 67.0 ps of skew, and ``pclk`` 243.9 ps with 17.7 ps. The Liberty models carry the insertion delay as clock tree path arcs:
 
-.. list-table:: Insertion delay in the models, rise and fall, run r26
+.. list-table:: Insertion delay in the models, rise and fall, run r27
    :header-rows: 1
 
    * - clock
@@ -74,7 +74,7 @@ The ``clk`` tree is specified at 350 ps of insertion delay and 80 ps of skew at 
    * - ``clk``
      - 210.0, 226.0 ps
      - 281.4, 302.8 ps
-     - 148.6, 152.0 ps
+     - 148.8, 152.2 ps
      - 206.7, 219.4 ps
    * - ``pclk``
      - 166.2, 183.3 ps
@@ -86,7 +86,7 @@ The ``clk`` tree is specified at 350 ps of insertion delay and 80 ps of skew at 
 Port timing
 -----------
 
-The budgets below count from the mean clock arrival at the block's registers, not from the clock pin. That arrival is the mean, over the registers of the clock, of the midpoint of each register's early and late clock latency. In run r26 it was 252.4 ps for ``clk`` and 182.4 ps for ``pclk`` at the aged slow corner, and 175.3 ps and 123.9 ps at the fast corner. The hand-off SDC names the register whose clock arrives nearest that mean and refers each budget to its clock pin (``-reference_pin``). The outside share is what your logic and wiring may use, and the block uses the rest.
+The budgets below count from the mean clock arrival at the block's registers, not from the clock pin. That arrival is the mean, over the registers of the clock, of the midpoint of each register's early and late clock latency. In run r27 it was 252.4 ps for ``clk`` and 182.4 ps for ``pclk`` at the aged slow corner, and 175.3 ps and 123.9 ps at the fast corner. The hand-off SDC names the register whose clock arrives nearest that mean and refers each budget to its clock pin (``-reference_pin``). The outside share is what your logic and wiring may use, and the block uses the rest.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ Test mode
      - chain on ``pclk``
      - unused
 
-Every flip-flop but the four of the reset synchronisers is a scan flip-flop, stitched by placement into sixteen chains. In runs r22 and r26 the fifteen ``clk`` chains held 997 or 998 flip-flops each and the ``pclk`` chain 285, 15,246 in all, so one load takes about 10 us at the shift period of 10 ns. Shift both clocks at 10 ns.
+Every flip-flop but the four of the reset synchronisers is a scan flip-flop, stitched by placement into sixteen chains. In runs r22, r26 and r27 the fifteen ``clk`` chains held 997 or 998 flip-flops each and the ``pclk`` chain 285, 15,246 in all, so one load takes about 10 us at the shift period of 10 ns. Shift both clocks at 10 ns.
 
 When ``scan_mode`` is 1 the reset synchronisers are bypassed, so ``rst_n`` and ``presetn`` drive the resets directly from your tester. Hold both high through shift. While ``scan_en`` is 1 every clock gate is open. The shift-mode SDC holds ``scan_mode`` and ``scan_en`` at 1 and times every port at 40% of the 10 ns period. The chains exist only in the layout, so ``scan_out`` reads 0 in RTL simulation, and a description of the chains for test pattern generation is not among the views yet.
 
@@ -207,11 +207,11 @@ When ``scan_mode`` is 1 the reset synchronisers are bypassed, so ``rst_n`` and `
 Power
 -----
 
-The block's power grid has rails on M1 and M2, straps on M5 to M7 and a dense mesh on M8 and M9. Its supply pins, ``VDD`` and ``VSS``, are the M9 straps of that mesh: vertical straps 1.6 um wide that run from y 1.071 to 166.059 um, each net every 5.4 um, with the two nets 2.7 um apart (79 straps in all in run r26's final DEF, 39 of one net and 40 of the other as in run r22). Connect your grid to all of them. The M8 straps below them are internal.
+The block's power grid has rails on M1 and M2, straps on M5 to M7 and a dense mesh on M8 and M9. Its supply pins, ``VDD`` and ``VSS``, are the M9 straps of that mesh: vertical straps 1.6 um wide that run from y 1.071 to 166.059 um, each net every 5.4 um, with the two nets 2.7 um apart (79 straps in all in the final DEF of runs r26 and r27, 39 of one net and 40 of the other as in run r22). Connect your grid to all of them. The M8 straps below them are internal.
 
-The block keeps its own static drop within 2.5% of the supply on each rail (17.5 mV at the typical 0.7 V), measured from its M9 pins at the typical corner with every SRAM counted at 3 mW (an estimate, from the SRAM's typical-only view). Run r26 dropped 1.55% on ``VDD`` (10.9 mV, at an SRAM clock buffer) and 1.65% on ``VSS`` (11.5 mV, at another). Your grid's drop to the pins adds to it, so your chip's drop budget must leave room for the block's 2.5% (for example, with a total of 5%, your grid may drop at most 2.5% to the block).
+The block keeps its own static drop within 2.5% of the supply on each rail (17.5 mV at the typical 0.7 V), measured from its M9 pins at the typical corner with every SRAM counted at 3 mW (an estimate, from the SRAM's typical-only view). Run r27 dropped 1.55% on ``VDD`` (10.9 mV, at an SRAM clock buffer) and 1.65% on ``VSS`` (11.5 mV, at another). Your grid's drop to the pins adds to it, so your chip's drop budget must leave room for the block's 2.5% (for example, with a total of 5%, your grid may drop at most 2.5% to the block).
 
-On the uniform random workload of the testbench at 850 MHz, run r26 drew 153.2 mW at the typical corner, with its extracted wires. Sign-off puts 108.7 mW of it in the SRAM macros, an estimate from their typical-only view and the stated macro power.
+On the uniform random workload of the testbench at 850 MHz, run r27 drew 153.2 mW at the typical corner, with its extracted wires. Sign-off puts 108.7 mW of it in the SRAM macros, an estimate from their typical-only view and the stated macro power.
 
 
 Monitor keep-out
@@ -281,7 +281,7 @@ Hand-off views
      - written from the final database
    * - ``quercus_rtr.SS.spef``, ``.TT.spef``, ``.FF.spef``
      - the extracted parasitics, one file for each sign-off corner
-     - one extraction with the kit's rules and the platform's layer and via resistance. In runs r22 and r26 it equalled sign-off's own extraction at each corner apart from the date line.
+     - one extraction with the kit's rules and the platform's layer and via resistance. In runs r22, r26 and r27 it equalled sign-off's own extraction at each corner apart from the date line.
    * - ``quercus_rtr.func.sdc``, ``quercus_rtr.shift.sdc``
      - the constraints of each mode in one file, with the derates, transition limits, drivers, loads, budgets and crossings written in. Each budget refers to the register nearest the mean clock arrival, found at SS.
      - from the mode's SDC, read on the routed block at SS
@@ -303,5 +303,5 @@ Take these limits of the views into account:
 
 - The models are written with one corner loaded each, because with several loaded the fast model would get the slow clock-to-output. Their SDC drives no input, because the model would count a driving cell on the clock pin into every arc. Each arc is a single value, taken with an ideal edge at the pin, so keep the transition at every input within the 100 ps limit.
 - The models rest on the SRAM's typical-only view, derated as above, so their SRAM arcs are estimates: every arc that an SRAM's timing reaches, and the block's own SRAM read paths, which the models leave out.
-- In run r26 the block misses its own setup target at SS by 49.5 ps on the allocation loop, and 120 pins exceed the transition limit at SS (48 at TT, 46 at FF). The models describe only the pins, so they do not show either.
-- In run r26 76.17 um of the clock nets above the leaf buffers lies on M2 to M4 beyond pin access, on 61 of 450 nets, against a rule of none; half of it is on the nets from leaf buffers to rows of clock gates. The clock-layer report lists them.
+- In run r27 the block misses its own setup target at SS by 49.5 ps on the allocation loop, and 120 pins exceed the transition limit at SS (48 at TT, 46 at FF). The models describe only the pins, so they do not show either.
+- In run r27 76.17 um of the clock nets above the leaf buffers lies on M2 to M4 beyond pin access, on 61 of 450 nets, against a rule of none; half of it is on the nets from leaf buffers to rows of clock gates. The clock-layer report lists them.

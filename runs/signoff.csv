@@ -13,8 +13,8 @@ quercus_rtr,exceptions,18
 quercus_rtr,hold_slack_ns,0.002768
 quercus_rtr,max_delays_ns,11.176
 quercus_rtr,period_ns,1.176
-quercus_rtr,power_mw,153.202
+quercus_rtr,power_mw,153.2
 quercus_rtr,setup_slack_ns,-0.049521
 quercus_rtr,synth_cells,113720
 quercus_rtr,timed_endpoints,67066
-quercus_rtr,wire_length_um,949181
+quercus_rtr,wire_length_um,949182

@@ -2,15 +2,15 @@
 
 Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven input and seven output ports (X+, X-, Y+, Y-, Z+, Z- and the node's injection and ejection) of 128-bit flits, virtual cut-through for packets of one to five flits, a 64-flit buffer per input that its four VCs share in two `fakeregfile_64x64` macros, a separable allocator, a 7x7 crossbar and an APB3 port for configuration and error counters. It is hardened flat on ASAP7 as one level, `quercus_rtr`, for 850 MHz at the aged slow corner. The specification, interface, integration notes and design review are in `doc/`.
 
-<img src="runs/r26_route.png" width="360" alt="routed design, run r26, M5 to M7">
+<img src="runs/r26_route.png" width="360" alt="routed design, runs r26 and r27, M5 to M7">
 
-**Status: not signed off, and release 1.0 not yet marked.** Run r26 built the design with `make signoff` from an empty build folder and ran the whole sign-off on commit 935eef4: **SIGNOFF OPEN**, 26 checks passed, and every miss is on `signoff/pending`: setup on the allocation loop, transitions, and two M3 spacing markers. Of the own checks, the clock-layer check fails (see below). The build folder of r26 was started empty at commit 235f208; the routed ECO stage was changed three times during the run (run record r26), and `make signoff` then redid that stage, finishing, the views and sign-off in the same folder, while every earlier stage, whose inputs did not change, was kept. Release 1.0 waits for one `make signoff` from a clean checkout and an empty build folder at the final commit. `runs/signoff.csv` holds r26's sign-off figures.
+**Status: release 1.0 (tag `v1.0`), not signed off.** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder (run record r27). Its detailed routing ended with no violation, and sign-off read **SIGNOFF FAIL** for one reason only: the pending row of the two M3 spacing markers of run r26, which no longer exist, and sign-off fails a pending row under which nothing fails. The release commit removes that row, restates the pending list from run r27 and commits run r27's FF timing model; no flow stage and no view reads any of these, so every stage and view of run r27 stands for it. `make signoff` at the release commit, in run r27's build folder, redoes only the sign-off and the own checks; its result is in run record r27. What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds run r27's sign-off figures.
 
-## Targets against run r26
+## Targets against run r27
 
-| target | specification | measured (run r26, sign-off unless named) |
+| target | specification | measured (run r27, sign-off unless named) |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -49.5 ps, 39 of 32,532 endpoints, 0.954 ns in all, on the allocation loop; not met |
+| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -49.5 ps, 39 of 32,532 endpoints, 0.953 ns in all, on the allocation loop; not met |
 | hold at FF and aged SS | met | met in both modes at every corner, worst +2.8 ps at FF |
 | transition | 100 ps | 120 pins over at SS, 48 at TT, 46 at FF, worst 259.7 ps at SS; not met |
 | head latency at zero load | at most 7 cycles | 5 cycles |
@@ -23,22 +23,21 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 | clock trunk below M5 | none beyond pin access | 76.17 um on M2 to M4 on 61 of 450 nets (own clock-layer check); not met |
 | static IR drop | 2.5% per rail | VDD 1.55%, VSS 1.65% |
 | power on the uniform workload | | 153.2 mW at TT, 850 MHz |
-| routing rules | none broken | 2 M3 spacing markers beside the keep-out's east edge; not met |
+| routing rules | none broken | none (detailed routing ended with 0 violations after nine passes) |
 | cells | about 50,000 planned | 113,720 after synthesis (sign-off's count); over the plan |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN |
 
 ## Signed off and open
 
-Passed in run r26's sign-off: lock, rebuilt views, design, bench, coverage (99.8% of lines, 99.6% of branches), mutants (29 of 30 and 19 of 20), size, equivalence, RTL, structure, crossings, placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals and the gate-level simulation of both netlists (24 of 24, `core_reset` and `limits` among them).
+Passed in run r27's sign-off: lock, rebuilt views, design, bench, coverage (99.8% of lines, 99.6% of branches), mutants (29 of 30 and 19 of 20), size, equivalence, RTL, structure, crossings, placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals, the gate-level simulation of both netlists (24 of 24), and every routing item but the stale M3 pending row (0 rule violations, 0 opens, 0 shorts).
 
-Own checks of the same run (`make own-checks`, 39 min): layout (SLVT 12.8%, utilisation 59.1%, outline, keep-out, pin sides, macros), clock insertion and skew, the scan shift of all sixteen chains (15,246 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock-layer check fails (below), and so 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
+Own checks of the same run (`make own-checks`): layout (SLVT 12.8%, utilisation 59.1%, outline, keep-out, pin sides, macros), clock insertion and skew, the scan shift of all sixteen chains (15,246 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock-layer check fails (below), and so 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
 
 Open, each in `signoff/pending` with its figure and run:
 
-- Setup on the allocation loop, -49.5 ps. The routed ECO stage's own timing now reads the same figure as sign-off. The worst path starts at the Z+ output's room register under the north edge, crosses the die through six buffers (about 130 ps) and 26 gates, and its capture clock arrives 65 ps before its launch clock (`runs/r26_worst_setup.txt`). The cells of the worst paths are SLVT already. Left to try: the clock of the allocator's loop registers brought in line with that of the output ports' registers, or a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
+- Setup on the allocation loop, -49.5 ps. The routed ECO stage's own timing reads the same figure as sign-off. The worst path starts at the Z+ output's room register under the north edge, crosses the die through six buffers (about 130 ps) and 26 gates, and its capture clock arrives 65 ps before its launch clock (`runs/r26_worst_setup.txt`; run r27's path is the same). The cells of the worst paths are SLVT already. Useful skew after the tree (run record r28) moved the capture registers whose own paths have room to later clock branches: it cut the total negative slack at global routing by 37% but lost 6.2 ps of worst slack, and is not in the flow. Left to try: chains sized to each register's need and placed beside it, or a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
 - Transition: 120 pins at SS. The routed ECO stage swaps the drivers of the rest to SLVT where hold allows (318 to 120); what is left is mostly port buffers with long wires to their pins and drivers behind which hold is short.
-- Clock trunk below M5: 76.17 um on 61 nets. Half of it lies on the nets from leaf buffers to rows of the buffer managers' clock gates, which the router joins on M2 and M3; the rest in the stacks from trunk buffers' pins. Only the guide lift after global routing has been tried against it; the bad-input case of this check cannot be judged while the check fails.
-- Two M3 spacing markers between VSS and two signal nets at x 111.731 um, the last of detailed routing's 3 violations (run r22 routed with none).
+- Clock trunk below M5: 76.17 um on 61 nets. Half of it lies on the nets from leaf buffers to rows of the buffer managers' clock gates, which the router joins on M2 and M3 although their guides run on M6; the rest in the stacks from trunk buffers' pins. Tried: the guide lift after global routing (run r26), and routing those nets again with M5 to M7 as the router's layers, where it finds no path to some of their pins and has no layer range per net (run record r28). The bad-input case of this check cannot be judged while the check fails.
 - The design is larger than planned (113,720 cells against about 50,000), mostly the buffer managers' per-slot arrays.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
 - `.ci/run` took 29.6 minutes on commit 235f208 (6 of 6 passed) against the 20 aimed for; 26 of them are synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
@@ -47,7 +46,7 @@ Details are in the run records (`runs/`), the design review and the specificatio
 
 ## Using it
 
-You need the tools of this machine: the `signoff` command, which is the project's sign-off and which nothing in this repository replaces; OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys; Verilator 5; Icarus Verilog; KLayout; and, for `make model` only, the Debian package `rumur`. Link `build/` to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. A whole build takes about 2 h 20 min of flow and views and 75 min of sign-off and own checks on this machine (run r26).
+You need the tools of this machine: the `signoff` command, which is the project's sign-off and which nothing in this repository replaces; OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys; Verilator 5; Icarus Verilog; KLayout; and, for `make model` only, the Debian package `rumur`. Link `build/` to a folder of your choice, for example under `/var/cache`. A flow stage is redone when the content of its inputs changes, not their dates. A whole build takes about 2 h 20 min of flow to the routed database, 20 min of routed ECO stage, finishing and views, and about 70 min of sign-off and own checks on this machine (runs r26 and r27).
 
 | command | what it does |
 |---|---|
