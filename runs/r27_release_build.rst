@@ -62,3 +62,29 @@ The routing rules now pass with no marker (``rules: 0 violations``), and the one
 Every other figure equals run r26's: hold met everywhere (worst +2.8 ps at FF), LVS, DRC (258 rules), parasitics, IR (VDD 1.55%, VSS 1.65%), power 153.2 mW, clock transition 47.8 ps at TT, coverage 99.8% and 99.6%, mutants 29 of 30 and 19 of 20, gate-level simulation 24 of 24.
 
 The routed picture that ``flow/scripts/route_image.py`` draws from run r27's GDS is byte for byte run r26's (``runs/r26_route.png``), so no new picture is committed.
+
+Own checks
+----------
+
+The own checks ran after sign-off in the same ``make signoff``: layout (SLVT 12.8% of 133,312 logic cells, utilisation 59.1%, outline, keep-out, pin sides, macros), clocks (``clk`` 14,991 register and SRAM clock pins, latest 331.9 ps, skew 67.0 ps; ``pclk`` 287 pins, latest 243.9 ps, skew 17.7 ps), the scan shift of all sixteen chains (15,246 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock-layer check fails with 76.17 um below M5 on 61 of 450 nets, the same as run r26 (only ``shadow_clk`` changed, and its wiring below M5 stays within pin access), and so ``make own-check-cases`` passes 13 of 14, with ``clock_trunk_low`` not judged.
+
+At 03:17, a command that stopped a trial run by its command line (``make signoff``) also stopped the top ``make`` of run r27, while its own checks ran; the own checks' own ``make`` ran on to its end, and the figures above are from its logs. So run r27 has no exit status of its own; with the clock-layer check failing it would not have been zero. The run at the release commit below has one.
+
+A new checkout over a kept build folder
+---------------------------------------
+
+To run sign-off at the release commit without a second build, run r27's build folder was copied and a fresh clone of that commit linked to it. ``make signoff`` then started synthesis again: the technology script, newer in the fresh clone than its output, rewrote ``quercus_rtr.tech.sdc``, and synthesis's database depends on that file's date. The run was stopped within a minute, and the copy was made again from run r27's folder. Commit aa7c4e4 has the script replace its files only when their content changes; with it, the same start found every stage up to date (``stamp: ... inputs unchanged``, ``quercus_rtr.tech.sdc unchanged``) and rebuilt only the views, whose rules go by date.
+
+Sign-off at the release commit
+------------------------------
+
+``make signoff`` at commit aa7c4e4 (tag ``v1.0``), in a fresh clone linked to a copy of run r27's build folder, started at 03:17:56. It found every flow stage up to date, rebuilt the views by date (byte for byte the committed abstract, SS model and FF model; ``make check-abstract`` 7 of 7), and ran the whole sign-off::
+
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    PASS  routing      6 of 6 items passed, 1439 s
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.049521 ns (at least 0), u_output_zp.room_length[2]$_SDFF_PP1_/QN to u_allocator.read_tail[1]$_SDFF_PP0_/D; 39 of 32532 endpoints miss, by 0.9533 ns in all
+    SIGNOFF OPEN quercus_rtr (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every open item is on the pending list. ``signoff --record`` wrote ``runs/signoff.csv`` unchanged from the committed file.

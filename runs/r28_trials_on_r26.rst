@@ -88,7 +88,7 @@ The first four groups end the worst paths while the paths they start have room, 
 What was tried
 ~~~~~~~~~~~~~~
 
-``flow/scripts/useful_skew.tcl`` (not called by ``make``) runs once the tree is built and timed, ahead of the setup repair. It takes every register whose data input fails setup and whose outputs keep at least 100 ps of setup slack, and moves it to a chain of three ``BUFx4f_ASAP7_75t_SL`` fed from the net that feeds its leaf buffer, one chain for each such net. Every net that drives a buffer thus stays a net between buffers, and only the chain's last net reaches registers. Tried first on run r26's tree database alone (SS, placement parasitics), it moved 48 registers onto 14 chains and their clock from 308.1 to 339.7 ps (``read_tail[1]``), and ``read_tail[1]`` from -57.3 to -27.9 ps of setup; ``send_tail[1]``, on a chain from another net, moved only 18 ps.
+``flow/scripts/useful_skew.tcl`` (not called by ``make``; this first form is the file of commit 6c7e1d4) runs once the tree is built and timed, ahead of the setup repair. It takes every register whose data input fails setup and whose outputs keep at least 100 ps of setup slack, and moves it to a chain of three ``BUFx4f_ASAP7_75t_SL`` fed from the net that feeds its leaf buffer, one chain for each such net. Every net that drives a buffer thus stays a net between buffers, and only the chain's last net reaches registers. Tried first on run r26's tree database alone (SS, placement parasitics), it moved 48 registers onto 14 chains and their clock from 308.1 to 339.7 ps (``read_tail[1]``), and ``read_tail[1]`` from -57.3 to -27.9 ps of setup; ``send_tail[1]``, on a chain from another net, moved only 18 ps.
 
 For the trial, the tree stage of a clone of commit c7e7f94 sourced the script from ``post_cts.tcl`` after the constraints are read, on run r26's placement, at 4 threads beside run r27:
 
@@ -135,7 +135,56 @@ Global routing then ran on that tree database with the flow's settings (4 thread
      - 12 legs (23.9 um) on 450 nets
      - 14 legs (25.6 um) on 478 nets
 
-The skew took 37% off the total and 90 endpoints off the failing count at global routing, but the worst slack fell by 6.2 ps, onto ``send_tail[1]``, a register the script had moved. In the trial on run r26's tree database its chain had added only 18 ps, against 32 ps for ``read_tail[1]``; why its paths lost more than that at global routing was not traced. Not kept; the committed flow is unchanged, and the worst slack decides sign-off. Left to try: the delay of each chain set from its own registers' need (a chain of one to three buffers), and the chains placed beside their registers rather than at the registers' mean position, judged again at global routing.
+The skew took 37% off the total and 90 endpoints off the failing count at global routing, but the worst slack fell by 6.2 ps, onto ``send_tail[1]``, a register the script had moved. In the trial on run r26's tree database its chain had added only 18 ps, against 32 ps for ``read_tail[1]``; why its paths lost more than that at global routing was not traced. Not kept in that form.
+
+Second form: chains sized to what each register asks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script as committed now asks, for each register, a later clock of its setup miss plus 10 ps, within the room of the paths it starts less 50 ps and never past the latest register clock of the tree as built (333.5 ps in the tree stage's session). Registers that ask for less than 15 ps stay; the others are grouped by their leaf's feeding net and by 15 ps steps of what they ask. Each chain starts at two buffers and grows by one at its head, after a fresh estimate of the wires, while one more buffer still fits under what its registers ask (at most six buffers, four rounds). On run r26's tree database alone it put 37 registers on 21 chains, whose clock moved by 3 to 57 ps, each within what it asked.
+
+The same trial as above (tree stage and global routing on run r26's placement, 4 threads, beside run r27's sign-off), at 03:32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run r27 (the same as r26)
+     - useful skew, fixed chains
+     - useful skew, sized chains
+   * - tree: registers moved, chains
+     -
+     - 52 on 14
+     - 46 on 18 (17 chains grown in the first round, 2 in the second)
+   * - tree: setup WNS / TNS after repair
+     - -35.71 ps / -1.065 ns
+     - -29.43 ps / -0.595 ns
+     - -35.84 ps / -0.909 ns
+   * - tree: clk insertion at the slow corner, skew
+     - 248.9 to 305.8 ps, 56.9 ps
+     - 248.9 to 310.4 ps, 61.4 ps
+     - 248.9 to 306.5 ps, 57.6 ps
+   * - global routing: WNS after the bounded setup repair
+     - -53.8 ps
+     - -60.0 ps
+     - -45.7 ps
+   * - global routing: end TNS, failing endpoints
+     - -3.86 ns, 239
+     - -2.44 ns, 149
+     - -2.09 ns, 109
+   * - global routing: hold buffers, hold at FF
+     - 466, 10.0 ps
+     - 465, 10.0 ps
+     - 454, 10.0 ps
+   * - overflow, wire length
+     - 0, 1,179,338 um
+     - 0, 1,179,941 um
+     - 0, 1,179,624 um
+   * - clock legs lifted on the nets above the leaf buffers
+     - 12 legs (23.9 um) on 450 nets
+     - 14 legs (25.6 um) on 478 nets
+     - 24 legs (80.9 um) on 487 nets
+
+The sized chains gain 8.1 ps of worst slack and 46% of the total at global routing over the release's flow; the worst endpoint is still ``send_tail[1]``, a moved register. They were not routed in detail, so their figure after extraction, their clock layers (37 new nets between buffers, with 57 um more of legs lifted to M5 and M6) and the own clock check (insertion and skew on the extracted wires) are not known. ``make`` does not call the script: the release stays as built. The next full build should source it from ``post_cts.tcl`` right after the constraints are read and judge it at sign-off.
 
 Files
 -----

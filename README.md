@@ -4,7 +4,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 <img src="runs/r26_route.png" width="360" alt="routed design, runs r26 and r27, M5 to M7">
 
-**Status: release 1.0 (tag `v1.0`), not signed off.** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder (run record r27). Its detailed routing ended with no violation, and sign-off read **SIGNOFF FAIL** for one reason only: the pending row of the two M3 spacing markers of run r26, which no longer exist, and sign-off fails a pending row under which nothing fails. The release commit removes that row, restates the pending list from run r27 and commits run r27's FF timing model; no flow stage and no view reads any of these, so every stage and view of run r27 stands for it. `make signoff` at the release commit, in run r27's build folder, redoes only the sign-off and the own checks; its result is in run record r27. What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds run r27's sign-off figures.
+**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder, and its detailed routing ended with no violation. Its sign-off read SIGNOFF FAIL for one reason only: the pending row of run r26's two M3 spacing markers, which no longer exist, since sign-off fails a pending row under which nothing fails. The release commit removes that row, commits run r27's FF timing model and has the technology script keep files whose content is unchanged; no flow stage reads any of these. `make signoff` at the release commit, over a copy of run r27's build folder, found every flow stage up to date, rebuilt the views byte for byte as committed and read **SIGNOFF OPEN**, 27 passed (run record r27). What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds the release's sign-off figures.
 
 ## Targets against run r27
 
@@ -29,13 +29,13 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 ## Signed off and open
 
-Passed in run r27's sign-off: lock, rebuilt views, design, bench, coverage (99.8% of lines, 99.6% of branches), mutants (29 of 30 and 19 of 20), size, equivalence, RTL, structure, crossings, placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals, the gate-level simulation of both netlists (24 of 24), and every routing item but the stale M3 pending row (0 rule violations, 0 opens, 0 shorts).
+Passed in the release's sign-off (run r27, commit aa7c4e4): lock, rebuilt views, design, bench, coverage (99.8% of lines, 99.6% of branches), mutants (29 of 30 and 19 of 20), size, equivalence, RTL, structure, crossings, placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals, the gate-level simulation of both netlists (24 of 24), and routing (0 rule violations, 0 opens, 0 shorts).
 
 Own checks of the same run (`make own-checks`): layout (SLVT 12.8%, utilisation 59.1%, outline, keep-out, pin sides, macros), clock insertion and skew, the scan shift of all sixteen chains (15,246 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock-layer check fails (below), and so 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
 
 Open, each in `signoff/pending` with its figure and run:
 
-- Setup on the allocation loop, -49.5 ps. The routed ECO stage's own timing reads the same figure as sign-off. The worst path starts at the Z+ output's room register under the north edge, crosses the die through six buffers (about 130 ps) and 26 gates, and its capture clock arrives 65 ps before its launch clock (`runs/r26_worst_setup.txt`; run r27's path is the same). The cells of the worst paths are SLVT already. Useful skew after the tree (run record r28) moved the capture registers whose own paths have room to later clock branches: it cut the total negative slack at global routing by 37% but lost 6.2 ps of worst slack, and is not in the flow. Left to try: chains sized to each register's need and placed beside it, or a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
+- Setup on the allocation loop, -49.5 ps. The routed ECO stage's own timing reads the same figure as sign-off. The worst path starts at the Z+ output's room register under the north edge, crosses the die through six buffers (about 130 ps) and 26 gates, and its capture clock arrives 65 ps before its launch clock (`runs/r26_worst_setup.txt`; run r27's path is the same). The cells of the worst paths are SLVT already. Useful skew after the tree (run record r28) moves the capture registers whose own paths have room to later clock branches: with chains sized to each register's need it took global routing's worst slack from -53.8 to -45.7 ps and the total from -3.86 to -2.09 ns, but it has not been routed in detail or signed off, and `make` does not call it. Left to try: a full build with it, then a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
 - Transition: 120 pins at SS. The routed ECO stage swaps the drivers of the rest to SLVT where hold allows (318 to 120); what is left is mostly port buffers with long wires to their pins and drivers behind which hold is short.
 - Clock trunk below M5: 76.17 um on 61 nets. Half of it lies on the nets from leaf buffers to rows of the buffer managers' clock gates, which the router joins on M2 and M3 although their guides run on M6; the rest in the stacks from trunk buffers' pins. Tried: the guide lift after global routing (run r26), and routing those nets again with M5 to M7 as the router's layers, where it finds no path to some of their pins and has no layer range per net (run record r28). The bad-input case of this check cannot be judged while the check fails.
 - The design is larger than planned (113,720 cells against about 50,000), mostly the buffer managers' per-slot arrays.
