@@ -88,3 +88,5 @@ Sign-off at the release commit
     SIGNOFF OPEN quercus_rtr (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
 
 Every open item is on the pending list. ``signoff --record`` wrote ``runs/signoff.csv`` unchanged from the committed file.
+
+The own checks of that run gave the same figures as run r27's, check by check: layout, clocks, scan shift, four-state simulation and the ECO wire case pass, the clock-layer check fails (76.17 um on 61 nets) and ``make own-check-cases`` passes 13 of 14. ``make signoff`` exited with status 2 at 04:39:31, after 1 h 21 min 35 s (views about 8 min, sign-off about 35 min, own checks about 38 min, beside the trial of run r28), as the README says it does while an own check fails.
