@@ -40,7 +40,7 @@ Open, each in `signoff/pending` with its figure and run:
 - Clock trunk below M5: 76.17 um on 61 nets. Half of it lies on the nets from leaf buffers to rows of the buffer managers' clock gates, which the router joins on M2 and M3 although their guides run on M6; the rest in the stacks from trunk buffers' pins. Tried: the guide lift after global routing (run r26), and routing those nets again with M5 to M7 as the router's layers, where it finds no path to some of their pins and has no layer range per net (run record r28). The bad-input case of this check cannot be judged while the check fails.
 - The design is larger than planned (113,720 cells against about 50,000), mostly the buffer managers' per-slot arrays.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
-- `.ci/run` took 29.6 minutes on commit 235f208 (6 of 6 passed) against the 20 aimed for; 26 of them are synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
+- `.ci/run` took 29.4 minutes on commit 1eb55fc from a fresh clone with an empty HOME (6 of 6 passed; 29.6 on commit 235f208) against the 20 aimed for; 26 of them are synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
 
 Details are in the run records (`runs/`), the design review and the specification.
 
