@@ -130,6 +130,9 @@ set ::clock_tree_built 1
 source $::env(QUERCUS_SDC)
 estimate_parasitics -placement
 
+# Move the capture registers of failing paths that start paths with room to later branches
+source [file join [file dirname $::env(POST_CTS_TCL)] useful_skew.tcl]
+
 # Free the hold delay cells
 # The platform bars every xp cell, and with them the HB delay cells. Without them, hold repair
 # after the first tree put 5,388 fast buffers on the scan paths and still left -65 ps.

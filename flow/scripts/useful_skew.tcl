@@ -8,10 +8,10 @@
 # leaf buffer, so that every net that drives a buffer stays a net between buffers (routed on
 # M5 to M7) and only the chain's last net reaches registers.
 #
-# Not called by make. Run r28 sourced it from post_cts.tcl right after the constraints are read,
-# once the tree is built and ahead of the timing repair. With chains sized as below it took global
-# routing's worst slack from -53.8 to -45.7 ps and its total from -3.86 to -2.09 ns; its first
-# form, three buffers on every chain, lost 6.2 ps of worst slack (run record r28).
+# post_cts.tcl sources it right after the constraints are read, once the tree is built and ahead
+# of the timing repair. In run r28's trial on run r26's placement, chains sized as below took
+# global routing's worst slack from -53.8 to -45.7 ps and its total from -3.86 to -2.09 ns; its
+# first form, three buffers on every chain, lost 6.2 ps of worst slack (run record r28).
 
 set ::useful_skew_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 # Each chain starts at two buffers and grows by one at its head, in rounds, up to a bound
