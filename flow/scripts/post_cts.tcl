@@ -125,6 +125,9 @@ foreach {name} [lsort -unique [lmap item $::sram_clock_pins {lindex $item 0}]] {
 }
 global_connect
 
+# Stand each cluster of clock gates in a column beside its leaf buffer
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_gate_columns.tcl]
+
 # Time the tree with the port budgets at its mean arrival
 set ::clock_tree_built 1
 source $::env(QUERCUS_SDC)
