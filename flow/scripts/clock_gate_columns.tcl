@@ -5,7 +5,7 @@
 # beyond pin access. The router joins such a cluster on M2 and M3, since its pins lie 1 to 16 um
 # apart: in run r27's clock-layer report 28 of these nets held 37.9 of the 76.17 um below M5.
 # Here each such cluster's gates stand in one column of adjacent rows, with the leaf buffer
-# abutting the column, so that every clock pin of the net lies within 1 um of another and the
+# beside the column, as close as the flow's cell padding allows, so that every clock pin of the net lies within 1 um of another and the
 # wire that joins them is pin access. The gates and the buffer are then FIRM, so that later
 # legalisation moves the other cells and not them. The flow sources this file inside a
 # procedure, so the tables that its procedures share are global.
@@ -27,12 +27,18 @@ foreach row [$block getRows] {
   dict lappend ::column_rows $y [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-# Occupied spans of each row: fixed cells and placement blockages
+# The flow's padding, in sites on each side of a cell, which legalisation checks
+set ::column_pad 0
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set ::column_pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $site_width}]
+}
+
+# Occupied spans of each row, padding included: fixed cells and placement blockages
 set ::column_taken [dict create]
 proc column_take {x1 y1 x2 y2} {
   set height $::column_row_height
   for {set y [expr {($y1 / $height) * $height}]} {$y < $y2} {incr y $height} {
-    dict lappend ::column_taken $y [list $x1 $x2]
+    dict lappend ::column_taken $y [list [expr {$x1 - $::column_pad}] [expr {$x2 + $::column_pad}]]
   }
 }
 foreach inst [$block getInsts] {
@@ -46,8 +52,10 @@ foreach blockage [$block getBlockages] {
   column_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Whether x1 to x2 is free in the row at y, inside one row
+# Whether x1 to x2, padding included, is free in the row at y, inside one row
 proc column_free {y x1 x2} {
+  set x1 [expr {$x1 - $::column_pad}]
+  set x2 [expr {$x2 + $::column_pad}]
   if {![dict exists $::column_rows $y]} {
     return 0
   }
@@ -119,7 +127,8 @@ foreach cluster $clusters {
   foreach side {right left} {
     foreach shift {0 -4 4 -8 8 -16 16 -32 32} {
       set x_buffer [expr {$bx + $shift * $site_width}]
-      set x_column [expr {$side eq "right" ? $x_buffer + $buffer_width : $x_buffer - $gate_width}]
+      set gap [expr {2 * $::column_pad}]
+      set x_column [expr {$side eq "right" ? $x_buffer + $buffer_width + $gap : $x_buffer - $gate_width - $gap}]
       if {![column_free $by $x_buffer [expr {$x_buffer + $buffer_width}]]} {
         continue
       }
