@@ -92,6 +92,58 @@ foreach {inst twin_name} $twins {
 puts "route_eco: [llength $put_back] cells put back from another function's master, $on_twin of them on their own SLVT twin"
 route_eco_figures "after putting those back"
 
+# Swap the capture registers of failing setup paths to SLVT
+# The threshold repair swaps the cells along a path, not the register that ends it, and in run
+# r27's sign-off the worst path ended on an LVT scan flop (u_allocator.read_tail[1], 18.5 ps of
+# setup time). An SLVT register sets up sooner, but it also launches its own paths sooner and may
+# want more hold time, so a swap stays only where, at the fast corner with its own derates, both
+# its data pins and its outputs keep the hold margin that the flow's hold repair aims at. With
+# the 20 ps floor of the transition swaps below, 1 of run r27's 25 such registers stayed.
+set capture_floor $::env(HOLD_SLACK_MARGIN)
+set capture_swapped {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup >= 0} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set old [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $old] || ![regsub {_(R|L)$} $old _SL twin_name] || [$db findMaster $twin_name] eq "NULL"} {
+    continue
+  }
+  if {[lsearch -exact $capture_swapped $inst] < 0} {
+    $inst swapMaster [$db findMaster $twin_name]
+    lappend capture_swapped $inst $old [get_cells -of_objects $pin]
+  }
+}
+hold_derates fast
+set capture_kept 0
+foreach {inst old cell} $capture_swapped {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ni {input output} || [string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    if {$hold ne "" && ($worst eq "" || $hold < $worst)} {
+      set worst $hold
+    }
+  }
+  if {$worst eq ""} {
+    error "route_eco: no hold slack on the pins of [$inst getName]"
+  }
+  if {$worst < $capture_floor} {
+    $inst swapMaster [$db findMaster $old]
+  } else {
+    incr capture_kept
+  }
+  puts [format "route_eco: capture register %-50s %s, worst hold %.1f ps on SLVT" [$inst getName] \
+    [expr {$worst < $capture_floor ? "back on $old" : "stays on SLVT"}] $worst]
+}
+hold_derates flow
+puts "route_eco: [expr {[llength $capture_swapped] / 3}] capture registers of failing paths tried on SLVT, $capture_kept stay there"
+route_eco_figures "after the capture register swaps"
+
 # Swap the drivers of nets over their transition limit to SLVT
 # A pin over the limit is mended by the stronger drive of the SLVT twin of its net's driver.
 # Drivers that are SLVT already, SRAMs and ports are left, and counted. So is a driver with
