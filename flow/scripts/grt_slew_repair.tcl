@@ -12,6 +12,11 @@
 # to the repair only where its driver keeps at least 30 ps of setup slack and, at the fast
 # corner with its own derates, 20 ps of hold slack; the others are held with set_dont_touch
 # and left to the routed threshold swaps.
+#
+# Not called by make. In run r30, sourced first in post_global_route.tcl, it took the estimate
+# from 147 to 18 pins over the limit at the same worst setup slack (-61.0 ps), but the hold
+# repair after it and the incremental routing of the changed nets left 90 pins and -93.9 ps
+# (run record r30). On run r27's database the same steps had ended at 33 pins and -61.5 ps.
 
 set slew_aim_percent 20
 set slew_setup_room 30
