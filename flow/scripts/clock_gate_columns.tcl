@@ -1,19 +1,19 @@
 # Clock gates in columns beside their leaf buffer
 #
-# The tree builder clusters the buffer managers' clock gates four to a leaf buffer, and a net
-# that drives clock gates lies above the leaf buffers, so its wiring must stay on M5 to M7
-# beyond pin access. The router joins such a cluster on M2 and M3, since its pins lie 1 to 16 um
-# apart: in run r27's clock-layer report 28 of these nets held 37.9 of the 76.17 um below M5.
-# Here each such cluster's gates stand in one column of adjacent rows, with the leaf buffer
-# beside the column, as close as the flow's cell padding allows, so that every clock pin of the net lies within 1 um of another and the
-# wire that joins them is pin access. The gates and the buffer are then FIRM, so that later
-# legalisation moves the other cells and not them. The flow sources this file inside a
-# procedure, so the tables that its procedures share are global.
+# The tree builder clusters the buffer managers' clock gates four to a leaf buffer. A net that
+# drives clock gates lies above the leaf buffers, so its wiring must stay on M5 to M7 beyond pin
+# access, but the router joins such a cluster on M2 and M3 because its pins lie 1 to 16 um apart.
+# In run r27's clock-layer report 28 of these nets held 37.9 of the 76.17 um below M5. Each
+# cluster's gates are therefore placed in one column of adjacent rows, with the leaf buffer
+# beside it as close as the cell padding allows, so that the wire joining the pins stays within
+# 1 um of them. The gates and the buffer are then FIRM, so that later legalisation moves the
+# other cells instead. The flow sources this file inside a procedure, so the tables that its
+# procedures share are global.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Rows by their y, with their orientation and x range
+# Index the rows by their y
 set ::column_rows [dict create]
 set ::column_row_height 0
 set site_width 0
@@ -27,13 +27,13 @@ foreach row [$block getRows] {
   dict lappend ::column_rows $y [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-# The flow's padding, in sites on each side of a cell, which legalisation checks
+# Read the cell padding that legalisation checks
 set ::column_pad 0
 if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
   set ::column_pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $site_width}]
 }
 
-# Occupied spans of each row, padding included: fixed cells and placement blockages
+# Record the spans that fixed cells and placement blockages take, padding included
 set ::column_taken [dict create]
 proc column_take {x1 y1 x2 y2} {
   set height $::column_row_height
@@ -52,7 +52,7 @@ foreach blockage [$block getBlockages] {
   column_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Whether x1 to x2, padding included, is free in the row at y, inside one row
+# Test whether a span is free within one row, padding included
 proc column_free {y x1 x2} {
   set x1 [expr {$x1 - $::column_pad}]
   set x2 [expr {$x2 + $::column_pad}]
@@ -122,8 +122,8 @@ foreach cluster $clusters {
   set by [expr {($by / $::column_row_height) * $::column_row_height}]
   set best ""
   set best_cost 0
-  # The column stands right or left of the buffer, and the buffer's row is one of its rows.
-  # The buffer may also move along its row by a few sites.
+  # Try the column right and left of the buffer, over each run of rows through the buffer's
+  # row, with the buffer shifted along its row by up to 32 sites
   foreach side {right left} {
     foreach shift {0 -4 4 -8 8 -16 16 -32 32} {
       set x_buffer [expr {$bx + $shift * $site_width}]
@@ -146,7 +146,7 @@ foreach cluster $clusters {
         if {!$ok} {
           continue
         }
-        # Pair gates with rows by their y, and cost the move
+        # Pair gates with rows by their y and cost the move
         set order [lsort -command {apply {{a b} {
           expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
         }}} $gates]
