@@ -5,16 +5,16 @@ quercus_rtr,bench_uniform_lowest_rate,0.733
 quercus_rtr,bench_uniform_rate,0.7886
 quercus_rtr,bench_uniform_window_end_ns,2860
 quercus_rtr,bench_uniform_window_start_ns,505.7
-quercus_rtr,cell_area_um2,17458.4
+quercus_rtr,cell_area_um2,17466
 quercus_rtr,core_area_um2,35375.2
 quercus_rtr,die_area_um2,36199.4
 quercus_rtr,excepted_endpoints,33044
 quercus_rtr,exceptions,18
-quercus_rtr,hold_slack_ns,0.002768
+quercus_rtr,hold_slack_ns,0.004256
 quercus_rtr,max_delays_ns,11.176
 quercus_rtr,period_ns,1.176
-quercus_rtr,power_mw,153.2
-quercus_rtr,setup_slack_ns,-0.049521
+quercus_rtr,power_mw,153.381
+quercus_rtr,setup_slack_ns,-0.032885
 quercus_rtr,synth_cells,113720
 quercus_rtr,timed_endpoints,67066
-quercus_rtr,wire_length_um,949182
+quercus_rtr,wire_length_um,950204

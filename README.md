@@ -4,39 +4,41 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 <img src="runs/r26_route.png" width="360" alt="routed design, runs r26 and r27, M5 to M7">
 
-**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder, and its detailed routing ended with no violation. Its sign-off read SIGNOFF FAIL for one reason only: the pending row of run r26's two M3 spacing markers, which no longer exist, since sign-off fails a pending row under which nothing fails. The release commit removes that row, commits run r27's FF timing model and has the technology script keep files whose content is unchanged; no flow stage reads any of these. `make signoff` at the release commit, over a copy of run r27's build folder, found every flow stage up to date, rebuilt the views byte for byte as committed and read **SIGNOFF OPEN**, 27 passed (run record r27). What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds the release's sign-off figures.
+**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder, and its detailed routing ended with no violation. Its sign-off read SIGNOFF FAIL for one reason only: the pending row of run r26's two M3 spacing markers, which no longer exist, since sign-off fails a pending row under which nothing fails. The release commit removes that row, commits run r27's FF timing model and has the technology script keep files whose content is unchanged; no flow stage reads any of these. `make signoff` at the release commit, over a copy of run r27's build folder, found every flow stage up to date, rebuilt the views byte for byte as committed and read **SIGNOFF OPEN**, 27 passed (run record r27). Since the release, run r29 built commit 0172eed, which adds useful skew after the tree, the same way from an empty build folder: sign-off read setup at -32.9 ps against the release's -49.5 ps, and failed beside the open items only on the timing views, which are still the release's and change with any new layout (run record r29). The flow at the head of the branch has since gained clock gate columns and capture register swaps, judged on the release's databases (run record r30) and not yet in a whole build. What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds the figures of run r29's sign-off.
 
-## Targets against run r27
+## Targets against run r29
 
-| target | specification | measured (run r27, sign-off unless named) |
+| target | specification | measured (run r29, sign-off unless named) |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -49.5 ps, 39 of 32,532 endpoints, 0.953 ns in all, on the allocation loop; not met |
-| hold at FF and aged SS | met | met in both modes at every corner, worst +2.8 ps at FF |
-| transition | 100 ps | 120 pins over at SS, 48 at TT, 46 at FF, worst 259.7 ps at SS; not met |
+| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -32.9 ps, 29 of 32,532 endpoints, 0.457 ns in all, on the allocation loop; not met |
+| hold at FF and aged SS | met | met in both modes at every corner, worst +4.3 ps at FF |
+| transition | 100 ps | 114 pins over at SS, 51 at TT, 37 at FF, worst 212.3 ps at SS; not met |
 | head latency at zero load | at most 7 cycles | 5 cycles |
 | permutation traffic, lowest output | 1.0 flit per cycle | 1.0 |
 | uniform random traffic, every output | at least 0.6 flit per cycle | lowest output 0.733, mean 0.789 |
-| SLVT share | at most 32% | 12.8% of 133,312 logic cells (own layout check) |
+| SLVT share | at most 32% | 13.0% of 133,360 logic cells (own layout check) |
 | outline | fixed at RTL freeze | die 216.594 x 167.13 um (36,199 um2) |
-| clock skew, insertion delay | 80 ps, 350 ps | clk 67.0 ps and 331.9 ps over 14,991 register and SRAM clock pins, pclk 17.7 ps and 243.9 ps, at SS on the extracted wires (own clock check) |
-| clock transition | 50 ps | worst 47.8 ps at TT |
-| clock trunk below M5 | none beyond pin access | 76.17 um on M2 to M4 on 61 of 450 nets (own clock-layer check); not met |
-| static IR drop | 2.5% per rail | VDD 1.55%, VSS 1.65% |
-| power on the uniform workload | | 153.2 mW at TT, 850 MHz |
-| routing rules | none broken | none (detailed routing ended with 0 violations after nine passes) |
+| clock skew, insertion delay | 80 ps, 350 ps | clk 65.2 ps and 330.4 ps over 14,991 register and SRAM clock pins, pclk 15.9 ps and 243.5 ps, at SS on the extracted wires (own clock check) |
+| clock transition | 50 ps | worst 43.3 ps at TT |
+| clock trunk below M5 | none beyond pin access | 79.98 um on M2 to M4 on 61 of 487 nets (own clock-layer check); not met |
+| static IR drop | 2.5% per rail | VDD 1.56%, VSS 1.65% |
+| power on the uniform workload | | 153.4 mW at TT, 850 MHz |
+| routing rules | none broken | none (detailed routing ended with 0 violations after eight passes) |
 | cells | about 50,000 planned | 113,720 after synthesis (sign-off's count); over the plan |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN |
 
 ## Signed off and open
 
+Run r29's sign-off at commit 0172eed passed the same checks as the release's below, except the rebuilt views, whose committed timing models are the release's and differ in the clock pin's load and arrivals after the useful skew (run record r29).
+
 Passed in the release's sign-off (run r27, commit aa7c4e4): lock, rebuilt views, design, bench, coverage (99.8% of lines, 99.6% of branches), mutants (29 of 30 and 19 of 20), size, equivalence, RTL, structure, crossings, placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals, the gate-level simulation of both netlists (24 of 24), and routing (0 rule violations, 0 opens, 0 shorts).
 
-Own checks of the same run (`make own-checks`): layout (SLVT 12.8%, utilisation 59.1%, outline, keep-out, pin sides, macros), clock insertion and skew, the scan shift of all sixteen chains (15,246 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock-layer check fails (below), and so 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
+Own checks of the release (`make own-checks`, the same in run r29): layout (SLVT 12.8%, utilisation 59.1%, outline, keep-out, pin sides, macros), clock insertion and skew, the scan shift of all sixteen chains (15,246 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock-layer check fails (below), and so 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
 
 Open, each in `signoff/pending` with its figure and run:
 
-- Setup on the allocation loop, -49.5 ps. The routed ECO stage's own timing reads the same figure as sign-off. The worst path starts at the Z+ output's room register under the north edge, crosses the die through six buffers (about 130 ps) and 26 gates, and its capture clock arrives 65 ps before its launch clock (`runs/r26_worst_setup.txt`; run r27's path is the same). The cells of the worst paths are SLVT already. Useful skew after the tree (run record r28) moves the capture registers whose own paths have room to later clock branches: with chains sized to each register's need it took global routing's worst slack from -53.8 to -45.7 ps and the total from -3.86 to -2.09 ns, but it has not been routed in detail or signed off, and `make` does not call it. Left to try: a full build with it, then a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
-- Transition: 120 pins at SS. The routed ECO stage swaps the drivers of the rest to SLVT where hold allows (318 to 120); what is left is mostly port buffers with long wires to their pins and drivers behind which hold is short.
+- Setup on the allocation loop, -32.9 ps (run r29). The worst path starts at an output port's room register at the die's edge, crosses the die into the allocator through a chain of buffers and gates, and its capture clock arrives 29 ps before its launch clock (65 ps in run r27). Useful skew after the tree moves the capture registers whose own paths have room to later clock branches, within the tree's latest clock (46 registers on 18 chains), and the routed ECO stage swaps thresholds on the failing paths (-76.7 to -32.9 ps on the extracted wires). The stage now also swaps the capture registers to SLVT where hold allows, which gained 3.0 ps on run r27's routed database (run record r30) and is not yet in a whole build. Left to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
+- Transition: 114 pins at SS (run r29). The routed ECO stage swaps drivers to SLVT where hold allows (333 to 114); what is left are SLVT drivers of long wires and drivers behind which hold is short. A transition repair after global routing's hold repair took the estimate from 147 to 18 pins, but the hold buffers and routes after it ended at 90 pins and lost 32.9 ps of setup (run record r30), so it is not in the flow.
 - Clock trunk below M5: 76.17 um on 61 nets. Half of it lies on the nets from leaf buffers to rows of the buffer managers' clock gates, which the router joins on M2 and M3 although their guides run on M6; the rest in the stacks from trunk buffers' pins. Tried: the guide lift after global routing (run r26), and routing those nets again with M5 to M7 as the router's layers, where it finds no path to some of their pins and has no layer range per net (run record r28). The bad-input case of this check cannot be judged while the check fails.
 - The design is larger than planned (113,720 cells against about 50,000), mostly the buffer managers' per-slot arrays.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
