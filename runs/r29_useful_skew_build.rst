@@ -82,7 +82,11 @@ The committed timing models are run r27's, and the chains changed the block's cl
 
 The worst path still starts at an output port's room register and ends in the allocator, now at ``send_tail[1]`` behind the Z- output. Its capture clock arrives 29 ps before its launch clock (267.0 against 296.0 ps), where run r27's worst path lost 65 ps, and its capture register is still an LVT scan flop, which the capture register swaps of run record r30 address.
 
+The routed picture that ``flow/scripts/route_image.py`` draws from run r29's GDS is ``runs/r29_route.png`` (M5 to M7).
+
 Own checks
 ----------
 
 Layout (SLVT 13.0% of 133,360 logic cells, utilisation 59.1%), clocks (``clk`` 14,991 pins, latest 330.4 ps, skew 65.2 ps, so the chains stayed within the tree's latest clock; ``pclk`` latest 243.5 ps, skew 15.9 ps), the scan shift and the four-state simulation pass. The clock-layer check fails with 79.98 um below M5 on 61 of 487 nets (run r27: 76.17 um on 61 of 450); the 37 new nets are the chains' nets.
+
+``make signoff`` exited with status 2 at 09:54:48, 3 h 45 min 51 s after the start: ``make own-check-cases`` passed 13 of 14, with ``clock_trunk_low`` not judged while its check fails on the good database.

@@ -2,7 +2,7 @@
 
 Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven input and seven output ports (X+, X-, Y+, Y-, Z+, Z- and the node's injection and ejection) of 128-bit flits, virtual cut-through for packets of one to five flits, a 64-flit buffer per input that its four VCs share in two `fakeregfile_64x64` macros, a separable allocator, a 7x7 crossbar and an APB3 port for configuration and error counters. It is hardened flat on ASAP7 as one level, `quercus_rtr`, for 850 MHz at the aged slow corner. The specification, interface, integration notes and design review are in `doc/`.
 
-<img src="runs/r26_route.png" width="360" alt="routed design, runs r26 and r27, M5 to M7">
+<img src="runs/r29_route.png" width="360" alt="routed design, run r29, M5 to M7">
 
 **Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder, and its detailed routing ended with no violation. Its sign-off read SIGNOFF FAIL for one reason only: the pending row of run r26's two M3 spacing markers, which no longer exist, since sign-off fails a pending row under which nothing fails. The release commit removes that row, commits run r27's FF timing model and has the technology script keep files whose content is unchanged; no flow stage reads any of these. `make signoff` at the release commit, over a copy of run r27's build folder, found every flow stage up to date, rebuilt the views byte for byte as committed and read **SIGNOFF OPEN**, 27 passed (run record r27). Since the release, run r29 built commit 0172eed, which adds useful skew after the tree, the same way from an empty build folder: sign-off read setup at -32.9 ps against the release's -49.5 ps, and failed beside the open items only on the timing views, which are still the release's and change with any new layout (run record r29). The flow at the head of the branch has since gained clock gate columns and capture register swaps, judged on the release's databases (run record r30) and not yet in a whole build. What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds the figures of run r29's sign-off.
 
