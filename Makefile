@@ -63,7 +63,7 @@ FLOORPLAN_INPUTS := $(sort $(wildcard constraints/*.sdc)) \
 	flow/scripts/scan_replace.tcl flow/scripts/sram_sites.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/post_resize.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
 CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/hold_repair.tcl flow/scripts/useful_skew.tcl flow/scripts/clock_gate_columns.tcl
-ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl
+ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/grt_slew_repair.tcl
 ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
 	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl
 FINISH_INPUTS :=

@@ -66,7 +66,7 @@ The stage's own transition repair runs before its setup and hold repairs. On run
      - 42
      - 90
 
-On r30 the hold buffers and the incremental routing of the changed nets undid the repair and lost 32.9 ps of setup, so it is not kept: ``post_global_route.tcl`` no longer sources it (commit 5aa3f0e), and the file stays, not called by ``make``. Run record r17 saw the same incremental routing detour changed nets.
+At global routing, the hold buffers and the incremental routing of the changed nets undid most of the repair and read 32.9 ps of setup lost, and commit 5aa3f0e took the repair out of the flow. Detailed routing and the routed ECO stage of r30 (below) then showed the estimate wrong on both counts: on the extracted wires the design had 152 pins over the limit against run r29's 333, and after the threshold swaps its setup matched r29's. The landing commit of this record puts the repair back into ``post_global_route.tcl``.
 
 Global routing of every net again
 ---------------------------------
@@ -91,3 +91,70 @@ The threshold repair of the routed ECO stage swaps the cells along a failing pat
     route_eco: after the capture register swaps: hold at the fast corner with its own derates, worst slack 2.4 ps
 
 The first form looked the register's pins up by a pattern built from the database name, which already holds escaped brackets, found none and kept all 25 swaps unjudged. The stage now stops when it finds no hold slack on a swapped register, and takes the pins from the timing graph. With the 20 ps floor of the transition swaps, 1 of the 25 stayed on SLVT. The swaps are kept (commit 1d430e4).
+
+Detailed routing and the routed ECO stage
+-----------------------------------------
+
+r30's global-routing database, with the columns, the useful skew and the transition repair, was routed in detail at 12 threads after run r29 had ended (a first start at 8 threads beside r29's sign-off reached 37.5 GB in its first pass and was stopped, since sign-off used up to 25 GB). It needed eight passes (43,493, 8,447, 6,628, 286, 22, 16, 16, 0), 56 min 6 s and 44.1 GB. The routed ECO stage ran at commit 1d430e4, with the capture register swaps::
+
+    route_eco: before the swaps: setup WNS -113.4 ps, TNS -5.437 ns, 152 pins over their transition limit
+    route_eco: after the setup swaps: setup WNS -32.8 ps, TNS -0.582 ns, 150 pins over their transition limit
+    route_eco: 21 capture registers of failing paths tried on SLVT, 21 stay there
+    route_eco: after the capture register swaps: setup WNS -31.8 ps, TNS -0.494 ns, 150 pins over their transition limit
+    route_eco: after the transition swaps: setup WNS -31.8 ps, TNS -0.494 ns, 45 pins over their transition limit
+    route_eco: after the transition swaps: hold at the fast corner with its own derates, worst slack 0.8 ps
+    route_eco: 599 cells swapped, SLVT 13.3% of 132785 core cells
+    route_eco: all 135431 nets with detailed wires keep them
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed ECO stage, extracted wires
+     - r29
+     - r30
+   * - before the swaps: WNS, ps / pins over the limit
+     - -76.7 / 333
+     - -113.4 / 152
+   * - after every swap: WNS, ps / TNS, ns
+     - -32.9 / -0.457
+     - -31.8 / -0.494
+   * - pins over the limit at the end
+     - 114
+     - 45
+   * - hold at FF, ps
+     - 3.8
+     - 0.8
+
+The transition repair thus cut the pins over the limit by more than half at the same setup, although global routing's estimate read it 32.9 ps worse. r30 was not taken through sign-off, and its hold at FF (0.8 ps by the stage's own timing) is the least margin of any recent run, so the next whole build must show it at sign-off.
+
+Clock layers and clocks
+-----------------------
+
+``make clock-layers`` and ``make check-clocks`` on r30's routed database (commit 1d430e4; the final report ran, the GDS was not written)::
+
+    clock_layers: 487 clock nets above the leaf buffers, 1296 leaf nets
+    clock_layers: trunk_below_m5         26.67 um below M5 beyond pin access on 29 nets ... FAIL
+    check_clocks: clk_insertion          14991 pins, mean 299.2 ps, latest 329.4 ps ... (350 at most) PASS
+    check_clocks: clk_skew               65.1 ps, ... (80 at most) PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets below M5 beyond pin access
+     - r27
+     - r29
+     - r30
+   * - length, um
+     - 76.17
+     - 79.98
+     - 26.67
+   * - nets
+     - 61 of 450
+     - 61 of 487
+     - 29 of 487
+   * - nets from leaf buffers to clock gates among them
+     - 28
+     - not counted
+     - 0
+
+No net from a leaf buffer to clock gates is left in the list. What remains lies on trunk and gated-clock nets whose loads stand 1 to 3 um apart and which the router joins directly on M3 and M4 (the worst, ``clknet_0_u_output_zm.data_clk``, 5.37 um). The columns are kept; the check still fails, and the routing was done at a thread count and on a database that the flow does not build as such, so the figure is the trial's.

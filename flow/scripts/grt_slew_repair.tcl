@@ -13,10 +13,10 @@
 # corner with its own derates, 20 ps of hold slack; the others are held with set_dont_touch
 # and left to the routed threshold swaps.
 #
-# Not called by make. In run r30, sourced first in post_global_route.tcl, it took the estimate
-# from 147 to 18 pins over the limit at the same worst setup slack (-61.0 ps), but the hold
-# repair after it and the incremental routing of the changed nets left 90 pins and -93.9 ps
-# (run record r30). On run r27's database the same steps had ended at 33 pins and -61.5 ps.
+# In run r30 the hold repair after it and the incremental routing of the changed nets read
+# -93.9 ps against -61.0 ps before it at global routing, but on the extracted wires the design
+# had 152 pins over the limit against run r29's 333, and after the routed threshold swaps
+# -31.8 ps and 45 pins against -32.9 ps and 114 (run record r30).
 
 set slew_aim_percent 20
 set slew_setup_room 30

@@ -1,4 +1,6 @@
-# Clock guides above the leaf buffers
+# Transition repair, then the clock guides above the leaf buffers
+
+source [file join [file dirname $::env(POST_GLOBAL_ROUTE_TCL)] grt_slew_repair.tcl]
 
 # Lift the clock legs below M5 to M5 and M6
 # Global routing keeps nets above the leaf buffers on M5 to M7 when it first routes them, but its

@@ -4,7 +4,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 <img src="runs/r29_route.png" width="360" alt="routed design, run r29, M5 to M7">
 
-**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder, and its detailed routing ended with no violation. Its sign-off read SIGNOFF FAIL for one reason only: the pending row of run r26's two M3 spacing markers, which no longer exist, since sign-off fails a pending row under which nothing fails. The release commit removes that row, commits run r27's FF timing model and has the technology script keep files whose content is unchanged; no flow stage reads any of these. `make signoff` at the release commit, over a copy of run r27's build folder, found every flow stage up to date, rebuilt the views byte for byte as committed and read **SIGNOFF OPEN**, 27 passed (run record r27). Since the release, run r29 built commit 0172eed, which adds useful skew after the tree, the same way from an empty build folder: sign-off read setup at -32.9 ps against the release's -49.5 ps, and failed beside the open items only on the timing views, which are still the release's and change with any new layout (run record r29). The flow at the head of the branch has since gained clock gate columns and capture register swaps, judged on the release's databases (run record r30) and not yet in a whole build. What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds the figures of run r29's sign-off.
+**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r27 built commit c7e7f94 with `make signoff` from a clean checkout and an empty build folder, and its detailed routing ended with no violation. Its sign-off read SIGNOFF FAIL for one reason only: the pending row of run r26's two M3 spacing markers, which no longer exist, since sign-off fails a pending row under which nothing fails. The release commit removes that row, commits run r27's FF timing model and has the technology script keep files whose content is unchanged; no flow stage reads any of these. `make signoff` at the release commit, over a copy of run r27's build folder, found every flow stage up to date, rebuilt the views byte for byte as committed and read **SIGNOFF OPEN**, 27 passed (run record r27). Since the release, run r29 built commit 0172eed, which adds useful skew after the tree, the same way from an empty build folder: sign-off read setup at -32.9 ps against the release's -49.5 ps, and failed beside the open items only on the timing views, which are still the release's and change with any new layout (run record r29). The flow at the head of the branch has since gained clock gate columns, a transition repair after global routing's hold repair and capture register swaps in the routed ECO stage, judged together on the release's placement (run record r30: -31.8 ps, 45 pins over the transition limit and 26.67 um of clock wiring below M5 by the flow's and own checks, not signed off) and not yet in a whole build. What remains open is on `signoff/pending`: setup on the allocation loop, transitions, and the clock nets below M5 (own check). `runs/signoff.csv` holds the figures of run r29's sign-off.
 
 ## Targets against run r29
 
@@ -38,8 +38,8 @@ Own checks of the release (`make own-checks`, the same in run r29): layout (SLVT
 Open, each in `signoff/pending` with its figure and run:
 
 - Setup on the allocation loop, -32.9 ps (run r29). The worst path starts at an output port's room register at the die's edge, crosses the die into the allocator through a chain of buffers and gates, and its capture clock arrives 29 ps before its launch clock (65 ps in run r27). Useful skew after the tree moves the capture registers whose own paths have room to later clock branches, within the tree's latest clock (46 registers on 18 chains), and the routed ECO stage swaps thresholds on the failing paths (-76.7 to -32.9 ps on the extracted wires). The stage now also swaps the capture registers to SLVT where hold allows, which gained 3.0 ps on run r27's routed database (run record r30) and is not yet in a whole build. Left to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
-- Transition: 114 pins at SS (run r29). The routed ECO stage swaps drivers to SLVT where hold allows (333 to 114); what is left are SLVT drivers of long wires and drivers behind which hold is short. A transition repair after global routing's hold repair took the estimate from 147 to 18 pins, but the hold buffers and routes after it ended at 90 pins and lost 32.9 ps of setup (run record r30), so it is not in the flow.
-- Clock trunk below M5: 76.17 um on 61 nets. Half of it lies on the nets from leaf buffers to rows of the buffer managers' clock gates, which the router joins on M2 and M3 although their guides run on M6; the rest in the stacks from trunk buffers' pins. Tried: the guide lift after global routing (run r26), and routing those nets again with M5 to M7 as the router's layers, where it finds no path to some of their pins and has no layer range per net (run record r28). The bad-input case of this check cannot be judged while the check fails.
+- Transition: 114 pins at SS (run r29). The routed ECO stage swaps drivers to SLVT where hold allows (333 to 114); what is left are SLVT drivers of long wires and drivers behind which hold is short. A transition repair after global routing's hold repair, now in the flow, left 152 pins on the extracted wires of run r30 and 45 after the swaps, at the same setup; its hold at FF, 0.8 ps by the flow's timing, must still be read at sign-off (run record r30).
+- Clock trunk below M5: 79.98 um on 61 nets (run r29). Tried: the guide lift after global routing (run r26), the router's layer range, where it finds no path to some pins (run record r28), and the buffer managers' clock gates in columns beside their leaf buffer, which took run r30's trial database to 26.67 um on 29 nets with none left on nets to clock gates (run record r30). What is left lies on trunk and gated-clock nets whose loads stand 1 to 3 um apart and which the router joins on M3 and M4. The bad-input case of this check cannot be judged while the check fails.
 - The design is larger than planned (113,720 cells against about 50,000), mostly the buffer managers' per-slot arrays.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
 - `.ci/run` took 29.4 minutes on commit 1eb55fc from a fresh clone with an empty HOME (6 of 6 passed; 29.6 on commit 235f208) against the 20 aimed for; 26 of them are synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
