@@ -66,7 +66,7 @@ The stage's own transition repair runs before its setup and hold repairs. On run
      - 42
      - 90
 
-At global routing, the hold buffers and the incremental routing of the changed nets undid most of the repair and read 32.9 ps of setup lost, and commit 5aa3f0e took the repair out of the flow. Detailed routing and the routed ECO stage of r30 (below) then showed the estimate wrong on both counts: on the extracted wires the design had 152 pins over the limit against run r29's 333, and after the threshold swaps its setup matched r29's. The landing commit of this record puts the repair back into ``post_global_route.tcl``.
+At global routing, the hold buffers and the incremental routing of the changed nets undid most of the repair and read 32.9 ps of setup lost, and commit 5aa3f0e took the repair out of the flow. Detailed routing and the routed ECO stage of r30 (below) then showed the estimate wrong on both counts: on the extracted wires the design had 152 pins over the limit against run r29's 333, and after the threshold swaps its setup matched r29's. Commit aa4332e puts the repair back into ``post_global_route.tcl``.
 
 Global routing of every net again
 ---------------------------------
