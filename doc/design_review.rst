@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are the findings of that review. Rows R11 to R16 were found later, while the specification, the pin contract and the integration notes were written. Rows R17 to R22 come from a second reading of the plan, after the RTL was written. Row R23 was found after the RTL freeze. Each row gives the failing case, its severity, the fix and the test or run that covers it.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are the findings of that review. Rows R11 to R16 were found later, while the specification, the pin contract and the integration notes were written. Rows R17 to R22 come from a second reading of the plan, after the RTL was written. Rows R23 and R24 were found after the RTL freeze. Each row gives the failing case, its severity, the fix and the test or run that covers it.
 
 A fault is serious when the router loses or corrupts a packet, hangs, or misses a target of the specification. It is minor when only a figure or a setting of the plan was wrong. The testbench runs (``+test=...``), unit tests and Murphi models named below pass at this revision. The placement rows refer to run r03 of the run records. Rows R14 and R16 are still open.
 
@@ -129,6 +129,11 @@ A fault is serious when the router loses or corrupts a packet, hangs, or misses 
      - minor
      - A write of ``NODE`` with a coordinate at or above the size in that dimension, or of ``SIZE`` with a size at or below the node coordinate, ends with ``apb_pslverr`` and changes nothing. To move a node beyond the current size, ``SIZE`` is written first.
      - unit test ``apb_regs`` (both checks in every dimension at their limit, beyond it and one inside it, and ``SIZE`` written before ``NODE``)
+   * - R24
+     - The core holds 0x00FF in ``DISCARD`` of X+, and software reads it. The snapshot is taken and the acknowledge rises. A core reset then rises while the ``pclk`` side still sees that acknowledge, and its first ``clk`` edge cleared the snapshot and set its error bit inside the setup window of the ``pclk`` edge that takes them, so ``apb_pslverr`` and the read data could each take either value (0 with 0x00F0, or 0 with 0). An APB reset also cleared the counter select at the same ``pclk`` edge as its request, while the core could still be taking a snapshot with it.
+     - serious
+     - The ``clk`` half of both handshakes has no reset and follows the request, so a core reset never drops an acknowledge. The hold register, the counter select, the snapshot and its error bit have no reset and load only at their own step of the handshake. A core reset marks the next snapshot of a request that was up during it as an error, and the core sees that reset through two flip-flops.
+     - unit test ``apb_regs`` (an assertion that no qualified data of either handshake changes while the other side can see its request or acknowledge, with core and APB resets swept over every phase of a counter read and a copy), ``+test=core_reset``, ``+test=apb_reset``
 
 Two risks were noted without a fault:
 

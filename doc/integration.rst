@@ -120,7 +120,7 @@ Because the budgets count from the block's mean register arrival, the registers 
 Resets
 ------
 
-``rst_n`` resets the core on ``clk`` and ``presetn`` resets the APB registers on ``pclk``. Each is asserted asynchronously and released through a synchroniser of two ``DFFASRHQNx1`` flip-flops inside the block. Every other register resets synchronously, so keep each clock running while its reset is low and for a few cycles after release. Hold each reset low for at least two cycles of its own clock.
+``rst_n`` resets the core on ``clk`` and ``presetn`` resets the APB registers on ``pclk``. Each is asserted asynchronously and released through a synchroniser of two ``DFFASRHQNx1`` flip-flops inside the block. Every other register resets synchronously, so keep each clock running while its reset is low and for a few cycles after release. Hold each reset low for at least four cycles of its own clock.
 
 You can assert either reset alone at any time. The interface description, section Resets and start-up, gives what each does at the pins. In short:
 
@@ -153,7 +153,7 @@ Each link carries a ready signal in each direction, so that neither end sends be
    * - ``inj_ready`` (out)
      - the node, which may inject only in cycles in which it reads 1
 
-An input's ready pin is 1 from the cycle after the core holds its first copy of the configuration until the next core reset. A flit offered while it reads 0 is dropped without a credit. While the ready that an output receives is 0, the output starts no packet, holds its credit counts at 0 and ignores credits. A packet that waits leaves 4 cycles after the ready rises.
+An input's ready pin is 1 from the cycle after the core holds its first copy of the configuration until the next core reset. A flit offered while it reads 0 is dropped without a credit. While the ready that an output receives is 0, the output starts no packet, holds its credit counts at 0 and ignores credits. When the output is idle, a packet that waits leaves 4 cycles after the ready rises.
 
 If your node lowers ``ej_ready``, it must keep it low for at least 4 cycles. After raising it, the node must drop the flits that arrive on each VC before the first head, and it may return a credit for each of them only within 4 cycles. The rest of a packet that was leaving when the ready fell can arrive then. A neighbouring Quercus-RTR does both by itself. The ready pins sit under the same port budgets as the flit pins of their bundle.
 

@@ -232,7 +232,7 @@ Each input buffer holds 64 flits, shared by its VCs. The upstream side of a link
 
 Each output keeps an occupancy count ``occ[v]`` for each downstream VC. Of the downstream buffer's ``total`` slots, ``reserved`` belong to each VC and the rest, ``total - NUM_VCS * reserved``, are shared. A VC uses shared slots for the part of ``occ[v]`` above ``reserved``. A packet of length ``L`` has room on VC ``v`` when ``occ[v] + L <= reserved``, or when ``max(occ[v] + L - reserved, 0) - max(occ[v] - reserved, 0)``, its growth above the reserved slots, is at most the shared slots still free. The arithmetic is signed.
 
-When a packet is granted to an output, the output picks the VC of the packet's class with the lowest count among those with room for it, and the lower VC number on a tie. It adds the whole length to that VC's count. Every credit on ``tx_credit`` subtracts one from the count of ``tx_credit_vc``. A credit for a VC whose count is 0 leaves the count at 0 and, while the output's link is up, adds one to the output's ``CREDIT`` error counter. A credit and a grant on the same VC in the same cycle both apply, and the credit is judged against the count before the grant. A credit is seen by the room rule from the second cycle after it is on the pins.
+For a packet granted to it, the output picks the VC of the packet's class with the lowest count among those with room for it, and the lower VC number on a tie. It adds the whole length to that VC's count. Every credit on ``tx_credit`` subtracts one from the count of ``tx_credit_vc``. A credit for a VC whose count is 0 leaves the count at 0 and, while the output's link is up, adds one to the output's ``CREDIT`` error counter. A packet is granted 3 cycles before its head is on the output pins, and its VC is chosen in the next cycle from counts that hold every credit that was on the pins before the grant cycle. A credit on the pins in the grant cycle and the grant both apply, and the credit is judged against the count before the grant. The room test that decides the grant, and the test of all counts at 0 for new limits, see a credit from the second cycle after it is on the pins.
 
 Arbitration is round-robin at the inputs over their VCs and at the outputs over the inputs. A packet waits at the head of its VC until its output and a downstream VC of its class with room are both free. An output's packet frees it for a new grant in the cycle in which its tail is read, so an output can carry back-to-back packets without an idle cycle, and so can one input VC. When packets of both classes wait for one free output, the output grants the class that did not send its last packet, unless only one of its classes is held for a packet (see below), which is then preferred.
 
@@ -250,7 +250,7 @@ Each input shows on ``rx_ready`` (``inj_ready`` at the injection port) whether i
 
 While the registered ready is 0, the output starts no packet, holds its occupancy counts at 0, takes its limits as they stand in the core, and ignores every credit that arrives, with no ``CREDIT`` count. A packet already in progress when the ready falls is finished on the pins, and the partner drops it. When the ready rises again with the output idle, the output may grant from the next cycle on, starting from empty counts, and a head that waits leaves on the output pins 4 cycles after the first cycle in which ``tx_ready`` reads 1.
 
-A packet may still be leaving when the ready rises again, because its flits arrive late at its input. The partner then discards the rest of it and returns credits for those flits. The output therefore stays down until that packet has left the pins and 8 more cycles have passed, and it ignores the credits of that time.
+A packet may still be leaving when the ready rises again, because its flits arrive late at its input. The partner then discards the rest of it and returns credits for those flits. The output therefore stays down until the eighth cycle after the one in which the tail of that packet was on the pins, and it can grant again from that cycle. It ignores the credits of that time.
 
 A partner that lowers its ready must keep it low for at least 4 cycles, so that no head granted before the fall reaches it. After it raises its ready, it must drop the flits that arrive before the first head of each VC, and return a credit for each of them within 4 cycles or not at all. A Quercus-RTR input does both, because its ready falls only with a core reset.
 
@@ -278,7 +278,7 @@ The following outcomes hold wherever requests meet on one resource.
      - the held packet is granted first, the other class goes on
    * - a freed slot and a discarded flit of one input in one cycle
      - both credits are returned, one per cycle
-   * - a credit and a grant on one downstream VC in one cycle
+   * - a credit on the pins in the grant cycle of a packet on the same downstream VC
      - both apply, the credit judged against the count before the grant
    * - an APB write to a register while a copy of the configuration is in flight
      - the write lands in the APB register at once and reaches the core with the next copy after a ``COMMIT`` write
@@ -294,7 +294,7 @@ Latency and throughput
 
 A head flit that finds its VC and output idle, with no other packet in the router, appears on the output pins 5 cycles after the cycle in which it is on the input pins. Each following flit of the packet follows one cycle behind, if it arrived one cycle behind. The specification's limit is 7 cycles. A head that waits only for its output's link leaves 4 cycles after ``tx_ready`` rises.
 
-Each output can send one flit in every cycle, and each input can accept one in every cycle. With every input sending each packet to a different output, every output carries one flit per cycle.
+Each output can send one flit in every cycle, and each input can accept one in every cycle. With every input sending each packet to a different output, one packet at a time on each link as a Quercus-RTR output sends them, every output carries one flit per cycle.
 
 Framing and errors
 ------------------
@@ -332,9 +332,9 @@ Each input checks every flit before it is stored, against the framing of the fli
      - discarded, with the rest of its packet
      - ``OVERFLOW`` for each flit
 
-A packet that ends early, at an early tail or at a missing tail, gives its unused reserved slots back at once, and the next flit of its VC is due as a head. It still leaves whole. The output sends it at its full length, with filler flits of zero data after its last stored flit and with the head and tail marks given by the length, so the counts downstream stay right. Filler flits take no slot and return no credit. A flit that cuts a packet short and also has wrong marks of its own adds 2 to ``MARKS``. A packet that is being discarded for overflow is framed by its length, except that a head mark ends it like a missing tail.
+A packet that ends early, at an early tail or at a missing tail, gives its unused reserved slots back at once, and the next flit of its VC is due as a head. It still leaves whole. The output sends it at its full length, with filler flits of zero data after its last stored flit and with the head and tail marks given by the length, so the counts downstream stay right. Filler flits take no slot and return no credit. A flit that cuts a packet short and also has wrong marks of its own adds 2 to ``MARKS``. A packet that is being discarded for overflow is framed by its length, except that a head mark ends it like a missing tail. That head mark adds 1 to ``MARKS``, and the marks of the discarded flits are not checked.
 
-Free slots are counted after deducting those still owed to packets whose heads are stored. A head is admitted only when its whole length fits, so a body flit that framing accepts always finds a slot. An overflow means that the upstream side broke the room rule. Every flit that arrives while the input is ready returns exactly one credit, when its slot is freed or when it is discarded. A bad packet costs only itself, and the packets after it, on its VC and on the other VCs, arrive intact.
+Free slots are counted after deducting those still owed to packets whose heads are stored. A head is admitted only when its whole length fits, so a body flit that framing accepts always finds a slot. An overflow means that the upstream side broke the room rule. Every flit that arrives while the input is ready returns exactly one credit, when its slot is freed or when it is discarded. A bad packet costs only itself, and the packets after it, on its VC and on the other VCs, arrive intact. Until the head mark that cuts it short arrives, a granted packet with a missing tail holds its input and its output, as a packet whose next flit is late does.
 
 Every counter is 16 bits wide, saturates at 65,535, and is cleared only by a core reset.
 
@@ -411,7 +411,7 @@ An access ends with ``apb_pslverr`` in these cases:
 - an access to an offset that the table does not list
 - a read of an error counter while the core is in reset or not yet ready, or when the core enters reset before the read completes
 
-``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
+``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. It also reads 1 during a core reset and the start-up copy, from the ``pclk`` cycle after ``core_ready`` reads 0 until that copy has landed. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
 
 The node coordinates therefore always lie inside the ring, in the registers and in the core's shadow. To move a node to a coordinate beyond the current size, write ``SIZE`` first. Where a ring also shrinks below the old coordinate, write a ``NODE`` that lies inside both the old and the new ring first, then ``SIZE``, then the new ``NODE``. A dateline at or beyond the ring size is accepted as written. The packets in that ring then never cross a dateline and never change class, so the ring can deadlock under load.
 
@@ -425,7 +425,7 @@ After an APB reset alone, the APB registers hold their reset values while the co
 Error counter reads
 ~~~~~~~~~~~~~~~~~~~
 
-A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, at most eight ``pclk`` cycles while ``clk`` runs at its specified period. The value is the count at one instant during the access. A read that completes before a core reset reaches the counters returns the count without an error.
+A read of an error counter fetches the count from the core through a handshake, with ``apb_pready`` low for the wait states, at most eight ``pclk`` cycles while ``clk`` runs at its specified period. The value is the count at one instant during the access. When a core reset starts during a read, the read ends either with the count that the core took before the reset, without an error, or with ``apb_pslverr`` and 0, never with a mix of the two.
 
 Resets and start-up
 -------------------

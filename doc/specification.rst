@@ -86,10 +86,10 @@ A head flit that finds its VC and its output idle, with no other packet in the r
      - framing check, route compute, slot popped from the free list and appended to the VC, SRAM write, route record stored
    * - 2
      - allocation
-     - VC and switch allocation, downstream VC chosen, grant registered
+     - VC and switch allocation, grant registered
    * - 3
      - read address
-     - head slot of the granted VC taken off its list, SRAM read address applied
+     - downstream VC chosen, head slot of the granted VC taken off its list, SRAM read address applied
    * - 4
      - crossbar
      - SRAM data through the crossbar slice into the output register
@@ -227,7 +227,7 @@ The bound of 9 cycles is the worst case of one packet on each side. In the cycle
 Link ready
 ~~~~~~~~~~
 
-Each input registers ``core_ready`` into its ``rx_ready`` pin and takes a flit only when that register is 1, so the pin shows exactly the cycles of acceptance. Each output registers ``tx_ready``. The link is up when that register is 1 and either it was up in the last cycle or the output is idle, with no open packet, no flit in the send stage or the output register and no flit sent during the last 8 cycles while the link was down. The link state is a function of flip-flops only. The allocator keeps a register of its own for each output's link state, loaded from the output port's figure for the next cycle, which is built from the next values of the same flip-flops and the ``tx_ready`` pin. The allocation loop then starts from a flip-flop inside the allocator, not from the output port at the die's edge. While the link is down, the allocator treats the output as busy, the output takes its limits every cycle, which holds the counts at 0, and it neither applies nor counts a credit.
+Each input registers ``core_ready`` into its ``rx_ready`` pin and takes a flit only when that register is 1, so the pin shows exactly the cycles of acceptance. Each output registers ``tx_ready``. The link is up when that register is 1 and either it was up in the last cycle or the output is idle, with no open packet, no flit in the send stage or the output register, and at least 8 cycles since the last flit that it sent while the link was down. The link state is a function of flip-flops only. The allocator keeps a register of its own for each output's link state, loaded from the output port's figure for the next cycle, which is built from the next values of the same flip-flops and the ``tx_ready`` pin. The allocation loop then starts from a flip-flop inside the allocator, not from the output port at the die's edge. While the link is down, the allocator treats the output as busy, the output takes its limits every cycle, which holds the counts at 0, and it neither applies nor counts a credit.
 
 Credit loop
 ~~~~~~~~~~~
@@ -264,12 +264,14 @@ Crossings
 
 The configuration registers live on ``pclk``. After each ``COMMIT`` write, and whenever the core is not ready, the whole set is carried to a shadow on ``clk`` by a four-phase request and acknowledge handshake. A ``COMMIT`` that lands while a copy is in flight leaves one copy pending, which starts when the handshake is idle again. The data is held while the request is up, so it crosses as a qualified bus with only the request and the acknowledge synchronised. The error counters live on ``clk``, and an APB read fetches a snapshot of one through a second four-phase handshake. The core's reset state crosses to ``pclk`` through a synchroniser, so that ``STATUS`` can show it and a counter read can be refused while the core is in reset.
 
-A reset on one side clears only that side's half of a handshake. Both handshakes return to their idle state when either side resets in any phase, and neither side ever sees a spurious request. The core asks for a copy each time it leaves reset, and ``core_ready`` rises only when that copy has landed. The input ready pins follow ``core_ready`` one cycle later.
+The ``clk`` half of each handshake, the request synchroniser and the acknowledge, has no reset. It follows the request, which the APB reset clears, so a core reset never drops an acknowledge that the ``pclk`` side can still see. The data behind each handshake has no reset either and changes only at one step of its own handshake. The hold register and the counter select load only when a request starts, which waits until the acknowledge has been seen low. The snapshot and its error bit load only in the cycle in which the core raises the acknowledge. No qualified data therefore changes while the other side can see its request or acknowledge, whichever domain resets and in whatever phase, and the APB read data and ``apb_pslverr`` of a counter read come from one still value.
+
+The core takes its steps of both handshakes only outside a core reset, and it sees that reset through two flip-flops, so that the reset's asynchronous assertion never catches a load halfway. A counter read whose request was up during a core reset is answered after it with the error bit set, and ends with ``apb_pslverr``. A read that the core answered before the reset ends with that count, unless the ``pclk`` side sees ``core_ready`` fall first and ends it with ``apb_pslverr``. The core asks for a copy each time it leaves reset, and ``core_ready`` rises only when that copy has landed. The input ready pins follow ``core_ready`` one cycle later.
 
 Resets
 ~~~~~~
 
-Each reset pin is asserted asynchronously and released through a reset synchroniser in its domain, two ``DFFASRHQNx1`` flip-flops that are the only ones in the block without scan. All other flip-flops have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The clocks must therefore run while their resets are low. When ``scan_mode`` is 1 the synchronisers are bypassed and the reset pins drive the resets directly.
+Each reset pin is asserted asynchronously and released through a reset synchroniser in its domain, two ``DFFASRHQNx1`` flip-flops that are the only ones in the block without scan. All other flip-flops that are reset have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The flip-flops of both handshakes on ``clk`` and the data behind them have no reset (see Crossings). The clocks must therefore run while their resets are low. When ``scan_mode`` is 1 the synchronisers are bypassed and the reset pins drive the resets directly.
 
 What each reset alone does is part of the contract, given in the interface description, section Resets and start-up. Inside the block it means the following. A core reset clears the buffers, the lists, the occupancy counts, the pending credits, the room holds and the error counters, and it returns no credit. After it, every VC expects a head, so flits of a packet cut by the reset are discarded until the next head mark. An APB reset returns the registers to their reset values and holds ``apb_pready`` low, while the core keeps its shadow.
 
@@ -282,7 +284,7 @@ Clock gates are placed on register groups that are written seldom:
 - the data register of each output,
 - the configuration shadow and the error counters.
 
-The domain's reset is ORed into every gate enable, so that a synchronous reset reaches every gated register. Without it a register left set by a scan pattern keeps its value through reset, and the free list can hand out one slot twice. The valid, head, tail and VC flip-flops of each output are never gated. The test enable of every gate is ``scan_en``, so all gates are open during shift. A gate that feeds more than a few flip-flops is followed by clock buffers from the tree builder, to stay within the 50 ps clock transition limit.
+The domain's reset is ORed into the enable of every gate whose registers are reset, so that a synchronous reset reaches them. The error counters take the core reset two cycles late, from the two flip-flops named under Crossings. The gates of the hold register and the snapshot, whose registers have no reset, open only to load them. Without it a register left set by a scan pattern keeps its value through reset, and the free list can hand out one slot twice. The valid, head, tail and VC flip-flops of each output are never gated. The test enable of every gate is ``scan_en``, so all gates are open during shift. A gate that feeds more than a few flip-flops is followed by clock buffers from the tree builder, to stay within the 50 ps clock transition limit.
 
 Scan
 ~~~~

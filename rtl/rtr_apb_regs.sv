@@ -214,10 +214,10 @@ module rtr_apb_regs
     end
   end
 
+  // Keep the select through an APB reset, since the core can still take a
+  // snapshot with it in the clk cycles after the request falls
   always_ff @(posedge pclk) begin
-    if (prst) begin
-      counter_select <= '0;
-    end else if (counter_start) begin
+    if (counter_start) begin
       counter_select <= word[4:0];
     end
   end
@@ -379,24 +379,19 @@ module rtr_apb_regs
     end
   end
 
-  // Hold register. The APB reset clears it only once the request is down,
-  // because the core can still be loading its shadow from it in the few clk
-  // cycles after the request falls.
+  // Hold register. It loads only when a copy starts and has no reset, because
+  // the core can still be loading its shadow from it in the few clk cycles
+  // after an APB reset drops the request.
   rtr_clock_gate u_hold_gate (
     .clk(pclk),
-    .enable(copy_start | (prst & ~copy_request)),
+    .enable(copy_start),
     .test_enable(scan_en),
     .gated_clk(hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    if (prst) begin
-      hold_config <= CONFIG_DEFAULT;
-      hold_limit <= {NUM_PORTS{LIMIT_DEFAULT}};
-    end else begin
-      hold_config <= config_value;
-      hold_limit <= limit_value;
-    end
+    hold_config <= config_value;
+    hold_limit <= limit_value;
   end
 
   // Core side

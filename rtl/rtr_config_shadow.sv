@@ -18,25 +18,34 @@ module rtr_config_shadow
   logic request_seen;
   logic load;
   logic shadow_clk;
+  logic reset_first;
+  logic reset_late;
+
+  // Take the core reset through two flops for the handshake. Its assertion
+  // is asynchronous, and the acknowledge must rise or stay low cleanly.
+  always_ff @(posedge clk) begin
+    reset_first <= rst;
+    reset_late <= reset_first;
+  end
 
   // Bring the request across from pclk. The hold register does not change
   // while the request is up, so the shadow below takes it as qualified data.
+  // The handshake flops have no reset. They follow the request, which the
+  // APB reset clears, so a core reset never drops an acknowledge that pclk
+  // can still see.
   rtr_sync u_request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .async_in(copy_request),
     .sync_out(request_seen)
   );
 
-  assign load = request_seen & ~copy_ack;
+  // Land one copy for each request, outside a core reset
+  assign load = request_seen & ~copy_ack & ~reset_late;
 
   // Acknowledge
   always_ff @(posedge clk) begin
-    if (rst) begin
-      copy_ack <= 1'b0;
-    end else begin
-      copy_ack <= request_seen;
-    end
+    copy_ack <= load | (copy_ack & request_seen);
   end
 
   // Shadow

@@ -22,9 +22,18 @@ module rtr_error_counters
   logic [KINDS-1:0][NUM_PORTS-1:0][1:0] error_amount;
   logic [NUM_PORTS*KINDS-1:0][COUNTER_BITS-1:0] counts;
   logic request_seen;
-  logic fresh;
+  logic stale;
   logic load;
   logic snapshot_clk;
+  logic reset_first;
+  logic reset_late;
+
+  // Take the core reset through two flops. Its assertion is asynchronous,
+  // and a load on that edge could catch the counts half cleared.
+  always_ff @(posedge clk) begin
+    reset_first <= rst;
+    reset_late <= reset_first;
+  end
 
   // Order the kinds as their register offsets
   // A marks count can step by two, when one flit cuts a packet short and has wrong marks itself.
@@ -46,7 +55,7 @@ module rtr_error_counters
 
       rtr_clock_gate u_gate (
         .clk(clk),
-        .enable((|error_amount[kind][port]) | rst),
+        .enable((|error_amount[kind][port]) | reset_late),
         .test_enable(scan_en),
         .gated_clk(counter_clk)
       );
@@ -54,7 +63,7 @@ module rtr_error_counters
       assign sum = {1'b0, count} + (COUNTER_BITS+1)'(error_amount[kind][port]);
 
       always_ff @(posedge counter_clk) begin
-        if (rst) begin
+        if (reset_late) begin
           count <= '0;
         end else if (sum[COUNTER_BITS]) begin
           count <= '1;
@@ -68,56 +77,48 @@ module rtr_error_counters
   end
 
   // Bring the read request across from pclk. The select is held while the
-  // request is up, and the snapshot is held while the acknowledge is up, so
-  // both sides take the other's data as qualified.
-  rtr_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_request_sync (
+  // request is up. The snapshot changes only at a load, and the next load
+  // waits for a new request, which pclk raises only once it has seen the
+  // acknowledge fall. The handshake flops have no reset. They follow the
+  // request, which the APB reset clears, so a core reset never drops an
+  // acknowledge that pclk can still see.
+  rtr_sync u_request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .async_in(counter_request),
     .sync_out(request_seen)
   );
 
-  assign load = request_seen & ~counter_ack;
+  // Take one snapshot for each request, outside a core reset
+  assign load = request_seen & ~counter_ack & ~reset_late;
 
   // Acknowledge
   always_ff @(posedge clk) begin
-    if (rst) begin
-      counter_ack <= 1'b0;
-    end else begin
-      counter_ack <= request_seen;
-    end
+    counter_ack <= load | (counter_ack & request_seen);
   end
 
-  // Mark the snapshot as an error from a reset until the first load after
-  // it. The synchroniser resets to 1 to force that load, so that a read
-  // caught by the reset ends with an error even when pclk misses the short
-  // drop of core_ready or still sees the acknowledge from before.
+  // Mark the snapshot as an error when a core reset came while its request
+  // was up. The reset only sets this flag, so the snapshot and its error bit
+  // change at a load alone.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fresh <= 1'b1;
-    end else if (load) begin
-      fresh <= 1'b0;
+    if (reset_late) begin
+      stale <= 1'b1;
+    end else if (~request_seen) begin
+      stale <= 1'b0;
     end
   end
 
   // Snapshot of the selected count
   rtr_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(load | rst),
+    .enable(load),
     .test_enable(scan_en),
     .gated_clk(snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (rst) begin
-      snapshot <= '0;
-      snapshot_error <= 1'b1;
-    end else begin
-      snapshot <= counts[counter_select];
-      snapshot_error <= fresh;
-    end
+    snapshot <= counts[counter_select];
+    snapshot_error <= stale;
   end
 
 endmodule

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 instances; the ceiling is twice that
-cells = 100000
+# planned size, about 50,000 instances (sign-off allows 1.5 times this after synthesis)
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5

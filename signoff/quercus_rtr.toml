@@ -68,45 +68,45 @@ reason = "core_ready is a level that STATUS shows and that refuses counter reads
 scheme = "synchroniser"
 from = ["u_apb_regs.u_config_shadow.copy_ack"]
 to = ["u_apb_regs.u_copy_ack_sync.first_stage"]
-reason = "acknowledge of the four-phase configuration copy, a level that changes only after the request has been seen"
+reason = "acknowledge of the four-phase configuration copy, a level that rises when the copy lands and falls only once the request has been seen low. Its flops have no reset and follow the request, so a core reset never drops it."
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.u_error_counters.counter_ack"]
 to = ["u_apb_regs.u_counter_ack_sync.first_stage"]
-reason = "acknowledge of the four-phase counter read, a level that changes only after the request has been seen"
+reason = "acknowledge of the four-phase counter read, a level that rises with the snapshot and falls only once the request has been seen low. Its flops have no reset and follow the request, so a core reset never drops it."
 
 # Requests from pclk into clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.copy_request"]
 to = ["u_apb_regs.u_config_shadow.u_request_sync.first_stage"]
-reason = "request of the four-phase configuration copy, held until the acknowledge returns"
+reason = "request of the four-phase configuration copy, held until the acknowledge returns, and cleared by the APB reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.counter_request"]
 to = ["u_apb_regs.u_error_counters.u_request_sync.first_stage"]
-reason = "request of the four-phase counter read, held until the acknowledge returns"
+reason = "request of the four-phase counter read, held until the acknowledge returns, and cleared by the APB reset"
 
 # Held data behind the handshakes
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.hold_config", "u_apb_regs.hold_limit"]
 to = ["u_apb_regs.u_config_shadow.node_config", "u_apb_regs.u_config_shadow.limit"]
-reason = "the hold register loads only while no copy is requested and stays still while the request is up. The shadow's clock gate opens on the request out of u_config_shadow.u_request_sync."
+reason = "the hold register has no reset and loads only when a copy starts, with the request down and the acknowledge seen low, so it stays still while the clk side can see the request, an APB reset included. The shadow's clock gate opens on the request out of u_config_shadow.u_request_sync."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.counter_select"]
 to = ["u_apb_regs.u_error_counters.snapshot"]
-reason = "the select loads only when a counter read starts and stays still while the request is up. The snapshot's clock gate opens on the request out of u_error_counters.u_request_sync."
+reason = "the select has no reset and loads only when a counter read starts, with the request down and the acknowledge seen low, so it stays still while the clk side can see the request, an APB reset included. The snapshot's clock gate opens on the request out of u_error_counters.u_request_sync."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_error_counters.snapshot", "u_apb_regs.u_error_counters.snapshot_error"]
 to = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
-reason = "the snapshot loads before the acknowledge rises and stays still while it is up. Read data and error take it only on the acknowledge out of u_counter_ack_sync."
+reason = "the snapshot and its error bit change only at a load, in the cycle in which the acknowledge rises, and no reset changes them. The next load waits for a new request, which pclk raises only once it has seen the acknowledge low, so they stay still while pclk can see the acknowledge. Read data and error take them only on the acknowledge out of u_counter_ack_sync, so both come from one still value."
 
 # Resets through their synchronisers
 [[crossing]]
