@@ -222,6 +222,17 @@ eco-wires-case:
 	! $(ORFS) RUN_LOG_NAME_STEM=eco_wires_case RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/route_eco_wires_closed.tcl run
 	grep -q 'nets lost their detailed wires' $(FLOW_DIR)/logs/asap7/quercus_rtr/$(FLOW_VARIANT)/eco_wires_case.log
 
+# Run the APB register unit test, then see its handshake check fail on error counters whose
+# snapshot a core reset clears
+.PHONY: apb-regs-unit
+apb-regs-unit:
+	tests/unit/apb_regs/run.sh
+	@mkdir -p build/unit
+	! BUILD=build/unit/apb_regs_bad tests/unit/apb_regs/run.sh tests/cases/apb_regs_snapshot_reset.patch \
+	  > build/unit/apb_regs_bad.log 2>&1
+	grep -q 'FAIL qualified data: snapshot/snapshot_error changed' build/unit/apb_regs_bad.log
+	@echo "apb-regs-unit: the unit test passed, and its handshake check failed on the bad input as it should"
+
 # Prove the allocator against its form of the RTL freeze, then see the proof fail on a bad input
 # The bad input keeps the VC turn on the VC just read. Only unproven points count as its failure,
 # so that a crash of the proof is not taken for one.
@@ -264,6 +275,7 @@ signoff: finish
 	@status=0; \
 	signoff run signoff/quercus_rtr.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory clock-slew || status=1; \
 	exit $$status
 
 # Hand-off views
@@ -329,6 +341,17 @@ $(VIEWS)/clock_layers.txt: $(VIEW_DATABASE) scripts/check/clock_layers.tcl
 	rm -f build/checks/clocks/clock_layers.txt
 	$(MAKE) --no-print-directory clock-layers || echo "views: make clock-layers failed, and its report is copied as it stands"
 	cp build/checks/clocks/clock_layers.txt $@
+
+# Clock pin transitions of each mode at each corner, one session each
+CLOCK_SLEW := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_slew_$(mode)_$(corner).txt))
+
+.PHONY: clock-slew
+clock-slew: $(CLOCK_SLEW)
+	@cat $^ | grep '^clock_slew:'
+
+$(VIEWS)/clock_slew_%.txt: $(VIEW_DATABASE) $(VIEW_SPEF) $(VIEWS)/quercus_rtr.func.sdc $(VIEWS)/quercus_rtr.shift.sdc \
+		scripts/views/clock_slew.tcl scripts/views/libraries.tcl
+	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_SESSION) scripts/views/clock_slew.tcl
 
 # Hold the abstract to the final DEF
 check-abstract:

@@ -21,14 +21,16 @@ verdict() {
   fi
 }
 
-# Start the function checks and the four-state simulation beside the flow
-# Neither reads or writes the flow's files, and synthesis keeps a single thread busy.
-echo "ci: signoff function checks, the four-state simulation and the flow through placement start side by side"
+# Start the function checks, the four-state simulation and the APB register unit test beside the flow
+# None of them reads or writes the flow's files, and synthesis keeps a single thread busy.
+echo "ci: signoff function checks, the four-state simulation, the APB register unit test and the flow through placement start side by side"
 signoff run signoff/quercus_rtr.toml --only lock,design,bench,coverage,mutants \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
 tests/xcheck/run.sh > "$out/xcheck.log" 2>&1 &
 xcheck_pid=$!
+make apb-regs-unit > "$out/apb_regs_unit.log" 2>&1 &
+apb_regs_pid=$!
 
 # Run the flow through placement
 make place > "$out/place.log" 2>&1
@@ -68,6 +70,8 @@ fi
 # Collect the steps that ran beside the flow
 wait "$xcheck_pid"
 verdict xcheck $?
+wait "$apb_regs_pid"
+verdict apb_regs_unit $?
 wait "$function_pid"
 verdict function $?
 

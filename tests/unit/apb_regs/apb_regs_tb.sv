@@ -7,7 +7,8 @@ module apb_regs_tb
 );
 
   logic pclk = 1'b0;
-  logic prst = 1'b1;
+  logic presetn = 1'b0;
+  logic prst;
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic scan_en = 1'b0;
@@ -37,6 +38,170 @@ module apb_regs_tb
   // Clocks, asynchronous to each other
   always #5 pclk = ~pclk;
   always #0.588 clk = ~clk;
+
+  // Model the APB reset synchroniser
+  // presetn is asserted at once and released through two flops of pclk.
+  logic [1:0] apb_reset_pclk = 2'b11;
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_reset_pclk <= 2'b11;
+    end else begin
+      apb_reset_pclk <= {apb_reset_pclk[0], 1'b0};
+    end
+  end
+
+  assign prst = apb_reset_pclk[1];
+
+  // Name the scenario in reports
+  string section_name = "start-up";
+  string phase = "";
+  int fired[string];
+
+  task automatic section(input string name);
+    section_name = name;
+    phase = "";
+    $display("apb_regs: %s", name);
+  endtask
+
+  function automatic string raised(input logic [2:0] view, input string name2, input string name1,
+                                   input string name0);
+    string names = "";
+    if (view[2] === 1'b1) names = {names, " ", name2};
+    if (view[1] === 1'b1) names = {names, " ", name1};
+    if (view[0] === 1'b1) names = {names, " ", name0};
+    return names;
+  endfunction
+
+  task automatic qualified_change(input int number, input string data_name, input string qualifiers,
+                                  input realtime when);
+    string key;
+    key = $sformatf("%s, property %0d", section_name, number);
+    failures++;
+    fired[key]++;
+    if (fired[key] <= 3) begin
+      $display("  FAIL qualified data: %s changed at %0.3f ns while up:%s (%s%s)", data_name, when, qualifiers,
+               section_name, phase);
+    end
+  endtask
+
+  // Check qualified data against its qualifiers
+  // Sample 1 ps after every edge of either clock. Data that differs from the
+  // last sample changed at the last edge, when the qualifiers still showed
+  // the last sample's values.
+  localparam int HOLD_BITS = $bits(node_config_t) + NUM_PORTS * $bits(credit_limit_t);
+
+  logic [COUNTER_BITS:0] snapshot_last;
+  logic [2:0] counter_ack_last;
+  logic [4:0] select_last;
+  logic [2:0] counter_request_last;
+  logic [HOLD_BITS-1:0] hold_last;
+  logic [2:0] copy_request_last;
+  realtime edge_last;
+
+  always @(posedge clk or posedge pclk) begin
+    logic [COUNTER_BITS:0] snapshot_now;
+    logic [HOLD_BITS-1:0] hold_now;
+    #0.001;
+    snapshot_now = {dut.u_error_counters.snapshot, dut.u_error_counters.snapshot_error};
+    hold_now = {dut.hold_config, dut.hold_limit};
+
+    if (snapshot_now !== snapshot_last && (|counter_ack_last) === 1'b1) begin
+      qualified_change(1, "snapshot/snapshot_error", raised(counter_ack_last, "counter_ack",
+                       "u_counter_ack_sync.first_stage", "counter_ack_seen"), edge_last);
+    end
+    if (dut.counter_select !== select_last && (|counter_request_last) === 1'b1) begin
+      qualified_change(2, "counter_select", raised(counter_request_last, "counter_request",
+                       "u_error_counters.u_request_sync.first_stage", "u_error_counters.request_seen"), edge_last);
+    end
+    if (hold_now !== hold_last && (|copy_request_last) === 1'b1) begin
+      qualified_change(3, "hold_config/hold_limit", raised(copy_request_last, "copy_request",
+                       "u_config_shadow.u_request_sync.first_stage", "u_config_shadow.request_seen"), edge_last);
+    end
+
+    snapshot_last = snapshot_now;
+    counter_ack_last = {dut.counter_ack, dut.u_counter_ack_sync.first_stage, dut.counter_ack_seen};
+    select_last = dut.counter_select;
+    counter_request_last = {dut.counter_request, dut.u_error_counters.u_request_sync.first_stage,
+                            dut.u_error_counters.request_seen};
+    hold_last = hold_now;
+    copy_request_last = {dut.copy_request, dut.u_config_shadow.u_request_sync.first_stage,
+                         dut.u_config_shadow.request_seen};
+    edge_last = $realtime - 0.001;
+  end
+
+  // Check counter read outcomes at the pins
+  // A read ends with PSLVERR and PRDATA 0, or without PSLVERR and with a
+  // count that the counter held at some instant between setup and completion.
+  // Counts stop being collected when the core reset rises, because a read
+  // that the reset reaches before it completes must end with PSLVERR.
+  logic read_armed = 1'b0;
+  logic read_open = 1'b0;
+  logic read_reset;
+  logic [4:0] read_index;
+  logic [COUNTER_BITS-1:0] read_held[$];
+  int counter_reads = 0;
+  int counter_read_errors = 0;
+
+  task automatic read_outcome();
+    logic legal = 1'b0;
+    string held = "";
+    counter_reads++;
+    if (apb_pslverr === 1'b1) begin
+      counter_read_errors++;
+      legal = apb_prdata === 32'h0;
+    end else if (apb_pslverr === 1'b0) begin
+      foreach (read_held[i]) begin
+        if (apb_prdata === {16'b0, read_held[i]}) legal = 1'b1;
+      end
+    end
+    if (!legal) begin
+      foreach (read_held[i]) held = {held, $sformatf(" %h", read_held[i])};
+      $display("  FAIL counter read outcome at %0.3f ns: PSLVERR %b PRDATA %h, counts during the access:%s (%s%s)",
+               $realtime, apb_pslverr, apb_prdata, held, section_name, phase);
+      failures++;
+    end
+  endtask
+
+  // Close a read when it completes, or drop it when PSEL falls first
+  // PSEL falls before PREADY only when an APB reset cuts the transfer short.
+  always @(negedge pclk) begin
+    if (read_open && apb_psel && apb_penable && apb_pready) begin
+      read_outcome();
+      read_open = 1'b0;
+    end else if (read_open && !apb_psel) begin
+      read_open = 1'b0;
+    end
+    if (apb_psel && !apb_penable && !apb_pwrite && apb_paddr[1:0] == 2'b00 && apb_paddr[11:7] == 5'b00010
+        && apb_paddr[6:4] != 3'd7) begin
+      read_armed = 1'b1;
+      read_index = apb_paddr[6:2];
+    end
+  end
+
+  // Open the read at its setup edge
+  always @(posedge pclk) begin
+    if (read_armed) begin
+      read_armed = 1'b0;
+      read_open = 1'b1;
+      read_reset = rst;
+      read_held.delete();
+      if (!rst) begin
+        read_held.push_back(dut.u_error_counters.counts[read_index]);
+      end
+    end
+  end
+
+  always @(posedge rst) begin
+    read_reset = 1'b1;
+  end
+
+  // Collect the counts held during the read
+  always @(dut.u_error_counters.counts) begin
+    if (read_open && !read_reset) begin
+      read_held.push_back(dut.u_error_counters.counts[read_index]);
+    end
+  end
 
   // Stop a hung run
   initial begin
@@ -159,25 +324,176 @@ module apb_regs_tb
   task automatic release_resets();
     repeat (3) @(posedge pclk);
     #1;
-    prst = 1'b0;
+    presetn = 1'b1;
     @(posedge clk);
     #0.1;
     rst = 1'b0;
+  endtask
+
+  // Add a known amount to one counter
+  task automatic fill(ref logic [NUM_PORTS-1:0] error, input int port, input int amount);
+    @(posedge clk);
+    #0.1;
+    error[port] = 1'b1;
+    repeat (amount) @(posedge clk);
+    #0.1;
+    error[port] = 1'b0;
+  endtask
+
+  // Assert the core reset between edges and release it just after an edge
+  task automatic core_reset(input real offset, input int width);
+    #(offset);
+    rst = 1'b1;
+    repeat (width) @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+  endtask
+
+  // Read DISCARD of input 3, holding 0x00FF, across a core reset
+  // The read before it selects another counter, so that a select loaded in
+  // the wrong phase shows as a change.
+  task automatic read_through_core_reset(input bit from_ack, input int delay, input real offset, input int width);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    string start = from_ack ? "counter_ack rises" : "the transfer starts";
+    phase = $sformatf(", reset %0d cycles and %0.2f ns after %s, %0d cycles wide", delay, offset, start, width);
+    read_expect(counter_address(0, 1), 32'h0);
+    fork
+      apb(1'b0, counter_address(3, 0), '0, data, error, waits);
+      begin
+        if (from_ack) begin
+          @(posedge dut.counter_ack);
+        end else begin
+          @(posedge pclk);
+        end
+        repeat (delay) @(posedge clk);
+        core_reset(offset, width);
+      end
+    join
+
+    // Read again once the core is ready
+    repeat (4) @(posedge pclk);
+    wait_copied();
+    fill(error_discard, 3, 255);
+    read_expect(counter_address(3, 0), 32'h00ff);
+  endtask
+
+  // Read the same counter across an APB reset
+  task automatic read_through_apb_reset(input int delay, input real offset, input int width);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    phase = $sformatf(", APB reset %0d cycles and %0.2f ns after the transfer starts, %0d cycles wide", delay,
+                      offset, width);
+    read_expect(counter_address(0, 1), 32'h0);
+    fork
+      begin
+        fork
+          apb(1'b0, counter_address(3, 0), '0, data, error, waits);
+        join_none
+        @(posedge pclk);
+        repeat (delay) @(posedge clk);
+        #(offset);
+        presetn = 1'b0;
+        repeat (width) @(posedge pclk);
+        disable fork;
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        presetn = 1'b1;
+      end
+    join
+    read_expect(counter_address(3, 0), 32'h00ff);
+  endtask
+
+  // Commit a new NODE across a core reset
+  task automatic copy_through_core_reset(input int delay, input real offset, input int width,
+                                         input logic [3:0] node);
+    phase = $sformatf(", reset %0d cycles and %0.2f ns after copy_request rises, %0d cycles wide", delay, offset,
+                      width);
+    fork
+      begin
+        write_ok(12'h000, {28'b0, node});
+        commit();
+      end
+      begin
+        @(posedge dut.copy_request);
+        repeat (delay) @(posedge clk);
+        core_reset(offset, width);
+      end
+    join
+
+    // Expect the new NODE from the start-up copy
+    repeat (4) @(posedge pclk);
+    wait_copied();
+    check_shadow({28'b0, node}, 32'h0010_1010, 32'h000f_0707, 6, 32'h0540);
+    read_expect(counter_address(3, 0), 32'h0);
+  endtask
+
+  // Commit NODE 6 over NODE 5 across an APB reset
+  task automatic copy_through_apb_reset(input int delay, input real offset, input int width);
+    phase = "";
+    write_ok(12'h004, 32'h0010_1010);
+    write_ok(12'h000, 32'h0000_0005);
+    commit();
+    wait_copied();
+    check("shadow node before the APB reset", packed_node(node_config), 32'h5);
+
+    phase = $sformatf(", APB reset %0d cycles and %0.2f ns after copy_request rises, %0d cycles wide", delay,
+                      offset, width);
+    fork
+      begin
+        fork
+          begin
+            write_ok(12'h000, 32'h0000_0006);
+            commit();
+          end
+        join_none
+        @(posedge dut.copy_request);
+        repeat (delay) @(posedge clk);
+        #(offset);
+        presetn = 1'b0;
+        repeat (width) @(posedge pclk);
+        disable fork;
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        presetn = 1'b1;
+      end
+    join
+
+    // Accept the old copy or the new one, never the reset values
+    if (packed_node(node_config) != 32'h5 && packed_node(node_config) != 32'h6) begin
+      $display("  FAIL APB reset in copy%s: node %h", phase, packed_node(node_config));
+      failures++;
+    end
+    check("shadow size after APB reset in copy",
+          {11'b0, node_config.size_z, 3'b0, node_config.size_y, 3'b0, node_config.size_x}, 32'h0010_1010);
+    check("core_ready through APB reset in copy", 32'(core_ready), 1);
+    read_expect(12'h000, 32'h0);
+    read_expect(counter_address(3, 0), 32'h00ff);
   endtask
 
   initial begin
     logic [31:0] data;
     logic error;
     int waits;
+    int reads_before;
+    int errors_before;
+    real offsets[4] = '{0.1, 0.35, 0.65, 0.95};
+    int core_widths[3] = '{6, 9, 30};
+    int apb_widths[2] = '{5, 8};
+    int copies = 0;
 
     // Start from both resets
-    $display("apb_regs: reset and start-up copy");
+    section("reset and start-up copy");
     release_resets();
     wait_copied();
     check("core_ready", 32'(core_ready), 1);
     check_shadow(32'h0, 32'h00100808, 32'h000f0707, 0, 32'h0540);
 
-    $display("apb_regs: reset values");
+    section("reset values");
     read_expect(12'h000, 32'h0);
     read_expect(12'h004, 32'h00100808);
     read_expect(12'h008, 32'h000f0707);
@@ -190,7 +506,7 @@ module apb_regs_tb
       end
     end
 
-    $display("apb_regs: writes reach the core only with COMMIT");
+    section("writes reach the core only with COMMIT");
     write_ok(12'h000, 32'hfff3_f2f1);
     write_ok(12'h004, 32'h0004_0a03);
     write_ok(12'h008, 32'h0003_0902);
@@ -212,7 +528,7 @@ module apb_regs_tb
     wait_copied();
     check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
 
-    $display("apb_regs: COMMIT during a copy sends one more copy");
+    section("COMMIT during a copy sends one more copy");
     write_ok(12'h000, 32'h0000_0001);
     commit();
     write_ok(12'h000, 32'h0000_0002);
@@ -224,7 +540,7 @@ module apb_regs_tb
     commit();
     wait_copied();
 
-    $display("apb_regs: refused accesses");
+    section("refused accesses");
     write_refused(12'h004, 32'h0004_0a00);
     write_refused(12'h004, 32'h0011_0a03);
     write_refused(12'h004, 32'h0004_1103);
@@ -248,7 +564,7 @@ module apb_regs_tb
     read_expect(12'h010, {19'b0, 5'd8, 1'b0, 7'(8 * NUM_VCS)});
     write_ok(12'h010, 32'h0000_0540);
 
-    $display("apb_regs: NODE writes against SIZE");
+    section("NODE writes against SIZE");
     for (int shift = 0; shift < 24; shift += 8) begin
       logic [31:0] node;
       logic [31:0] size;
@@ -278,7 +594,7 @@ module apb_regs_tb
       write_ok(12'h000, node);
     end
 
-    $display("apb_regs: SIZE writes against NODE");
+    section("SIZE writes against NODE");
     write_ok(12'h004, 32'h0010_1010);
     write_ok(12'h000, 32'h000b_0a09);
     for (int shift = 0; shift < 24; shift += 8) begin
@@ -318,7 +634,7 @@ module apb_regs_tb
     wait_copied();
     check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
 
-    $display("apb_regs: error counters");
+    section("error counters");
     pulse(error_discard, 2, 3);
     pulse(error_credit, 6, 5);
     pulse(error_overflow, 0, 1);
@@ -349,7 +665,7 @@ module apb_regs_tb
     error_marks[5] = 2'd0;
     read_expect(counter_address(5, 1), 32'd65535);
 
-    $display("apb_regs: counter read while the core is in reset");
+    section("counter read while the core is in reset");
     @(posedge clk);
     #0.1;
     rst = 1'b1;
@@ -366,7 +682,7 @@ module apb_regs_tb
     check_shadow(32'h0003_0201, 32'h0004_0a03, 32'h0003_0902, 3, 32'h0c30);
     read_expect(counter_address(5, 1), 32'd0);
 
-    $display("apb_regs: core reset during each phase of a counter read");
+    section("core reset during each phase of a counter read");
     for (int delay = 0; delay < 70; delay++) begin
       fork
         apb(1'b0, counter_address(2, 0), '0, data, error, waits);
@@ -390,7 +706,7 @@ module apb_regs_tb
       read_expect(counter_address(2, 0), 32'd2);
     end
 
-    $display("apb_regs: core reset during each phase of a copy");
+    section("core reset during each phase of a copy");
     write_ok(12'h004, 32'h0004_0a10);
     for (int delay = 0; delay < 100; delay++) begin
       fork
@@ -413,7 +729,7 @@ module apb_regs_tb
       check("node after core reset in copy", packed_node(node_config), 32'(delay % 16));
     end
 
-    $display("apb_regs: APB reset during each phase of a copy");
+    section("APB reset during each phase of a copy");
     write_ok(12'h000, 32'h0000_0005);
     commit();
     wait_copied();
@@ -427,13 +743,13 @@ module apb_regs_tb
       @(posedge pclk);
       repeat (delay) @(posedge clk);
       #0.1;
-      prst = 1'b1;
+      presetn = 1'b0;
       repeat (3) @(posedge pclk);
       disable fork;
       #1;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
-      prst = 1'b0;
+      presetn = 1'b1;
       if (packed_node(node_config) != 32'h5 && packed_node(node_config) != 32'h6) begin
         $display("  FAIL APB reset after %0d cycles: node %h", delay, packed_node(node_config));
         failures++;
@@ -447,16 +763,16 @@ module apb_regs_tb
       check("node after APB reset", packed_node(node_config), 32'h5);
     end
 
-    $display("apb_regs: APB reset alone keeps the shadow");
+    section("APB reset alone keeps the shadow");
     write_ok(12'h000, 32'h0000_0007);
     commit();
     wait_copied();
     @(posedge pclk);
     #1;
-    prst = 1'b1;
+    presetn = 1'b0;
     repeat (4) @(posedge pclk);
     #1;
-    prst = 1'b0;
+    presetn = 1'b1;
     read_expect(12'h000, 32'h0);
     apb(1'b0, 12'h00c, '0, data, error, waits);
     check("STATUS after APB reset", data, 32'h1);
@@ -470,15 +786,15 @@ module apb_regs_tb
     wait_copied();
     check_shadow(32'h2, 32'h0004_0a03, 32'h000f0707, 0, 32'h0540);
 
-    $display("apb_regs: access in the first cycle after the APB reset");
+    section("access in the first cycle after the APB reset");
     @(posedge pclk);
     #1;
-    prst = 1'b1;
+    presetn = 1'b0;
     repeat (3) @(posedge pclk);
     fork
       begin
         #1;
-        prst = 1'b0;
+        presetn = 1'b1;
       end
       apb(1'b0, 12'h004, '0, data, error, waits);
     join
@@ -486,7 +802,7 @@ module apb_regs_tb
     check("first read error", 32'(error), 0);
     $display("  first access after reset took %0d wait states", waits);
 
-    $display("apb_regs: APB reset during a counter read");
+    section("APB reset during a counter read");
     pulse(error_discard, 2, 2);
     for (int delay = 0; delay < 8; delay++) begin
       fork
@@ -494,23 +810,23 @@ module apb_regs_tb
       join_none
       repeat (delay + 1) @(posedge pclk);
       #1;
-      prst = 1'b1;
+      presetn = 1'b0;
       repeat (3) @(posedge pclk);
       disable fork;
       #1;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
-      prst = 1'b0;
+      presetn = 1'b1;
       read_expect(counter_address(2, 0), 32'd2);
     end
 
-    $display("apb_regs: SIZE first, then NODE beyond the reset size");
+    section("SIZE first, then NODE beyond the reset size");
     @(posedge pclk);
     #1;
-    prst = 1'b1;
+    presetn = 1'b0;
     repeat (3) @(posedge pclk);
     #1;
-    prst = 1'b0;
+    presetn = 1'b1;
     read_expect(12'h000, 32'h0);
     read_expect(12'h004, 32'h0010_0808);
     write_refused(12'h000, 32'h0000_090c);
@@ -522,6 +838,72 @@ module apb_regs_tb
     commit();
     wait_copied();
     check_shadow(32'h0000_090c, 32'h0010_0a0d, 32'h000f0707, 0, 32'h0540);
+
+    section("core reset at each phase of a counter read, from its start");
+    reads_before = counter_reads;
+    errors_before = counter_read_errors;
+    fill(error_discard, 3, 255);
+    for (int delay = 0; delay <= 40; delay++) begin
+      foreach (offsets[step]) begin
+        foreach (core_widths[width]) begin
+          read_through_core_reset(1'b0, delay, offsets[step], core_widths[width]);
+        end
+      end
+    end
+    $display("  %0d counter reads, %0d ended with PSLVERR", counter_reads - reads_before,
+             counter_read_errors - errors_before);
+
+    section("core reset at each phase of a counter read, from its acknowledge");
+    reads_before = counter_reads;
+    errors_before = counter_read_errors;
+    for (int delay = 0; delay <= 60; delay++) begin
+      foreach (offsets[step]) begin
+        foreach (core_widths[width]) begin
+          read_through_core_reset(1'b1, delay, offsets[step], core_widths[width]);
+        end
+      end
+    end
+    $display("  %0d counter reads, %0d ended with PSLVERR", counter_reads - reads_before,
+             counter_read_errors - errors_before);
+
+    section("APB reset at each phase of a counter read");
+    reads_before = counter_reads;
+    errors_before = counter_read_errors;
+    for (int delay = 0; delay <= 80; delay++) begin
+      foreach (offsets[step]) begin
+        foreach (apb_widths[width]) begin
+          read_through_apb_reset(delay, offsets[step], apb_widths[width]);
+        end
+      end
+    end
+    $display("  %0d counter reads, %0d ended with PSLVERR", counter_reads - reads_before,
+             counter_read_errors - errors_before);
+
+    section("core reset at each phase of a copy, from its request");
+    write_ok(12'h004, 32'h0010_1010);
+    for (int delay = 0; delay <= 60; delay++) begin
+      foreach (offsets[step]) begin
+        foreach (core_widths[width]) begin
+          copy_through_core_reset(delay, offsets[step], core_widths[width], 4'(copies % 15 + 1));
+          copies++;
+        end
+      end
+    end
+
+    section("APB reset at each phase of a copy, from its request");
+    fill(error_discard, 3, 255);
+    for (int delay = 0; delay <= 60; delay++) begin
+      foreach (offsets[step]) begin
+        foreach (apb_widths[width]) begin
+          copy_through_apb_reset(delay, offsets[step], apb_widths[width]);
+        end
+      end
+    end
+    phase = "";
+
+    foreach (fired[key]) begin
+      $display("apb_regs: %s: qualified data changed %0d times", key, fired[key]);
+    end
 
     if (failures == 0) begin
       $display("apb_regs: PASS");
