@@ -342,12 +342,17 @@ $(VIEWS)/clock_layers.txt: $(VIEW_DATABASE) scripts/check/clock_layers.tcl
 	$(MAKE) --no-print-directory clock-layers || echo "views: make clock-layers failed, and its report is copied as it stands"
 	cp build/checks/clocks/clock_layers.txt $@
 
-# Clock pin transitions of each mode at each corner, one session each
+# Clock pin transitions of each mode at each corner, one session each, failing on any pin over 50 ps
 CLOCK_SLEW := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_slew_$(mode)_$(corner).txt))
 
 .PHONY: clock-slew
 clock-slew: $(CLOCK_SLEW)
 	@cat $^ | grep '^clock_slew:'
+	@if [ $$(grep -h '^clock_slew:' $^ | wc -l) -ne $(words $(CLOCK_SLEW)) ]; then \
+	  echo "clock-slew: FAIL, a report has no figure"; exit 1; fi
+	@if grep -h '^clock_slew:' $^ | grep -qv ', 0 over '; then \
+	  echo "clock-slew: FAIL, clock pins over 50 ps"; exit 1; fi
+	@echo "clock-slew: PASS, no clock pin over 50 ps"
 
 $(VIEWS)/clock_slew_%.txt: $(VIEW_DATABASE) $(VIEW_SPEF) $(VIEWS)/quercus_rtr.func.sdc $(VIEWS)/quercus_rtr.shift.sdc \
 		scripts/views/clock_slew.tcl scripts/views/libraries.tcl

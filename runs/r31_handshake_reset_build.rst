@@ -99,7 +99,7 @@ Sign-off's clocks check reads the register and SRAM clock pins at TT (42.8 ps, 1
 
 The shift mode reads the same.
 
-The pins over the limit are inputs of leaf buffers, SRAM clock buffers and trunk repeaters. The worst lie on the root net of the ejection output's data register tree behind its clock gate: one BUFx24 drives sixteen BUFx24 leaves spread over about 20 x 20 um (45.6 fF), with 34.9 ps at the driver and 80.6 ps at the far leaves. OpenSTA on sign-off's own SS parasitics and the functional SDC gives the same 80.6 ps, but sign-off's slew report at SS lists 192 pins, all against the 100 ps data limit, so its electrical check does not hold these pins to the clock-path limit of 50 ps. Both are on the pending list. No repair was made in this layout. A trial through the tree stage at commit 28ff697, in a build folder of its own, read 78.5 ps on the same kind of net with wires estimated from the placement, but run r29's routed register clock pins had read 43.3 ps at TT, so the estimate was not trusted and the tree stage was left as it was for this run.
+The pins over the limit are inputs of leaf buffers, SRAM clock buffers and trunk repeaters. The worst lie on the root net of the ejection output's data register tree behind its clock gate: one BUFx24 drives sixteen BUFx24 leaves spread over about 20 x 20 um (45.6 fF), with 34.9 ps at the driver and 80.6 ps at the far leaves. OpenSTA on sign-off's own SS parasitics and the functional SDC gives the same 80.6 ps, but sign-off's slew report at SS lists 192 pins, all against the 100 ps data limit, so its electrical check does not hold these pins to the clock-path limit of 50 ps. Both are on the pending list. In this run ``make clock-slew`` only wrote the reports; it now also fails when a report has no figure or any pin is over 50 ps, which it does on this run's six reports (checked on copies of them, with a passing and an empty report as the other cases). No repair was made in this layout. A trial through the tree stage at commit 28ff697, in a build folder of its own, read 78.5 ps on the same kind of net with wires estimated from the placement, but run r29's routed register clock pins had read 43.3 ps at TT, so the estimate was not trusted and the tree stage was left as it was for this run.
 
 Own checks
 ----------

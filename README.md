@@ -56,7 +56,7 @@ You need the tools of this machine: the `signoff` command, which is the project'
 | `make ci` | the test command that `.ci/run` calls: sign-off's function checks, the flow through placement, the placed-design check and its bad-input cases, sign-off's early checks on the placed database, the four-state simulation and `make apb-regs-unit` |
 | `make views` | the hand-off views of the final database into `build/views`: filled GDS, netlists with and without supply pins, SPEF of each corner, the SDC of each mode, the abstract, the SS and FF timing models and the clock-layer report, then `make check-abstract` |
 | `make apb-regs-unit` | the APB register unit test at two, three and four VCs, with its check that no data behind a clock-crossing handshake changes while the other side can see the handshake, then the same test on its bad input, which must fail |
-| `make clock-slew` | the worst clock pin transition of each mode at SS, TT and FF from the views' parasitics, with every pin over 50 ps, into `build/views` (also run by `make signoff`) |
+| `make clock-slew` | the worst transition on any pin of the clock nets in each mode at SS, TT and FF from the views' parasitics, with every pin over 50 ps, into `build/views`; fails on any such pin (also run by `make signoff`) |
 | `make own-checks` | the project's own layout, clock, clock-layer, scan-shift and four-state checks with their bad-input cases |
 | `make place`, `cts`, `route`, `eco`, `finish` | the flow one stage at a time |
 
