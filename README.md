@@ -42,7 +42,7 @@ Open, each in `signoff/pending` with its figure and run:
 - Clock trunk below M5: 25.40 um on 28 nets (run r31). Tried: the guide lift after global routing (run r26), the router's layer range (run record r28) and the clock gates in columns beside their leaf buffer (runs r30 and r31). What is left lies on trunk and gated-clock nets whose loads stand 1 to 3 um apart and which the router joins on M3 and M4. The bad-input case of this check cannot be judged while the check fails.
 - Size: the design has 113,693 cells against about 50,000 planned, mostly the buffer managers' per-slot arrays (run record r01), and sign-off's size check allows 1.5 times the plan.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
-- `.ci/run` took 29.4 minutes on commit 1eb55fc from a fresh clone with an empty HOME (6 of 6 passed; 29.6 on commit 235f208) against the 20 aimed for, and has not been run since CI gained `make apb-regs-unit`; 26 of them are synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
+- `.ci/run` took 29.1 minutes on commit b1cefde from a fresh clone with an empty HOME (7 of 7 passed, `make apb-regs-unit` among them) against the 20 aimed for; most of it is synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
 
 Details are in the run records (`runs/`), the design review and the specification.
 
