@@ -126,6 +126,6 @@ Commit 9e09b25 takes run r31's SS and FF timing models (the abstract was unchang
     OPEN  slack        41 of 42 items passed, 463 s
     SIGNOFF OPEN quercus_rtr (not signed off): 26 passed; open: size, slack, electrical; not applicable: frozen, antenna, levels, faults, record
 
-Its figures equal run r31's (setup -23.98 ps, hold +0.057 ps, 154.13 mW), and ``runs/signoff.csv`` holds them.
+Its figures equal run r31's (setup -23.98 ps, hold +0.057 ps, 154.13 mW), and ``runs/signoff.csv`` holds them. Its own checks and clock transition reports read as run r31's (clk skew 97.5 ps, 25.40 um below M5, 13 of 14 bad-input cases, the same six ``clock_slew`` lines), and ``make signoff`` exited with status 2 at 03:43:46 on the failing own checks.
 
 ``.ci/run`` ran on commit b1cefde in a fresh clone, under ``env -i`` with only ``PATH``, an empty ``HOME``, ``FLOW_HOME`` and ``PDK_ROOT`` set, beside run r32's own checks: ``ci: 7 passed, 0 failed`` in 1,745 s.
