@@ -411,7 +411,7 @@ An access ends with ``apb_pslverr`` in these cases:
 - an access to an offset that the table does not list
 - a read of an error counter while the core is in reset or not yet ready, or when the core enters reset before the read completes
 
-``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. It also reads 1 during a core reset and the start-up copy, from the ``pclk`` cycle after ``core_ready`` reads 0 until that copy has landed. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
+``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. It also reads 1 during a core reset and the start-up copy, from the ``pclk`` cycle in which ``core_ready`` first reads 0 until that copy has landed. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
 
 The node coordinates therefore always lie inside the ring, in the registers and in the core's shadow. To move a node to a coordinate beyond the current size, write ``SIZE`` first. Where a ring also shrinks below the old coordinate, write a ``NODE`` that lies inside both the old and the new ring first, then ``SIZE``, then the new ``NODE``. A dateline at or beyond the ring size is accepted as written. The packets in that ring then never cross a dateline and never change class, so the ring can deadlock under load.
 

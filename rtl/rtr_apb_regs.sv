@@ -223,7 +223,9 @@ module rtr_apb_regs
   end
 
   // Read data
-  assign copy_busy = copy_pending | copy_request | copy_ack_seen;
+  // A copy counts as busy from the cycle in which it starts, since a start-up copy can start in
+  // the cycle in which a finished copy's handshake goes idle.
+  assign copy_busy = copy_start | copy_pending | copy_request | copy_ack_seen;
 
   always_comb begin
     read_value = '0;

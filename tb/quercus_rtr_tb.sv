@@ -753,6 +753,11 @@ module quercus_rtr_tb;
     // Pulse rst_n with the router idle
     task automatic core_reset_pulse(int cycles);
       @(negedge clk);
+      core_reset_now(cycles);
+    endtask
+
+    // Pulse rst_n from this instant
+    task automatic core_reset_now(int cycles);
       rst_n = 1'b0;
       core_resets++;
       apb_just_committed = 0;
@@ -1651,6 +1656,140 @@ module quercus_rtr_tb;
                              bypassed_ready, functional_ready));
       $display("  inputs ready %0d cycles after a core reset's release, %0d with the synchronisers bypassed in scan mode",
                functional_ready, bypassed_ready);
+    endtask
+
+    // Core reset during a COMMIT copy, STATUS read back to back
+    // The COMMIT and the reads drive the APB pins here rather than through the shared driver, which leaves an idle
+    // cycle between transfers. A gap in copy_busy can last one pclk cycle, so it is caught only by reads every second
+    // cycle with the reset's start swept over both phases.
+    task automatic copy_reset_case(real start_ns, int length, node_config_t configuration, inout int not_ready_reads,
+                                   inout int busy_reads);
+      string what = $sformatf("rst_n low %0d cycles from %s", length, commit_time(start_ns));
+      logic [31:0] value;
+      bit ready;
+      bit busy;
+      int first_not_ready = 0;
+      bit returned = 0;
+      bit gap = 0;
+      reg_write(REG_NODE, node_register(configuration));
+      wait (!apb_request);
+
+      // time the reset from the COMMIT's setup, whose transfer ends 1.5 pclk cycles later
+      @(negedge pclk);
+      fork
+        begin
+          #(1.5 * PCLK_PERIOD_NS + start_ns);
+          core_reset_now(length);
+        end
+        begin
+          // write 1 to COMMIT
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = 1'b1;
+          apb_paddr = REG_COMMIT;
+          apb_pwdata = 32'h0000_0001;
+          @(negedge pclk);
+          apb_penable = 1'b1;
+          if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+            board.fail($sformatf("%s: COMMIT write gave pready %b pslverr %b", what, apb_pready, apb_pslverr));
+          apply_write(REG_COMMIT, 32'h0000_0001);
+          @(negedge pclk);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+
+          // read STATUS until core_ready returns after reading 0
+          for (int read = 1; read <= 40; read++) begin
+            @(negedge pclk);
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = 1'b0;
+            apb_paddr = REG_STATUS;
+            @(negedge pclk);
+            apb_penable = 1'b1;
+            value = apb_prdata;
+            if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || value[31:2] != '0)
+              board.fail($sformatf("%s: STATUS read %0d returned %h with pready %b pslverr %b", what, read, value,
+                                   apb_pready, apb_pslverr));
+            ready = value[0];
+            busy = value[1];
+            if (read == 1 && !busy)
+              board.fail($sformatf("%s: STATUS read 1, straight after the COMMIT, returned copy_busy 0", what));
+            if (!ready) begin
+              not_ready_reads++;
+              busy_reads += busy;
+              if (first_not_ready == 0)
+                first_not_ready = read;
+              else if (!busy) begin
+                board.fail($sformatf("%s: STATUS read %0d returned core_ready 0 and copy_busy 0, after read %0d had returned core_ready 0",
+                                     what, read, first_not_ready));
+                gap = 1;
+                break;
+              end
+            end else if (first_not_ready > 0) begin
+              returned = 1;
+              break;
+            end
+          end
+          @(negedge pclk);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          // A reset shorter than a pclk cycle can end before the synchroniser samples core_ready low
+          if (first_not_ready == 0)
+            $display("  %s: no STATUS read returned core_ready 0, so copy_busy was not judged", what);
+          else if (!returned && !gap)
+            board.fail($sformatf("%s: core_ready did not read 1 again within 40 STATUS reads", what));
+        end
+      join
+
+      // wait for the start-up copy and route with the new node
+      wait_copy();
+      if (board.configuration.node != configuration.node)
+        board.fail($sformatf("model: the start-up copy after %s did not carry NODE", what));
+      for (int i = 0; i < NUM_PORTS; i++)
+        senders[i].send(board.packet_to(i, board.random.below(NUM_PORTS), board.random.between(1, MAX_LENGTH), -1,
+                                        board.random.below(2)));
+      wait_drain(500, $sformatf("after a %s", what));
+    endtask
+
+    function automatic string commit_time(real start_ns);
+      if (start_ns < 0.0)
+        return $sformatf("%.1f ns before the COMMIT ended", -start_ns);
+      return $sformatf("%.1f ns after the COMMIT ended", start_ns);
+    endfunction
+
+    task automatic test_copy_reset();
+      node_config_t configuration = CONFIG_DEFAULT;
+      int lengths[2] = '{4, 20};
+      real delays[5] = '{0.6, 2.6, 4.6, 6.6, 8.6};
+      int number = 0;
+      int not_ready_reads;
+      int busy_reads;
+      int judged_reads = 0;
+      real first_ns;
+      real last_ns;
+      $display("copy_reset: core reset during a COMMIT copy, copy_busy read back to back until the start-up copy lands");
+      foreach (lengths[l])
+        for (int offset = -1; offset <= 4; offset++) begin
+          not_ready_reads = 0;
+          busy_reads = 0;
+          foreach (delays[d]) begin
+            configuration.node = '{5'(number % 5), 5'(number % 3), 5'(number % 8)};
+            copy_reset_case(offset * PCLK_PERIOD_NS + delays[d], lengths[l], configuration, not_ready_reads, busy_reads);
+            number++;
+          end
+          first_ns = offset * PCLK_PERIOD_NS + delays[0];
+          last_ns = offset * PCLK_PERIOD_NS + delays[$size(delays) - 1];
+          $display("  cycle %0d: rst_n low %0d cycles from %.1f to %s, %0d STATUS reads with core_ready 0, %0d with copy_busy 1",
+                   cycle, lengths[l], (first_ns < 0.0) ? -first_ns : first_ns, commit_time(last_ns), not_ready_reads,
+                   busy_reads);
+          judged_reads += not_ready_reads;
+        end
+      if (judged_reads == 0)
+        board.fail("copy_reset: no STATUS read of the sweep returned core_ready 0");
+      for (int p = 0; p < NUM_PORTS; p++)
+        receivers[p].commit_limit();
+      $display("  routing as node (%0d, %0d, %0d) after the last start-up copy", board.configuration.node[0],
+               board.configuration.node[1], board.configuration.node[2]);
     endtask
 
     // Fill the ejection to its limits
@@ -2918,7 +3057,11 @@ module quercus_rtr_tb;
         "uniform": test_uniform();
         "interleave": test_interleave();
         "congestion": test_congestion();
-        "core_reset": test_core_reset();
+        "core_reset": begin
+          test_core_reset();
+          test_copy_reset();
+        end
+        "copy_reset": test_copy_reset();
         "apb_reset": test_apb_reset();
         "errors": test_errors();
         "limits": test_limits();
