@@ -62,10 +62,11 @@ FLOORPLAN_INPUTS := $(sort $(wildcard constraints/*.sdc)) \
 	flow/scripts/parasitics.tcl flow/scripts/pins.tcl flow/scripts/post_floorplan.tcl \
 	flow/scripts/scan_replace.tcl flow/scripts/sram_sites.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := flow/scripts/post_global_place.tcl flow/scripts/post_resize.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_detail_place.tcl
-CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/hold_repair.tcl flow/scripts/useful_skew.tcl flow/scripts/clock_gate_columns.tcl
+CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/hold_repair.tcl flow/scripts/useful_skew.tcl flow/scripts/clock_gate_columns.tcl \
+	flow/scripts/clock_balance.tcl
 ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/grt_slew_repair.tcl
 ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
-	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl
+	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/route_resize.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE
@@ -123,7 +124,7 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
 	$(ORFS) NUM_CORES=$(GRT_CORES) do-5_1_grt
 	$(ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route do-5_3_fillcell
 
-# Threshold swaps against the extracted wires of the routed database
+# Threshold swaps and transition repair against the extracted wires of the routed database
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
@@ -133,7 +134,9 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl run
 	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit flow/scripts/route_eco_apply.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/asap7/quercus_rtr/$(FLOW_VARIANT)/5_4_eco_apply.log
-	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) NUM_CORES=$(DRT_CORES) QUERCUS_ECO_STAGE=5_4_eco QUERCUS_EXTRACT_STAGE=5_3_fillcell \
+	  RUN_LOG_NAME_STEM=5_5_resize RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_resize.tcl run
+	cp $(RESULTS)/5_5_resize.odb $@
 	$(ORFS) do-5_route.sdc
 
 # Final report and GDS

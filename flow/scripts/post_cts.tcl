@@ -133,6 +133,13 @@ set ::clock_tree_built 1
 source $::env(QUERCUS_SDC)
 estimate_parasitics -placement
 
+# Hold back the early leaves, in two rounds since each swap changes the load upstream
+# The floor lies 55 ps below the latest sink, because the extracted wires moved single sinks by
+# -16 to +25 ps against this estimate in run r31.
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_balance.tcl]
+clock_balance "round 1" 55.0 45.0 0
+clock_balance "round 2" 55.0 45.0 0
+
 # Move the capture registers of failing paths that start paths with room to later branches
 source [file join [file dirname $::env(POST_CTS_TCL)] useful_skew.tcl]
 

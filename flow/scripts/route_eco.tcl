@@ -208,6 +208,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 route_eco_figures "after the transition swaps"
 
+# Hold back the leaves that the extracted wires show early
+# The tree stage balanced against estimated wires. Here only threshold swaps of the leaf drivers
+# are made, to a floor 72 ps below the latest sink, so that the 80 ps skew limit keeps some room.
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance "routed" 72.0 45.0 1
+route_eco_figures "after the clock balance"
+
 # Check that only thresholds changed
 set changed 0
 set slvt 0
