@@ -409,7 +409,7 @@ An access ends with ``apb_pslverr`` in these cases:
 - a write of ``LIMIT`` with ``reserved`` below 5, ``total`` above 64, or ``NUM_VCS * reserved`` above ``total``
 - a write of ``STATUS`` or of an error counter
 - an access to an offset that the table does not list
-- a read of an error counter while the core is in reset or not yet ready, or when the core enters reset before the read completes
+- a read of an error counter while the core is in reset or not yet ready, and a read that a core reset meets, as Error counter reads gives
 
 ``core_ready`` reads 1 once the core is out of reset and holds a complete copy of the configuration. It crosses to ``pclk`` through a synchroniser, so it can still read 1 for up to three ``pclk`` cycles after a core reset starts. ``copy_busy`` reads 1 from a ``COMMIT`` write until that copy has landed in the core. It also reads 1 during a core reset and the start-up copy, from the ``pclk`` cycle in which ``core_ready`` first reads 0 until that copy has landed. A write of ``COMMIT`` with bit 0 at 0 does nothing and ends without error, and a read of ``COMMIT`` returns 0.
 

@@ -284,7 +284,7 @@ Clock gates are placed on register groups that are written seldom:
 - the data register of each output,
 - the configuration shadow and the error counters.
 
-The domain's reset is ORed into the enable of every gate whose registers are reset, so that a synchronous reset reaches them. The error counters take the core reset two cycles late, from the two flip-flops named under Crossings. The gates of the hold register and the snapshot, whose registers have no reset, open only to load them. Without it a register left set by a scan pattern keeps its value through reset, and the free list can hand out one slot twice. The valid, head, tail and VC flip-flops of each output are never gated. The test enable of every gate is ``scan_en``, so all gates are open during shift. A gate that feeds more than a few flip-flops is followed by clock buffers from the tree builder, to keep the flip-flops' clock pins within the 50 ps clock transition limit.
+The domain's reset is ORed into the enable of every gate whose registers are reset, so that a synchronous reset reaches them. Without it a register left set by a scan pattern keeps its value through reset, and the free list can hand out one slot twice. The error counters take the core reset two cycles late, from the two flip-flops named under Crossings. The gates of the hold register and the snapshot, whose registers have no reset, open only to load them. The valid, head, tail and VC flip-flops of each output are never gated. The test enable of every gate is ``scan_en``, so all gates are open during shift. A gate that feeds more than a few flip-flops is followed by clock buffers from the tree builder, to keep the flip-flops' clock pins within the 50 ps clock transition limit.
 
 Scan
 ~~~~
