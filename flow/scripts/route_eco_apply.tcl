@@ -9,7 +9,7 @@
 source [file join [file dirname [info script]] wire_check.tcl]
 if {[catch {
   set results $::env(RESULTS_DIR)
-  read_db $results/5_3_fillcell.odb
+  read_db $results/$::env(QUERCUS_ECO_STAGE).odb
   set block [ord::get_db_block]
   set db [ord::get_db]
   set wired [wired_nets $block]

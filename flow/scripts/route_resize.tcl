@@ -1,22 +1,25 @@
-# Transition repair on the routed database
+# Transition repair against the extracted wires of the routed database
 #
-# The threshold swaps mend a pin over the transition limit only where its driver has a faster
-# twin. In run r31 they left 192 pins over 100 ps at the aged slow corner, 90 of them behind
-# BUFx2 drivers that were SLVT already, most of them hold and placement buffers on nets that the
-# detailed router had made longer than global routing estimated. This stage repairs those nets
-# by resizing and buffering against the extracted wires, then legalises the new and resized
-# cells with every other cell locked, and routes only the nets that changed. A net whose driver
-# has less than 20 ps of hold slack at the fast corner is held, since a faster driver takes
-# hold from the paths behind it.
+# The routed threshold swaps mend a pin over the transition limit only where its driver has a
+# faster twin. In run r31 they left 192 pins over 100 ps at the aged slow corner, 90 of them
+# behind BUFx2 drivers that were SLVT already, among them placement, input and hold buffers. This
+# step resizes and buffers the nets over the limit against the extracted wires of the first
+# detailed routing, legalises the new and resized cells with every other cell locked, and routes
+# the changed nets globally again. A net whose driver has less than 20 ps of hold slack at the
+# fast corner is held, since a faster driver takes hold from the paths behind it.
+#
+# The database it writes has no detailed wires, and route_reroute.tcl routes it again from its
+# guides in a session of its own. In a trial on run r31's database the router, run in this
+# session with the unchanged nets' wires kept, reached 44.6 GB within the first third of its
+# first pass, beside another run's global routing, and was stopped by the kernel.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(QUERCUS_ECO_STAGE).odb $::env(QUERCUS_ECO_STAGE).sdc
+load_design $::env(QUERCUS_ECO_STAGE).odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] hold_repair.tcl]
-source [file join [file dirname [info script]] wire_check.tcl]
 set block [ord::get_db_block]
 
-# Read the extracted wires, which the threshold swaps left as they were
+# Read the extracted wires of the first detailed routing
 set spef $::env(RESULTS_DIR)/$::env(QUERCUS_EXTRACT_STAGE).spef
 if {![file exists $spef]} {
   error "route_resize: no extracted wires at $spef"
@@ -92,6 +95,7 @@ if {[llength $held_nets]} {
   unset_dont_touch $held_nets
   unset_dont_touch $held_cells
 }
+route_resize_figures "after the repair"
 
 # Legalise the new and resized cells with the others locked
 set locked {}
@@ -108,9 +112,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route the nets of new, resized and moved cells again
+# Route the nets of new, resized and moved cells globally again
 set changed_cells 0
-set changed_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $was $name]} {
@@ -120,31 +123,19 @@ foreach inst [$block getInsts] {
     }
   }
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
 }
-foreach net [dict values $changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "route_resize: [llength [$block getInsts]] cells, $changed_cells new or changed, [dict size $changed_nets] nets to route again"
-set wired [wired_nets $block]
 global_route -end_incremental
 check_placement -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_resize_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+puts "route_resize: [llength [$block getInsts]] cells, $changed_cells of them new or changed"
 
-# Fill, and check that every net is routed and no untouched net lost its wires
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_wires_kept $wired
-if {![design_is_routed]} {
-  error "route_resize: the design has unrouted nets"
+# Take every detailed wire off, keeping the guides
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
 }
-orfs_write_db $::env(RESULTS_DIR)/5_5_resize.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_resize.sdc
+puts "route_resize: detailed wires taken off $unwired nets"
+orfs_write_db $::env(RESULTS_DIR)/5_4_resize.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_resize.sdc
