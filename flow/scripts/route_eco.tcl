@@ -215,6 +215,86 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance "routed" 72.0 45.0 1
 route_eco_figures "after the clock balance"
 
+# Mend hold at the fast corner by slower thresholds
+# The swaps above make cells faster, and in run r33 the first routing already read -2.7 ps of
+# hold at the fast corner. For each register pin short of the aim, the cell of its worst hold
+# path with the most setup room, at least 25 ps, moves one threshold slower (SLVT to LVT, LVT to
+# RVT), unless its output transition then passes 90 ps. A round takes one cell a pin.
+set hold_aim 2.0
+set setup_room 25.0
+set mended_cells 0
+for {set round 1} {$round <= 4} {incr round} {
+  hold_derates fast
+  set paths [dict create]
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $hold_aim} {
+      continue
+    }
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+        if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]] || ![regexp {_(SL|L)$} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend cells [list $inst $point_pin]
+      }
+    }
+    if {[llength $cells]} {
+      dict set paths [get_full_name $pin] $cells
+    }
+  }
+  hold_derates flow
+  if {![dict size $paths]} {
+    break
+  }
+
+  # Take the cell with the most setup room on each path
+  set chosen [dict create]
+  dict for {name cells} $paths {
+    set best ""
+    set best_room $setup_room
+    foreach item $cells {
+      lassign $item inst point_pin
+      set room [get_property $point_pin slack_max]
+      if {$room ne "" && $room >= $best_room && ![dict exists $chosen [$inst getName]]} {
+        set best $item
+        set best_room $room
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen [[lindex $best 0] getName] $best
+    }
+  }
+  set swapped 0
+  foreach item [dict values $chosen] {
+    lassign $item inst point_pin
+    set old [$inst getMaster]
+    set slower [$db findMaster [regsub {_SL$} [regsub {_L$} [$old getName] _R] _L]]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $slower
+    if {[get_property $point_pin slew_max] > 90.0} {
+      $inst swapMaster $old
+      continue
+    }
+    incr swapped
+  }
+  incr mended_cells $swapped
+  puts "route_eco: hold mending round $round, [dict size $paths] pins short of $hold_aim ps at the fast corner, $swapped cells one threshold slower"
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "route_eco: $mended_cells cells made slower for hold"
+route_eco_figures "after the hold mending"
+
 # Check that only thresholds changed
 set changed 0
 set slvt 0
