@@ -66,8 +66,7 @@ CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts
 	flow/scripts/clock_balance.tcl
 ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/grt_slew_repair.tcl
 ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
-	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/route_resize.tcl \
-	flow/scripts/route_reroute.tcl
+	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE
@@ -125,23 +124,15 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
 	$(ORFS) NUM_CORES=$(GRT_CORES) do-5_1_grt
 	$(ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route do-5_3_fillcell
 
-# Transition repair, threshold swaps and leaf balance against the extracted wires
-# The transition repair takes the first detailed routing's wires and routes the block again, and
-# the swaps then take the wires of that second routing.
+# Threshold swaps, leaf balance and hold mending against the extracted wires of the routed database
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) QUERCUS_EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl run
-	$(ORFS) NUM_CORES=$(ECO_CORES) QUERCUS_ECO_STAGE=5_3_fillcell QUERCUS_EXTRACT_STAGE=5_3_fillcell \
-	  RUN_LOG_NAME_STEM=5_4_resize RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_resize.tcl run
-	$(ORFS) NUM_CORES=$(DRT_CORES) RUN_LOG_NAME_STEM=5_4_reroute \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_reroute.tcl run
-	$(ORFS) QUERCUS_EXTRACT_STAGE=5_4_reroute RUN_LOG_NAME_STEM=5_4_reroute_extract \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl run
-	$(ORFS) NUM_CORES=$(ECO_CORES) QUERCUS_ECO_STAGE=5_4_reroute RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) NUM_CORES=$(ECO_CORES) QUERCUS_ECO_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_eco \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl run
-	QUERCUS_ECO_STAGE=5_4_reroute RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit flow/scripts/route_eco_apply.tcl \
+	QUERCUS_ECO_STAGE=5_3_fillcell RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit flow/scripts/route_eco_apply.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/asap7/quercus_rtr/$(FLOW_VARIANT)/5_4_eco_apply.log
 	cp $(RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
