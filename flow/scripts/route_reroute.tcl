@@ -1,4 +1,8 @@
 # Detailed routing after the routed transition repair
+#
+# Not part of the flow. It ran in the routed ECO stage of commit 48f9f35, whose Makefile calls it.
+# In run r33 the second detailed routing read -220.9 ps of setup and 260 pins over the transition
+# limit on its extracted wires, against -76.6 ps and 236 pins on the first routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_resize.odb 5_4_resize.sdc

@@ -1,5 +1,9 @@
 # Transition repair against the extracted wires of the routed database
 #
+# Not part of the flow. It ran in the routed ECO stage of commit 48f9f35, whose Makefile calls it.
+# In run r33 the second detailed routing read -220.9 ps of setup and 260 pins over the transition
+# limit on its extracted wires, against -76.6 ps and 236 pins on the first routing.
+#
 # The routed threshold swaps mend a pin over the transition limit only where its driver has a
 # faster twin. In run r31 they left 192 pins over 100 ps at the aged slow corner, 90 of them
 # behind BUFx2 drivers that were SLVT already, among them placement, input and hold buffers. This

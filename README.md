@@ -4,42 +4,43 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 <img src="runs/r31_route.png" width="360" alt="routed design, run r31, M5 to M7">
 
-**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF OPEN).** Run r31 built commit cfb0343 with `make signoff` from a fresh clone and an empty build folder. Against the release it changes the RTL of the two clock-crossing handshakes, so that no reset of either domain changes the data behind a handshake while the other side can see it (design review row R24), and it brings the flow changes of runs r29 and r30 into one whole build: useful skew after the tree, clock gate columns, a transition repair after global routing's hold repair and capture register swaps in the routed ECO stage. Its detailed routing ended with no violation. Sign-off read SIGNOFF FAIL on two checks: size, which the locked limit of 50,000 planned cells now fails (since put on the pending list), and the rebuilt timing models, which were run r29's. Commit 9e09b25 takes run r31's models, and `make signoff` at that commit over a copy of run r31's build folder (run r32) found every flow stage up to date, rebuilt the views as committed and read **SIGNOFF OPEN**, 26 passed, with size, setup and transitions open (run record r31). What remains open is on `signoff/pending`: size, setup on the allocation loop, data transitions, clock transitions and clock skew (own checks), and the clock nets below M5 (own check). `runs/signoff.csv` holds the figures of run r32's sign-off.
+**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF FAIL on hold).** Run r33 built commit 2280724 with `make signoff` from a fresh clone and an empty build folder, with the `copy_busy` mend, a leaf balance in the clock tree stage and in the routed ECO stage, and hold mending by slower thresholds in the routed ECO stage; the ECO stage was changed during the run (commits 07dbc08, 48f9f35 and a339813) and `make signoff` went on at commit 0610770, which holds the run's timing models (run record r33). Sign-off read **SIGNOFF FAIL**, 26 passed, on hold at FF (-3.9 ps at 11 input-port endpoints), with size, setup and transitions open. Against run r31 it lowers clock skew (83.3 against 97.5 ps), transitions (158/51/34 against 192/89/56 pins) and the clock wiring below M5, and it loses setup (-27.6 against -24.0 ps), hold (-3.9 against +0.06 ps) and clock pin transition (89.0 against 80.6 ps). Run r31 (commit cfb0343) remains the better routed database for timing. What remains open is on `signoff/pending`. `runs/signoff.csv` holds the figures of run r33's sign-off.
 
-## Targets against run r31
+## Targets against run r33
 
-| target | specification | measured (run r31, sign-off unless named) |
+| target | specification | measured (run r33, sign-off unless named) |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -24.0 ps, 27 of 32,536 endpoints, 0.256 ns in all, on the allocation loop; not met |
-| hold at FF and aged SS | met | met in both modes at every corner, worst +0.06 ps at FF |
-| transition | 100 ps | 192 pins over at SS, 89 at TT, 56 at FF, worst 233.3 ps at SS; not met |
+| core clock at SS, 0.63 V, 100 C, aged | 1.176 ns | WNS -27.6 ps, 26 of 32,536 endpoints, 0.250 ns in all, on the allocation loop; not met |
+| hold at FF and aged SS | met | -3.9 ps at FF in both modes, 11 endpoints from the Z+ receive data ports; met at SS; not met |
+| transition | 100 ps | 158 pins over at SS, 51 at TT, 34 at FF, worst 192.9 ps at SS; not met |
 | head latency at zero load | at most 7 cycles | 5 cycles |
 | permutation traffic, lowest output | 1.0 flit per cycle | 1.0 |
 | uniform random traffic, every output | at least 0.6 flit per cycle | lowest output 0.733, mean 0.789 |
-| SLVT share | at most 32% | 11.9% of 133,333 logic cells (own layout check) |
+| SLVT share | at most 32% | 12.5% of 132,222 logic cells (own layout check) |
 | outline | fixed at RTL freeze | die 216.594 x 167.13 um (36,199 um2) |
-| clock skew, insertion delay | 80 ps, 350 ps | clk 97.5 ps and 341.6 ps over 15,280 register and SRAM clock pins, pclk 23.2 ps and 208.5 ps, at SS on the extracted wires (own clock check); skew not met |
-| clock transition | 50 ps | register and SRAM clock pins 42.8 ps at TT (sign-off); every pin of the clock nets (`make clock-slew`): worst 80.6 ps at SS, 80.6 ps at TT and 85.9 ps at FF, 59, 44 and 47 pins over, the same in both modes; not met |
-| clock trunk below M5 | none beyond pin access | 25.40 um on M2 to M4 on 28 of 507 nets (own clock-layer check); not met |
-| static IR drop | 2.5% per rail | VDD 1.91%, VSS 1.56% |
-| power on the uniform workload | | 154.1 mW at TT, 850 MHz |
+| clock skew, insertion delay | 80 ps, 350 ps | clk 83.3 ps and 349.5 ps over 14,993 register and SRAM clock pins, pclk 28.7 ps and 232.8 ps, at SS on the extracted wires (own clock check); skew not met |
+| clock transition | 50 ps | every pin of the clock nets (`make clock-slew`): worst 89.0 ps at SS, 89.0 ps at TT and 92.8 ps at FF, 58, 23 and 27 pins over, the same in both modes; not met |
+| clock trunk below M5 | none beyond pin access | 17.10 um on M2 to M4 on 22 nets (own clock-layer check); not met |
+| static IR drop | 2.5% per rail | VDD 1.59%, VSS 1.55% |
+| power on the uniform workload | | 153.2 mW at TT, 850 MHz |
 | routing rules | none broken | none (detailed routing ended with 0 violations after nine passes) |
-| cells | about 50,000 planned | 113,693 after synthesis, about 102,000 without buffers and ties (sign-off's counts, 75,000 allowed); not met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (run r32 at commit 9e09b25) |
+| cells | about 50,000 planned | 113,407 after synthesis, about 101,800 without buffers and ties (sign-off's counts, 75,000 allowed); not met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on hold (run r33 at commit 0610770) |
 
 ## Signed off and open
 
-Passed in run r31's sign-off at commit cfb0343: lock, design, bench, coverage (99.8% of lines, 99.6% of branches), mutants (29 of 30 and 19 of 20), equivalence, RTL, structure, crossings, placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals, the gate-level simulation of both netlists (24 of 24), and routing (0 rule violations, 0 opens, 0 shorts). Size failed (below), and so did the rebuilt timing models, which commit 9e09b25 replaces with run r31's.
+Passed in run r33's sign-off at commit 0610770: lock, rebuilt, design, bench, coverage, mutants (two survivors), equivalence, RTL, structure, crossings (13 of 13), placement, macros, grid, DRC, LVS, parasitics, IR, corners, power, clocks, exceptions, constraints, SDC, goals, the gate-level simulation of both netlists (24 of 24), and routing. Slack failed on hold at FF, and size and electrical are open (below).
 
-Own checks of run r31 (`make own-checks`): layout (SLVT 11.9%, utilisation 59.2%, outline, keep-out, pin sides, macros), the scan shift of all sixteen chains (15,248 flip-flops), the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock check fails on `clk` skew and the clock-layer check fails (below), and 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
+Own checks of run r33 (`make own-checks`): layout (SLVT 12.5%), the scan shift of all sixteen chains, the four-state simulation and the routed ECO stage's wire check against its bad input pass. The clock check fails on `clk` skew (83.3 ps) and the clock-layer check fails (17.10 um), and 13 of the 14 bad-input cases fail their check as they should while `clock_trunk_low` cannot be judged.
 
 Open, each in `signoff/pending` with its figure and run:
 
-- Setup on the allocation loop, -24.0 ps (run r31). The worst path starts at an output port's room register at the die's edge, crosses the die into the allocator, and its capture clock arrives 49.6 ps before its launch clock. Useful skew after the tree moves capture registers whose own paths have room to later clock branches (93 registers on 22 chains), and the routed ECO stage swaps thresholds on the failing paths and the capture registers where hold allows (-71.4 to -24.0 ps on the extracted wires); the worst path's capture register stayed LVT for hold. Left to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
-- Transition: 192 pins at SS (run r31). The transition repair after global routing's hold repair and the routed ECO stage's SLVT swaps (368 to 192 on the extracted wires) leave SLVT drivers of long wires and drivers behind which hold is short.
-- Clock transition: every pin of the clock nets, as `make clock-slew` reads it from the views' parasitics, is over 50 ps on 59 pins at SS, 44 at TT and 47 at FF in both modes (worst 80.6, 80.6 and 85.9 ps), first at the inputs of the leaf buffers of the output data registers' gated trees, where one BUFx24 drives sixteen BUFx24 leaves. Sign-off's electrical check does not report these pins, although its SDC sets the clock-path limit (a `tool:` row), and its clocks check reads the register and SRAM clock pins at TT only (42.8 ps). Not repaired in this layout.
-- Clock skew: 97.5 ps against 80 ps (own clock check, run r31), set by 17 early pins, the flip-flops of one error counter behind its clock gate and one buffer manager register. Not repaired in this layout.
-- Clock trunk below M5: 25.40 um on 28 nets (run r31). Tried: the guide lift after global routing (run r26), the router's layer range (run record r28) and the clock gates in columns beside their leaf buffer (runs r30 and r31). What is left lies on trunk and gated-clock nets whose loads stand 1 to 3 um apart and which the router joins on M3 and M4. The bad-input case of this check cannot be judged while the check fails.
+- Setup on the allocation loop, -27.6 ps (run r33; run r31 -24.0 ps). The routed threshold swaps took it from -76.6 to -18.2 ps on the extracted wires, and the routed leaf balance then cost 9.4 ps. Left to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed), and a routed leaf balance that also guards the setup of the paths into the moved registers.
+- Hold at FF: -3.9 ps at 11 endpoints fed by the Z+ receive data ports (run r33; run r31 +0.06 ps). The routed hold mending by slower thresholds acts on register paths with setup room and read -0.4 ps at its end against the flow's constraints.
+- Transition: 158 pins at SS, 51 at TT and 34 at FF (run r33; run r29 114 / 51 / 37). The routed SLVT swaps leave SLVT drivers of long wires and drivers behind which hold is short. A transition repair with a second detailed routing (`flow/scripts/route_resize.tcl` and `route_reroute.tcl`, in the flow of commit 48f9f35 only) made setup and transitions worse and is not in the flow.
+- Clock transition: 58 clock pins over 50 ps at SS, 23 at TT and 27 at FF (worst 89.0, 89.0 and 92.8 ps, `make clock-slew`, run r33), at leaf buffer, SRAM clock buffer and trunk repeater inputs. Sign-off's electrical check does not report these pins (a `tool:` row). Not repaired.
+- Clock skew: 83.3 ps against 80 ps (own clock check, run r33; run r31 97.5 ps). The leaf balance (`flow/scripts/clock_balance.tcl`) slows the drivers of early leaf nets in the tree stage and, by threshold swaps where hold and setup allow, in the routed ECO stage; 15 of 53 early leaf nets were left where a swap would have cost a scan-in pin's hold.
+- Clock trunk below M5: 17.10 um on 22 nets (run r33; run r31 25.40 um). Tried: the guide lift after global routing (run r26), the router's layer range (run record r28) and the clock gates in columns beside their leaf buffer (runs r30 and r31). What is left lies on trunk and gated-clock nets whose loads stand 1 to 3 um apart and which the router joins on M3 and M4. The bad-input case of this check cannot be judged while the check fails.
 - Size: the design has 113,693 cells against about 50,000 planned, mostly the buffer managers' per-slot arrays (run record r01), and sign-off's size check allows 1.5 times the plan.
 - Two mutants survive the bench, neither visible at the pins (run record r22).
 - `.ci/run` took 29.1 minutes on commit b1cefde from a fresh clone with an empty HOME (7 of 7 passed, `make apb-regs-unit` among them) against the 20 aimed for; most of it is synthesis and placement of the design, which no change has cut without changing the netlist or the placement that sign-off judges (run record r26).
