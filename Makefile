@@ -22,6 +22,7 @@ CTS_CORES := 12
 GRT_CORES := 8
 DRT_CORES := 12
 ECO_CORES := 8
+REPAIR_CORES := 12
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line. DFFHQx4 is
 # barred so that flops map to DFFHQNx*, which have scan twins.
@@ -66,7 +67,7 @@ CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts
 	flow/scripts/clock_balance.tcl
 ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/grt_slew_repair.tcl
 ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
-	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl
+	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/route_repair.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE
@@ -124,7 +125,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
 	$(ORFS) NUM_CORES=$(GRT_CORES) do-5_1_grt
 	$(ORFS) NUM_CORES=$(DRT_CORES) do-5_2_route do-5_3_fillcell
 
-# Threshold swaps, leaf balance and hold mending against the extracted wires of the routed database
+# Threshold swaps, leaf balance and hold mending against the extracted wires of the routed database,
+# then transition, clock gate and hold repair routed again by ECO
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
@@ -134,7 +136,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl run
 	QUERCUS_ECO_STAGE=5_3_fillcell RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit flow/scripts/route_eco_apply.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/asap7/quercus_rtr/$(FLOW_VARIANT)/5_4_eco_apply.log
-	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) NUM_CORES=$(REPAIR_CORES) RUN_LOG_NAME_STEM=5_5_repair RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_repair.tcl run
+	cp $(RESULTS)/5_5_repair.odb $@
 	$(ORFS) do-5_route.sdc
 
 # Final report and GDS

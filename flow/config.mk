@@ -143,4 +143,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # FF. One iteration made 608 swaps in the same time and reached only -63.3 ps.
 export QUERCUS_ECO_SWAPS = 150
 
+# Hold aim of the routed repair at the fast corner, in ps
+# The flow extracts once, and in run r33 it read the worst hold at the fast corner as -0.4 ps
+# where sign-off, which extracts each corner, read -3.9 ps.
+export QUERCUS_HOLD_AIM = 6
+
 # Finishing stage

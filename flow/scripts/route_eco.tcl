@@ -210,9 +210,15 @@ route_eco_figures "after the transition swaps"
 
 # Hold back the leaves that the extracted wires show early
 # The tree stage balanced against estimated wires. Here only threshold swaps of the leaf drivers
-# are made, to a floor 72 ps below the latest sink, so that the 80 ps skew limit keeps some room.
+# are made, to a floor 77 ps below the latest sink, so that the 80 ps skew limit keeps 3 ps of
+# room. In run r33 a floor 72 ps below moved 38 drivers, most of them from 1 to 5 ps under it,
+# and the worst slack fell from -18.2 to -27.6 ps. Swaps on the clock paths of the worst setup
+# path are then undone while the worst slack lies more than 3 ps below its figure before the
+# balance. A leaf that no threshold holds back is left to route_repair.tcl.
 source [file join [file dirname [info script]] clock_balance.tcl]
-clock_balance "routed" 72.0 45.0 1
+set balance_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+clock_balance "routed" 77.0 45.0 1
+clock_balance_guard "routed" [expr {$balance_wns - 3.0}]
 route_eco_figures "after the clock balance"
 
 # Mend hold at the fast corner by slower thresholds
