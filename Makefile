@@ -67,7 +67,8 @@ CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts
 	flow/scripts/clock_balance.tcl
 ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/grt_slew_repair.tcl
 ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
-	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/route_repair.tcl
+	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_guard.tcl \
+	flow/scripts/route_repair.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE

@@ -11,9 +11,8 @@
 # only_thresholds, the driver keeps its outline, so that a routed database needs no new wires,
 # and a swap that leaves a register short of the hold floor at the fast corner, or takes the
 # setup slack of a path that the register starts below the setup floor, is undone.
-proc clock_balance {label window slew_cap only_thresholds {hold_floor 10.0} {setup_floor 20.0} {estimate 1}} {
+proc clock_balance {label window slew_cap only_thresholds {hold_floor 10.0} {setup_floor 20.0}} {
   set db [ord::get_db]
-  set ::clock_balance_moves [dict create]
 
   # Note each sink's leaf net
   set arrivals [dict create]
@@ -111,7 +110,7 @@ proc clock_balance {label window slew_cap only_thresholds {hold_floor 10.0} {set
     # their siblings.
     if {$best_first < $floor && $kind eq "ICG" && !$only_thresholds} {
       $inst swapMaster $old
-      set added [clock_balance_ahead $inst $pins $floor $latest $slew_cap $estimate]
+      set added [clock_balance_ahead $inst $pins $floor $latest $slew_cap]
       if {$added ne ""} {
         puts [format "clock_balance: %s: %s, earliest sink of %s %.1f -> %.1f ps" $label $added $net_name \
           $first [clock_balance_first $pins]]
@@ -135,9 +134,6 @@ proc clock_balance {label window slew_cap only_thresholds {hold_floor 10.0} {set
       }
       if {$lifted ne ""} {
         lassign $lifted feed feed_old
-        if {![dict exists $::clock_balance_moves [$feed getName]]} {
-          dict set ::clock_balance_moves [$feed getName] [$feed_old getName]
-        }
         set lifted "[$feed getName] from [$feed_old getName] to [[$feed getMaster] getName]"
         puts [format "clock_balance: %s: %s, earliest sink of %s %.1f -> %.1f ps" $label $lifted $net_name \
           $first [clock_balance_first $pins]]
@@ -161,7 +157,6 @@ proc clock_balance {label window slew_cap only_thresholds {hold_floor 10.0} {set
     }
     puts [format "clock_balance: %s: %s from %s to %s, earliest sink %.1f -> %.1f ps" $label $net_name \
       [$old getName] [$best getName] $first $best_first]
-    dict set ::clock_balance_moves [$inst getName] [$old getName]
     incr moved
   }
   puts "clock_balance: $label: $early leaf nets below the floor, $moved drivers moved"
@@ -169,9 +164,7 @@ proc clock_balance {label window slew_cap only_thresholds {hold_floor 10.0} {set
 }
 
 # Put the buffer ahead of a gate that best lifts the gate's sinks
-# Without estimate, the new net is left without parasitics, so that a session that has read
-# extracted wires keeps them.
-proc clock_balance_ahead {gate pins floor latest slew_cap {estimate 1}} {
+proc clock_balance_ahead {gate pins floor latest slew_cap} {
   set db [ord::get_db]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set clock_pin [get_pins -of_objects [get_cells [$gate getName]] -filter "direction == input && is_clock"]
@@ -180,9 +173,7 @@ proc clock_balance_ahead {gate pins floor latest slew_cap {estimate 1}} {
   }
   lassign [$gate getLocation] x y
   set name "clock_balance_[$gate getId]"
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $clock_pin -buffer_name $name \
     -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set buffer [[ord::get_db_block] findInst $name]
@@ -379,66 +370,4 @@ proc clock_balance_short {pins hold_floor setup_floor} {
     }
   }
   return ""
-}
-
-# Undo the balance's swaps on the clock paths of the worst setup path
-# A leaf that comes later gives the paths that its registers start less time. The checks of
-# clock_balance_short see the setup of each moved register's outputs, but in run r33 the
-# routed balance still took the worst slack from -18.2 to -27.6 ps. While the worst slack lies
-# below the floor, the swaps of the last call of clock_balance on the clock paths of the worst
-# path's two registers, up to six stages up the tree, are undone one at a time, the one nearest
-# the register first; a driver moved from SLVT to RVT goes to LVT before it goes back.
-proc clock_balance_guard {label wns_floor} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set undone 0
-  while {[dict size $::clock_balance_moves]} {
-    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$wns >= $wns_floor} {
-      break
-    }
-    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    set found ""
-    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      for {set level 0} {$level < 6 && $inst ne "NULL" && $found eq ""} {incr level} {
-        set clock_iterm [$inst findITerm CLK]
-        if {$clock_iterm eq "NULL"} {
-          set clock_iterm [$inst findITerm A]
-        }
-        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-          break
-        }
-        set driver [[$clock_iterm getNet] getFirstOutput]
-        if {$driver eq "NULL"} {
-          break
-        }
-        set inst [$driver getInst]
-        if {[dict exists $::clock_balance_moves [$inst getName]]} {
-          set found $inst
-        }
-      }
-    }
-    if {$found eq ""} {
-      puts [format "clock_balance: %s: worst slack %.1f ps, on no moved clock path" $label $wns]
-      break
-    }
-    # An RVT driver that was SLVT steps back to LVT first
-    set old_name [dict get $::clock_balance_moves [$found getName]]
-    set current [[$found getMaster] getName]
-    set back $old_name
-    if {[string match *_R $current] && [string match *_SL $old_name]} {
-      set back [regsub {_R$} $current _L]
-    }
-    puts [format "clock_balance: %s: worst slack %.1f ps, %s back from %s to %s" $label $wns [$found getName] \
-      $current $back]
-    $found swapMaster [$db findMaster $back]
-    if {$back eq $old_name} {
-      dict unset ::clock_balance_moves [$found getName]
-    }
-    incr undone
-  }
-  puts [format "clock_balance: %s: %d swaps undone, worst slack %.1f ps" $label $undone \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  return $undone
 }

@@ -216,9 +216,11 @@ route_eco_figures "after the transition swaps"
 # path are then undone while the worst slack lies more than 3 ps below its figure before the
 # balance. A leaf that no threshold holds back is left to route_repair.tcl.
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_guard.tcl]
 set balance_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set balance_snapshot [clock_guard_snapshot]
 clock_balance "routed" 77.0 45.0 1
-clock_balance_guard "routed" [expr {$balance_wns - 3.0}]
+clock_guard "routed" $balance_snapshot [expr {$balance_wns - 3.0}]
 route_eco_figures "after the clock balance"
 
 # Mend hold at the fast corner by slower thresholds

@@ -10,8 +10,8 @@
 #   1. repairs transitions with the resizer, 5% under the limit, on nets whose driver has some
 #      setup slack, and on the others by a stronger driver alone;
 #   2. holds back the leaves still under the balance's floor with any master of their driver's
-#      kind that is no wider, or a buffer ahead of a gate, undoes what costs too much setup,
-#      and then repairs setup by sizing alone;
+#      kind that is no wider, or a buffer ahead of a gate, undoes what costs too much setup
+#      (clock_guard.tcl), and then repairs setup by sizing alone;
 #   3. repairs hold at the fast corner with its own derates, to QUERCUS_HOLD_AIM ps;
 #   4. places the new and changed cells with every other cell locked, takes the detailed wires
 #      off their nets, routes those nets globally and then in detail with the other nets'
@@ -28,6 +28,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_guard.tcl]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 if {![file exists $spef]} {
@@ -171,10 +172,18 @@ route_repair_figures "after the stronger drivers"
 
 # 2. Early leaves
 # A leaf held back gives the paths that its registers start less time, and the setup sizing
-# below repairs them, so the balance may take up to 8 ps of worst slack here.
+# below repairs them, so the balance may take up to 8 ps of worst slack here. clock_balance.tcl
+# estimates every net's wires from placement before it puts a buffer ahead of a gate, which
+# would put the extracted wires of this session aside, so that estimate is left out here: the
+# buffer's own short net is timed without wires.
 set balance_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-clock_balance "repair" 77.0 45.0 0 10.0 20.0 0
-clock_balance_guard "repair" [expr {$balance_wns - 8.0}]
+set balance_snapshot [clock_guard_snapshot]
+rename ::estimate_parasitics ::route_repair_estimate_parasitics
+proc ::estimate_parasitics {args} {}
+clock_balance "repair" 77.0 45.0 0
+rename ::estimate_parasitics {}
+rename ::route_repair_estimate_parasitics ::estimate_parasitics
+clock_guard "repair" $balance_snapshot [expr {$balance_wns - 8.0}]
 route_repair_figures "after the clock balance"
 
 # Setup, by sizing alone
