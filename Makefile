@@ -68,7 +68,7 @@ CTS_INPUTS := flow/scripts/pre_cts.tcl flow/scripts/clock_trunk.tcl flow/scripts
 ROUTE_INPUTS := flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/hold_repair.tcl flow/scripts/grt_slew_repair.tcl
 ECO_INPUTS := flow/scripts/extract.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
 	flow/scripts/wire_check.tcl flow/scripts/hold_repair.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_guard.tcl \
-	flow/scripts/route_repair.tcl
+	flow/scripts/route_repair.tcl flow/scripts/route_repair_route.tcl
 FINISH_INPUTS :=
 
 $(STAMPS)/synth.stamp: FORCE
@@ -128,6 +128,9 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.stamp $(RESULTS)/4_cts.odb
 
 # Threshold swaps, leaf balance and hold mending against the extracted wires of the routed database,
 # then transition, clock gate and hold repair routed again by ECO
+# The routing of the repair stops where the detailed router cannot reach a pin (DRT-1231); that
+# pin's net then loses its wires and the routing runs again, up to three times.
+ECO_ROUTE_LOG = $(FLOW_DIR)/logs/asap7/quercus_rtr/$(FLOW_VARIANT)/5_5_route.log
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
@@ -137,7 +140,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.stamp $(RESULTS)/5_3_fillcell.odb
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_eco.tcl run
 	QUERCUS_ECO_STAGE=5_3_fillcell RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit flow/scripts/route_eco_apply.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/asap7/quercus_rtr/$(FLOW_VARIANT)/5_4_eco_apply.log
+	rm -f $(RESULTS)/5_5_repair_pins.txt
 	$(ORFS) NUM_CORES=$(REPAIR_CORES) RUN_LOG_NAME_STEM=5_5_repair RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_repair.tcl run
+	@routed=0; for attempt in 1 2 3; do \
+	  if $(ORFS) NUM_CORES=$(DRT_CORES) RUN_LOG_NAME_STEM=5_5_route \
+	      RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_repair_route.tcl run; then routed=1; break; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG) | tail -1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(RESULTS)/5_5_repair_pins.txt 2>/dev/null; then \
+	    echo "route_repair_route: stopped, and not on a new pin without access points"; break; fi; \
+	  echo "$$pin" >> $(RESULTS)/5_5_repair_pins.txt; \
+	  echo "route_repair_route: try $$attempt stopped at $$pin, which the next try unwires"; \
+	done; test $$routed = 1
 	cp $(RESULTS)/5_5_repair.odb $@
 	$(ORFS) do-5_route.sdc
 

@@ -14,11 +14,9 @@
 #      (clock_guard.tcl), and then repairs setup by sizing alone;
 #   3. repairs hold at the fast corner with its own derates, to QUERCUS_HOLD_AIM ps;
 #   4. places the new and changed cells with every other cell locked, takes the detailed wires
-#      off their nets, routes those nets globally and then in detail with the other nets'
-#      wires kept, and fills again.
-# A net whose pins the detailed router cannot reach (DRT-1231) loses its wires too, and the
-# routing runs again, up to three times. The detailed router holds the whole die even for a
-# few changed nets: in a trial on run r33's database it reached 42 GB at 6 threads.
+#      off their nets, and routes those nets globally again.
+# route_repair_route.tcl routes them in detail in a session of its own. In run r34 the
+# detailed routing in this session, beside the timing data, reached 46 GB of the machine's 47.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -258,50 +256,6 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "route_repair: [llength [$block getInsts]] cells, $changed_cells of them new or changed, wires taken off $unwired nets"
 
-# Route in detail with the other nets' wires kept
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_repair_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_repair.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-set routed 0
-for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "route_repair: detailed routing stopped: $message"
-    }
-    regsub -all {\\} $pin_name {} pin_name
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route_repair: detailed routing stopped at $pin_name, which is not found"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "route_repair: attempt $attempt stopped at $pin_name, wires taken off [$net getName]"
-    route_repair_unwire $net
-  } else {
-    set routed 1
-  }
-}
-if {!$routed} {
-  error "route_repair: detailed routing did not finish in three attempts"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_repair_antennas.log
-if {![design_is_routed]} {
-  error "route_repair: the design has unrouted nets"
-}
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_5_repair_drc.rpt]} {
-  set stream [open $::env(REPORTS_DIR)/5_5_repair_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
-if {$violations > 0} {
-  error "route_repair: $violations routing violations left, see $::env(REPORTS_DIR)/5_5_repair_drc.rpt"
-}
-puts "route_repair: every net routed, no routing violation left"
-
-# Fill
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_repair.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_repair.sdc
+# Write the placed database, with the changed nets' new guides, for route_repair_route.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_5_repair_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_repair_placed.sdc
