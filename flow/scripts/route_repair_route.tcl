@@ -17,7 +17,8 @@ set pins_file $::env(RESULTS_DIR)/5_5_repair_pins.txt
 if {[file exists $pins_file]} {
   set stream [open $pins_file]
   foreach pin_name [split [read $stream] "\n"] {
-    set pin_name [string trim [regsub -all {\\} $pin_name {}]]
+    # The router's message gives the database's name, whose brackets carry backslashes
+    set pin_name [string trim $pin_name]
     if {$pin_name eq ""} {
       continue
     }
