@@ -1,7 +1,7 @@
-Run r34: routed repair stage, from an empty build folder, stopped in the ECO stage
-==================================================================================
+Run r34: routed repair stage, from an empty build folder, without sign-off
+=========================================================================
 
-Run r34 builds the design in a fresh clone with ``build/`` linked to an empty folder. It has no sign-off: its ``make signoff`` stopped twice in the new routing step of the routed ECO stage, and the time left in the session did not allow the ECO stage to be made again and signed off. The routing step was then run by hand on the run's own placed database, and the figures below are read from that.
+Run r34 builds the design in a fresh clone with ``build/`` linked to an empty folder. It has no sign-off: its ``make signoff`` stopped twice in the new routing step of the routed ECO stage, and the time left in the session did not allow the ECO stage to be made again and signed off. The routing step was then run by hand on the run's own placed database, and the last figures below are read from that.
 
 - 15:15:46, commit 9462e9a: ``make route``, from synthesis to the filled, routed database (``5_3_fillcell.odb``). Its detailed routing was held (SIGSTOP) from 16:51:59 to 16:55:13 while a trial of the repair stage, without routing, ran on run r33's database in a build folder of its own. make exited 0 at 18:17:52.
 - 18:17:52, commit 7b95073, which changes only the routed ECO stage and its inputs: ``make signoff``. Every stage stamp up to routing read "inputs unchanged". The repair stage's detailed routing, in the session that also held the timing data, reached 46 GB of the machine's 47 and stopped 14 minutes in with ``[ERROR DRT-1231] Pin u_input_xm.u_buffer_manager.g_next\[38\].pointer\[5\]$_SDFF_PP1_/SE does not have access point``. The Tcl error carried only ``DRT-1231``, so the retry in the session did not see the pin; make exited 2 at 19:11:29.
@@ -50,12 +50,22 @@ The repair's own database (``5_5_repair_placed.odb``) keeps the routed wires of 
 
 Both pins belong to scan flip-flops whose nets the repair did not change. Why the router finds no access point on them was not looked into; taking their nets' wires off is the remedy that was at hand.
 
-The third try had not ended when this record was written.
+The third try, with both nets unwired, routed clean in seven passes (2,847, 399, 337, 5, 3, 3, 0 violations) by 21:31:52. ``extract.tcl`` then extracted it, and a session of the flow's own timing (both corners from that one extraction, as in the ECO stage) read::
+
+    figures 5_5_repair: setup WNS -72.1 ps, TNS -1.938 ns, 96 pins over their transition limit
+    figures 5_5_repair: hold at the fast corner with its own derates, worst slack 3.4 ps
+    figures 5_5_repair: hold at the slow corner with its own derates, worst slack 2.5 ps
+    figures 5_5_repair: clk earliest 273.3 u_input_xp.u_buffer_manager.g_link[4].entry[4]$_DFF_P_/CLK latest 349.7 u_allocator.read_tail[5]$_SDFF_PP0_/CLK skew 76.4
+
+Skew (76.4 ps by this session's count of register and SRAM clock pins), transitions (96 pins at SS) and hold come where the stage aimed, but setup is far worse than the 0.0 ps that the repair read before routing, and worse than run r33 (-27.6 ps). The worst path, from ``u_output_zp.room_length[2]`` to ``u_allocator.read_valid[3]``, spends 156.5 ps from ``place59449/Y`` to ``place59447/Y``. The step that gives held nets a stronger driver had moved ``place59449`` from BUFx10 to BUFx24 (3.7 um away), so its net to ``place59447``, which runs 77 um across the die, lost its wires and was routed again: the summed resistance of its segments in the extraction went from 3.77 to 6.98 kohm (71 to 165 segments) and its capacitance from 26.4 to 29.6 fF. The repair had timed that move on the net's old wires. No cell moved more than 5.3 um in the legalisation.
+
+The finishing stage and sign-off were not run on this database.
 
 What is left
 ------------
 
-- No sign-off of this layout. The routed repair stage has been run only to the figures above; the clock skew, transitions, hold and setup that it gives on routed wires are not measured.
+- No sign-off of this layout, and no own check on it: the figures above are the flow's own.
+- Setup: a resized or buffered driver's net is routed again and may come back with other wires than those the repair timed. Next: leave long nets (such as the 77 um net above) out of the driver changes, or buffer them near their loads, and time the changed nets on placement's estimate rather than their old wires before accepting a move.
 - The clock transition miss (89.0 ps at SS on ``clkbuf_leaf_10_clk_trunk_tap_7_net/A`` in run r33, against 80.6 ps in run r31) is not addressed by this stage: the pins over 50 ps sit on ``clknet_1_1__leaf_clk_trunk_tap_7_net``, whose BUFx24 driver stands 15 to 28 um west of the eight leaf buffers that it drives.
 - The repair stage's guard against routing violations has no bad-input case.
 

@@ -4,7 +4,7 @@ Quercus-RTR is the router of one node chip in a 1,024-node 8x8x16 torus: seven i
 
 <img src="runs/r31_route.png" width="360" alt="routed design, run r31, M5 to M7">
 
-**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF FAIL on hold).** Run r33 built commit 2280724 with `make signoff` from a fresh clone and an empty build folder, with the `copy_busy` mend, a leaf balance in the clock tree stage and in the routed ECO stage, and hold mending by slower thresholds in the routed ECO stage; the ECO stage was changed during the run (commits 07dbc08, 48f9f35 and a339813) and `make signoff` went on at commit 0610770, which holds the run's timing models (run record r33). Sign-off read **SIGNOFF FAIL**, 26 passed, on hold at FF (-3.9 ps at 11 input-port endpoints), with size, setup and transitions open. Against run r31 it lowers clock skew (83.3 against 97.5 ps), transitions (158/51/34 against 192/89/56 pins) and the clock wiring below M5, and it loses setup (-27.6 against -24.0 ps), hold (-3.9 against +0.06 ps) and clock pin transition (89.0 against 80.6 ps). Run r31 (commit cfb0343) remains the better routed database for timing. What remains open is on `signoff/pending`. `runs/signoff.csv` holds the figures of run r33's sign-off. Run r34 built the design from an empty build folder to the routed database and then ran the new routed repair stage (`flow/scripts/route_repair.tcl` and `route_repair_route.tcl`: transition repair, setup repair by sizing, the early leaves and hold repair, routed by ECO with the other wires kept); its detailed routing stopped twice on pins without access points (DRT-1231), so run r34 has no sign-off and nothing in this README is measured on it unless named (run record r34).
+**Status: release 1.0, tag `v1.0` on commit aa7c4e4; not signed off (SIGNOFF FAIL on hold).** Run r33 built commit 2280724 with `make signoff` from a fresh clone and an empty build folder, with the `copy_busy` mend, a leaf balance in the clock tree stage and in the routed ECO stage, and hold mending by slower thresholds in the routed ECO stage; the ECO stage was changed during the run (commits 07dbc08, 48f9f35 and a339813) and `make signoff` went on at commit 0610770, which holds the run's timing models (run record r33). Sign-off read **SIGNOFF FAIL**, 26 passed, on hold at FF (-3.9 ps at 11 input-port endpoints), with size, setup and transitions open. Against run r31 it lowers clock skew (83.3 against 97.5 ps), transitions (158/51/34 against 192/89/56 pins) and the clock wiring below M5, and it loses setup (-27.6 against -24.0 ps), hold (-3.9 against +0.06 ps) and clock pin transition (89.0 against 80.6 ps). Run r31 (commit cfb0343) remains the better routed database for timing. What remains open is on `signoff/pending`. `runs/signoff.csv` holds the figures of run r33's sign-off. Run r34 built the design from an empty build folder to the routed database and then ran the new routed repair stage (`flow/scripts/route_repair.tcl` and `route_repair_route.tcl`: transition repair, setup repair by sizing, the early leaves and hold repair, routed by ECO with the other wires kept); its detailed routing stopped twice on pins without access points (DRT-1231), so run r34 has no sign-off and nothing in this README is measured on it unless named. Routed by hand to the end and read with the flow's own timing, the repair gave clock skew 76.4 ps, 96 pins over the transition limit at SS and hold +3.4 ps at FF, but setup -72.1 ps, since a long net whose driver it had made stronger was routed again with twice its resistance (run record r34).
 
 ## Targets against run r33
 
@@ -35,11 +35,11 @@ Own checks of run r33 (`make own-checks`): layout (SLVT 12.5%), the scan shift o
 
 Open, each in `signoff/pending` with its figure and run:
 
-- Setup on the allocation loop, -27.6 ps (run r33; run r31 -24.0 ps). The routed threshold swaps took it from -76.6 to -18.2 ps on the extracted wires, and the routed leaf balance then cost 9.4 ps. The routed leaf balance now undoes its swaps on the clock paths of the worst path while setup falls more than 3 ps (`flow/scripts/clock_guard.tcl`; -18.4 ps at that point in run r34), and the routed repair stage's sizing read 0.0 ps before its routing in run r34, which has not been signed off. Left to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
-- Hold at FF: -3.9 ps at 11 endpoints fed by the Z+ receive data ports (run r33; run r31 +0.06 ps). The routed hold mending by slower thresholds acts on register paths with setup room and read -0.4 ps at its end against the flow's constraints. The routed repair stage repairs hold at the fast corner to 6 ps with buffers, which input ports' paths also get (53 buffers, +6.0 ps before its routing in run r34; not signed off).
-- Transition: 158 pins at SS, 51 at TT and 34 at FF (run r33; run r29 114 / 51 / 37). The routed SLVT swaps leave SLVT drivers of long wires and drivers behind which hold is short. A transition repair with a second detailed routing of every net (`flow/scripts/route_resize.tcl` and `route_reroute.tcl`, in the flow of commit 48f9f35 only) made setup and transitions worse and is not in the flow. The routed repair stage repairs transitions and reroutes only the changed nets; before its routing it read 66 pins at SS in run r34, with its new nets timed without wires, and it has not been signed off.
+- Setup on the allocation loop, -27.6 ps (run r33; run r31 -24.0 ps). The routed threshold swaps took it from -76.6 to -18.2 ps on the extracted wires, and the routed leaf balance then cost 9.4 ps. The routed leaf balance now undoes its swaps on the clock paths of the worst path while setup falls more than 3 ps (`flow/scripts/clock_guard.tcl`; -18.4 ps at that point in run r34), and the routed repair stage's sizing read 0.0 ps before its routing in run r34 but -72.1 ps once its changed nets were routed (flow's figures, no sign-off; a 77 um net routed again with twice its resistance). Left to try: a second cycle between grant and crossbar (head latency 6 of the 7 allowed).
+- Hold at FF: -3.9 ps at 11 endpoints fed by the Z+ receive data ports (run r33; run r31 +0.06 ps). The routed hold mending by slower thresholds acts on register paths with setup room and read -0.4 ps at its end against the flow's constraints. The routed repair stage repairs hold at the fast corner to 6 ps with buffers, which input ports' paths also get (53 buffers, +6.0 ps before its routing and +3.4 ps after it in run r34, on the flow's figures; not signed off).
+- Transition: 158 pins at SS, 51 at TT and 34 at FF (run r33; run r29 114 / 51 / 37). The routed SLVT swaps leave SLVT drivers of long wires and drivers behind which hold is short. A transition repair with a second detailed routing of every net (`flow/scripts/route_resize.tcl` and `route_reroute.tcl`, in the flow of commit 48f9f35 only) made setup and transitions worse and is not in the flow. The routed repair stage repairs transitions and reroutes only the changed nets; before its routing it read 66 pins at SS in run r34, with its new nets timed without wires, and 96 after it (flow's figures), and it has not been signed off.
 - Clock transition: 58 clock pins over 50 ps at SS, 23 at TT and 27 at FF (worst 89.0, 89.0 and 92.8 ps, `make clock-slew`, run r33), at leaf buffer, SRAM clock buffer and trunk repeater inputs. Sign-off's electrical check does not report these pins (a `tool:` row). Not repaired.
-- Clock skew: 83.3 ps against 80 ps (own clock check, run r33; run r31 97.5 ps). The leaf balance (`flow/scripts/clock_balance.tcl`) slows the drivers of early leaf nets in the tree stage and, by threshold swaps where hold and setup allow, in the routed ECO stage; 15 of 53 early leaf nets were left where a swap would have cost a scan-in pin's hold. In run r34 the routed balance's floor lies 77 ps below the latest sink, and the routed repair stage put a buffer ahead of the gate `u_input_xm.u_buffer_manager.g_next[6].slot_clk` (266.2 to 302.6 ps) and a BUFx8 on `clknet_1_0__leaf_clk_trunk_tap_5_net` (273.2 ps), against a latest sink at 349.5 ps, before its routing; the own clock check has not been run on it.
+- Clock skew: 83.3 ps against 80 ps (own clock check, run r33; run r31 97.5 ps). The leaf balance (`flow/scripts/clock_balance.tcl`) slows the drivers of early leaf nets in the tree stage and, by threshold swaps where hold and setup allow, in the routed ECO stage; 15 of 53 early leaf nets were left where a swap would have cost a scan-in pin's hold. In run r34 the routed balance's floor lies 77 ps below the latest sink, and the routed repair stage put a buffer ahead of the gate `u_input_xm.u_buffer_manager.g_next[6].slot_clk` (266.2 to 302.6 ps) and a BUFx8 on `clknet_1_0__leaf_clk_trunk_tap_5_net` (273.2 ps), against a latest sink at 349.5 ps; after its routing the flow's timing read 76.4 ps (273.3 to 349.7 ps), and the own clock check has not been run on it.
 - Clock trunk below M5: 17.10 um on 22 nets (run r33; run r31 25.40 um). Tried: the guide lift after global routing (run r26), the router's layer range (run record r28) and the clock gates in columns beside their leaf buffer (runs r30 and r31). What is left lies on trunk and gated-clock nets whose loads stand 1 to 3 um apart and which the router joins on M3 and M4. The bad-input case of this check cannot be judged while the check fails.
 - The routed repair stage's detailed routing stops where the router finds no access point on a pin of a net that the stage did not change (DRT-1231): on `u_input_xm.u_buffer_manager.g_next[38].pointer[5]$_SDFF_PP1_/SE` and then on `u_input_zm.u_buffer_manager.g_link[33].entry[4]$_DFF_P_/SI` in run r34. The Makefile takes that net's wires off and routes again, up to three times; a try takes 12 to 25 minutes. Its stop on routing violations left has not been seen to fail on a bad input.
 - Size: the design has 113,693 cells against about 50,000 planned, mostly the buffer managers' per-slot arrays (run record r01), and sign-off's size check allows 1.5 times the plan.
